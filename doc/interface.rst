@@ -344,7 +344,9 @@ word driven in the first ``fill_clk`` cycle after that reset ends is delivered t
 later, like any other.
 
 ``trst_n`` resets the TAP controller to Test-Logic-Reset asynchronously, with its
-instruction register at IDCODE, and clears the held MBIST status.
+instruction register at IDCODE, and clears the MBIST start level and the held MBIST
+status. ``trst_n`` must be pulsed at power-up, because a TMS reset leaves the start level
+as it is.
 
 Test access port
 ----------------
@@ -410,4 +412,5 @@ March C- over both SRAMs, with a solid and then a checkerboard background, one S
 the other. When it ends, ``done`` is synchronized to ``tck`` and the status is copied into
 ``tck``-domain registers, which hold it until the next start or ``trst_n``. The ``gclk``
 domain stays closed after MBIST until the next ``rst_n``, because both SRAMs then hold test
-patterns. ``rst_n`` during MBIST stops it, and the held status of the run before stays.
+patterns. ``rst_n`` during MBIST stops it. The held status was cleared when that run
+started, so it then reads not done. ``rst_n`` after ``done`` leaves the held status as it is.

@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan alone, and a
+second time later on the same basis. Each row gives a case that fails on the plan as first
+written, its severity, the fix now in the specification, and the test or run that covers
+it. Bench runs are named by their plusarg (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A ray load overtakes an older node of its slot that waits in dispatch, so the node
+       is tested against the new ray while its straddle entry names the old generation. A
+       load or configuration packet waiting in the ray skid buffer is overtaken by later
+       nodes in the same way.
+     - high
+     - Order is defined at acceptance. Ray writes reach a tile through its column's
+       dispatch in acceptance order with the nodes, and nodes are stamped with generation
+       and ``replay_enable`` at dispatch.
+     - ``order``; replay protocol model
+   * - R2
+     - Two straddling children of one node, interleaved in the queue with an entry of the
+       other tile, give two incomplete results.
+     - high
+     - Entries carry the straddle mask and a last flag and are sent back to back. Every
+       merge holds its grant until the last flag, and the re-test sends one merged result.
+     - ``straddle``; replay protocol model
+   * - R3
+     - Reduced precision on the absolute distance straddles 2.6% of children at 100 node
+       widths with 12 bits, which caps the rate near 6.5 tests a cycle.
+     - high
+     - The reduced datapath works relative to a per-node reference ``t0`` in steps of the
+       node's shortest extent.
+     - straddle-rate sweep of the reference model; ``sustained`` prints its straddle rate
+   * - R4
+     - Sixteen tests a cycle need about 72 nodes in flight, five per ray. A traversal with
+       one node per ray in flight reaches about 3.6.
+     - high
+     - None in the design, because two rays per tile are fixed. The interface
+       specification states the condition, and ``sustained`` issues independent nodes.
+     - ``sustained`` (nodes in flight); ``latency``
+   * - R5
+     - An infinite inverse direction makes the tile form ``0 * inf`` or ``-inf + inf`` and
+       report hits that binary32 misses.
+     - high
+     - Such an axis, or one whose ``s * r`` overflows, takes no products in either path.
+       Its slab is unbounded when ``lo <= o <= hi`` and empty otherwise.
+     - ``special``; reference model self-test
+   * - R6
+     - Slot reuse counted only queued entries, so a fifth load reuses generation 0 while
+       a node of generation 0 is still in a tile.
+     - high
+     - Counts for each ``{ray id, generation}`` run until the node's result leaves its
+       port.
+     - ``reuse``; replay protocol model
+   * - R7
+     - MBIST restarts after ``rst_n`` while the TAP holds its instruction. ``rst_n`` during
+       a status read reports a failed SRAM as passed. A drain with result ready held low
+       never ends.
+     - medium
+     - Start on a rising edge of the synchronized start level, status held in
+       ``tck``-domain registers until the next start or ``trst_n``, a bounded drain that
+       discards and reports, asynchronous TAP reset.
+     - ``mbist``
+   * - R8
+     - ``rst_n`` falling just before an edge resets the skid flops while a registered ready
+       is still high, so a port accepts into logic in reset.
+     - medium
+     - Resets synchronized on both edges, ready and result valid from a registered copy of
+       the reset.
+     - ``resets``; four-state reset check
+   * - R9
+     - SRAM timing taken from its typical view plus 10%, while the kit's cells are 1.39 to
+       1.47 times slower at SS, and hold buffers overestimated.
+     - medium
+     - SRAM arcs derated by the kit's TT-to-SS and TT-to-FF ratios, ``rd_out`` registered
+       at the pin edge, one hold buffer budgeted per input.
+     - placed and signed-off timing of the queue, mirror and MBIST paths at SS and FF
+   * - R10
+     - A 10 um fill-bus band without an M6 strap feeds each tile M5 strap from one side,
+       which neither level's drop analysis sees.
+     - high
+     - Signal sub-bands between M6 and M7 straps, an M6 landing on every tile M5 strap at
+       least every 5.4 um, and the tile's own drop analysed with supplies only at those
+       landings.
+     - tile sign-off with the landing points as supply sources; the per-instance drop sum
+   * - S1
+     - A ray load and a node of its slot accepted in the same cycle: with counts raised at
+       acceptance, the count of the load's new generation is above zero, so the load waits
+       for the node and the node waits in dispatch for the load.
+     - high
+     - Counts rise at dispatch, when the generation is stamped, and fall at the result
+       port. A load advances the generation only after all older nodes of its slot have
+       dispatched.
+     - ``order``; replay protocol model, which shows the deadlock with counts raised at
+       acceptance
+   * - S2
+     - A node waits in dispatch for a busy tile when a load of its slot is accepted. With
+       every matching node held, the load waits for the node and the node for the load. A
+       configuration packet does the same to every column.
+     - high
+     - Buffered nodes are marked older or younger than the waiting load or packet. Only
+       younger ones are held, and the load or packet is applied after the older ones have
+       dispatched with the old ray and setting.
+     - ``order``; replay protocol model, which shows the deadlock with all matching nodes
+       held
+   * - S3
+     - One threshold per axis without products: with ``p = 1024``, scale ``2^-15`` and
+       ``o = 1024 + 2^-13``, binary32 gives ``lo <= o`` for ``q_lo <= 5`` and ``hi >= o``
+       for ``q_hi >= 3``, so children (5, 20) and (0, 3) both hit, but any single threshold
+       loses one of them as a final miss.
+     - high
+     - Two thresholds on ``q``, each widened by the rounding bound of ``fl(p + q * s)``. A
+       child inside the band straddles and is re-tested.
+     - ``special``; reference model self-test
+   * - S4
+     - ``t0`` at the smallest ``A``: a node 1 unit wide and 100 units away along x, with a
+       ray direction of about (1, 2^-20, 0), gets ``t0`` near -524,288, so every crossed
+       child straddles and the rate falls to 4 tests in 6 cycles.
+     - medium
+     - ``t0`` is the parent box's latest near plane and the step follows the shortest
+       axis extent. Out-of-range planes saturate conservatively for each bound.
+     - ``special``; reference model self-test
+   * - S5
+     - A synchronized ``fill_rst_n`` keeps the fill stages in reset for two ``fill_clk``
+       edges after the load-store unit leaves reset, so its first fill word is lost.
+     - medium
+     - The fill stages have no reset, since they hold no state.
+     - ``resets``
+   * - S6
+     - ``A = (p - o) * r`` overflows (``o = 0``, ``p = -8``, scale ``2^-3``,
+       ``r = 2^126``) although ``s * r`` does not, and the tile loses all distance
+       information.
+     - high
+     - A node whose ``A`` or ``t0`` is beyond ``2^125`` in magnitude, or whose ``q * s``
+       can overflow, has every non-empty child straddle.
+     - ``special``; reference model self-test
+
+The budget part of the first review also corrected two figures: scan adds about 6% of tile
+area, not 12%, and the spine is about 65 um tall, so a 46.8 um SRAM keeps its halo.
