@@ -329,11 +329,14 @@ Resets
 
 Each clock domain has its own reset, and a reset of one domain leaves the others running.
 
-``rst_n`` is synchronized to ``gclk`` for both edges. The ``gclk`` domain enters reset on
-the second ``gclk`` edge after ``rst_n`` falls and leaves it on the fourth edge after it
-rises, tiles included. ``ray_ready``, ``nodeK_ready`` and ``resultK_valid`` are low from
-the first edge of reset, and rise no earlier than the first edge at which all of the
-domain has left reset. Every node in flight is dropped, and gets no result. Ray slots,
+``rst_n`` is synchronized to ``gclk`` for both edges and must stay low for at least two
+``gclk`` cycles. Edges are counted from the first rising edge of ``gclk`` at which the
+synchronizer samples the new level of ``rst_n`` (edge 1). After ``rst_n`` falls,
+``ray_ready``, every ``nodeK_ready`` and every ``resultK_valid`` are low after edge 3, so edge
+3 is the last at which a transfer can happen. The top's logic is reset at edge 4 and the
+tiles at edge 5. After ``rst_n`` rises, the top's logic runs from edge 4 and the tiles from
+edge 5, and the ready signals are high after edge 4, so the first transfer can happen at
+edge 5. Every node in flight is dropped, and gets no result. Ray slots,
 generations, counts, ``ctrl`` and both SRAM contents are cleared or made invalid, so rays
 must be loaded again. A transfer offered in the first cycle that the ready signals are
 high is accepted.

@@ -1,0 +1,211 @@
+Top-level control
+=================
+
+The top of Denbigh-BTU takes rays and nodes at its ports, dispatches them to the eight
+tiles, counts the nodes in flight for each ray generation and merges the tile and
+re-test results onto the four result channels. It also holds the reset spine and the two
+fill bus stages. The straddle path, the ray mirror and the re-test are described in
+doc/replay.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Instances
+     - Function
+   * - ``btu_ray_input``
+     - 1
+     - ray skid buffer, configuration register, slot generations, ray writes and mirror writes
+   * - ``btu_node_input``
+     - 4, one per column
+     - node skid buffer and dispatch register of column k, feeding tiles k and k+4
+   * - ``btu_inflight_counts``
+     - 1
+     - 64 counts of 7 bits, one per ray id and generation
+   * - ``btu_result_merge``
+     - 4, one per column
+     - holding register per tile, priority merge and output stage of result channel k
+   * - ``btu_skid_buffer``
+     - 5
+     - two-entry buffer whose ``ready`` comes from its occupancy register
+   * - ``btu_reset_sync``
+     - 1
+     - two-flop synchronizer of ``rst_n``, bypassed by ``test_mode``
+   * - ``btu_fill_stage``
+     - 2
+     - 288-bit register on ``fill_clk``
+
+Every wide register (skid entries, dispatch registers, holding and output registers)
+is clocked through its own ``btu_clock_gate``, whose test enable is ``scan_en``. Control
+flops reset synchronously. Data registers have no reset and are qualified by their
+valid flags.
+
+Node dispatch
+-------------
+
+A node accepted on channel k is written into that channel's skid buffer together with a
+two-bit stamp. From the head of the skid buffer it moves into the column's dispatch
+register, where it is stamped with its slot's generation and ``replay_enable`` and its
+in-flight count rises. The dispatch register drives ``in_valid`` of tile k when bit 1 of
+the ray id (the row) is 0 and of tile k+4 when it is 1. The column bits of the ray id are
+not read, because the channel gives the column. A node waits in the dispatch register
+until its tile raises ``in_ready``, and the channel stalls behind it.
+
+Ray loads use the same dispatch register. A ray write enters it only when it is free, so
+the tile sees ray writes and nodes in the order in which they were applied.
+
+Ordering
+--------
+
+The ray input counts the ray items (loads and configuration packets) that it accepts and
+those that it applies, modulo four. A node is stamped with the accepted count, including
+a ray item accepted in the same cycle, so a node and a load accepted together count as
+younger than the load. At most two ray items wait in the ray skid buffer, so a stamp
+is never more than two ahead of the applied count and two bits suffice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Condition
+   * - node moves from its skid buffer into dispatch
+     - its stamp equals the applied count, and the dispatch register is free
+   * - configuration packet is applied
+     - no skid buffer head has a stamp equal to the applied count
+   * - ray load is started
+     - as for a packet, and the count of ``{ray id, generation + 1}`` is zero
+   * - ray load is applied
+     - the mirror has taken the write and the column's dispatch register has taken the ray
+
+The head of each node skid buffer is its oldest entry, so the packet and load conditions
+mean that every node accepted before the ray item has already been stamped. Nodes
+accepted with it or after it wait on every channel until it is applied. A node that is
+held in a dispatch register behind a busy tile has already been stamped, so it never
+blocks a later load of its ray. The load waits for the dispatch register and follows the
+node into the tile.
+
+A started load raises ``mirror_wr_valid`` and the column's ray write together. The two
+may complete in different cycles, and the load is applied, with the generation advanced
+and the skid buffer popped, when both have. A started load cannot be withdrawn, because
+no node can raise the count that it waits on.
+
+The count test uses one registered flag per slot that is set when the count of the
+slot's next generation is zero. When a load advances a slot, the flag is loaded from the
+count of the generation after the new one, so it never describes a generation that the
+slot no longer holds. Counts fall one cycle after the result transfer at the port. Both
+delays only make a load wait longer.
+
+In-flight counts
+----------------
+
+A count rises when a node enters a dispatch register and falls when its result is
+transferred at its result port, so it covers the tiles, the straddle path, the queue, the
+re-test and the result merge. Each count changes by at most one in each direction per
+cycle, because only its own column dispatches and retires nodes of its ray ids. Seven bits
+hold 127 nodes of one ray generation. The counts have no overflow check, so the tile, the
+straddle path, the queue and the result merge together must hold fewer than 128 nodes of
+one slot.
+
+``inflight_empty``, which the memory test waits for, is high when every count is zero and
+the ray skid buffer, every node skid buffer and every dispatch register are empty.
+
+Result merge
+------------
+
+Each column has a holding register for each of its two tiles. A tile's ``res_ready`` is
+high when its holding register is empty or is being emptied, so it depends only on
+registers of the top and on ``rp_valid``. One result a cycle moves from the re-test, from
+tile k's holding register or from tile k+4's, in that order of priority, into the output
+stage. The output stage has a spare register, so the upstream side sees a registered
+``space`` flag and ``resultK_data`` comes straight from flops. The in-flight count of the
+result's ray id and generation falls when ``resultK_valid`` and ``resultK_ready`` are both
+high.
+
+Latency
+-------
+
+Cycle counts are given in rising edges of ``gclk`` after the edge at which the node is
+accepted (edge 0), with no other traffic in the column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register that takes the node or its result
+   * - 0
+     - node skid buffer
+   * - 1
+     - dispatch register
+   * - 2
+     - tile input register
+   * - 14
+     - tile result FIFO (``res_valid`` high after this edge)
+   * - 15
+     - holding register of the result merge
+   * - 16
+     - output stage (``resultK_valid`` high after this edge)
+
+``resultK_valid`` is high from edge 16, and the earliest transfer is at edge 17. The
+merge uses two of the three cycles that the latency budget allows it. A node accepted in
+the same cycle as a load of its slot is stamped one edge later, because the load is
+applied first.
+
+Resets
+------
+
+``rst_n`` passes through the two-flop synchronizer to give the synchronized reset. The
+first spine register, loaded from the synchronized reset and the memory test's discard,
+resets the top's datapath and the replay path. A second spine register, one copy per
+tile, resets the tiles. The memory test engine takes the synchronized reset without the
+discard. A port register, loaded from the synchronized reset, the discard and the first
+spine register, gates ``ray_ready``, every ``nodeK_ready`` and every ``resultK_valid``.
+
+Edges are counted from the first rising edge of ``gclk`` at which the synchronizer samples
+the new level of ``rst_n`` (edge 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - After ``rst_n`` falls
+     - After ``rst_n`` rises
+   * - 2
+     - synchronized reset low
+     - synchronized reset high
+   * - 3
+     - last edge at which a port transfer can happen; ports closed after it; datapath
+       reset asserted
+     - datapath reset released, datapath runs from edge 4
+   * - 4
+     - datapath flops reset; tile reset asserted
+     - tile reset released, tiles run from edge 5; ports open after it
+   * - 5
+     - tile flops reset
+     - first edge at which a port transfer can happen
+
+The ports therefore close one edge before the logic behind them is reset and open one
+edge after the tiles leave reset. ``rst_n`` must stay low for at least two ``gclk`` cycles
+to be seen. With ``test_mode`` high the synchronizer is bypassed and the spine follows
+``rst_n`` directly, so that scan capture controls the reset.
+
+Memory test
+-----------
+
+``ray_ready`` and every ``nodeK_ready`` fall at the edge at which ``mbist_active`` rises,
+without waiting for the port register, so ``inflight_empty`` is final from that edge. Results continue to leave. When the engine
+raises ``mbist_discard``, the port register closes ``resultK_valid`` one edge later, the
+datapath and replay path are reset from the edge after that and the tiles one edge later
+again. Both signals stay high until the next ``rst_n``, so the ``gclk`` domain stays
+closed after the test.
+
+Fill bus and scan
+-----------------
+
+The fill bus passes through two 288-bit registers on ``fill_clk`` with no reset and no
+connection to ``gclk`` logic. ``fill_rst_n`` has no load in the block, because a
+synchronized reset would hold the stages two more ``fill_clk`` edges and lose the first
+word after the load-store unit's reset.
+
+``scan_in[4t+j]`` drives chain j of tile t and ``scan_out[4t+j]`` comes from it. The top's
+own flops and the fill stages are joined to these chains and to ``scan_fill_in`` and
+``scan_fill_out`` in the layout. In the RTL ``scan_fill_out`` is held low.

@@ -1,0 +1,117 @@
+module btu_node_input (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic            port_enable,
+  input  logic            node_valid,
+  output logic            node_ready,
+  input  logic [319:0]    node_data,
+  input  logic [1:0]      node_stamp,
+  input  logic [1:0]      applied_stamp,
+  output logic            head_current,
+  input  logic [3:0][1:0] generation,
+  input  logic            replay_enable,
+  input  logic            ray_write_valid,
+  output logic            ray_write_ready,
+  input  logic [1:0]      ray_write_slot,
+  input  logic [255:0]    ray_write_data,
+  output logic            dispatch_valid,
+  output logic [1:0]      dispatch_slot,
+  output logic [1:0]      dispatch_gen,
+  output logic [1:0]      tile_valid,
+  input  logic [1:0]      tile_ready,
+  output logic            tile_ray,
+  output logic            tile_slot,
+  output logic [1:0]      tile_gen,
+  output logic            tile_replay_enable,
+  output logic [319:0]    tile_data,
+  output logic            empty
+);
+
+  logic         head_valid;
+  logic [321:0] head;
+  logic [1:0]   head_stamp;
+  logic [1:0]   head_slot;
+  logic         node_take;
+  logic         ray_take;
+  logic         held_valid;
+  logic         held_row;
+  logic         held_leave;
+  logic         held_free;
+  logic         held_load;
+  logic         held_clk;
+
+  btu_skid_buffer #(.WIDTH(322)) u_skid (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .in_enable(port_enable),
+    .in_valid (node_valid),
+    .in_ready (node_ready),
+    .in_data  ({node_stamp, node_data}),
+    .out_valid(head_valid),
+    .out_ready(node_take),
+    .out_data (head)
+  );
+
+  // The ray id's column bits are ignored, the channel gives the column. A node
+  // moves on only when every ray item accepted before it has been applied.
+  assign head_stamp = head[321:320];
+  assign head_slot = head[313:312];
+  assign head_current = head_valid & (head_stamp == applied_stamp);
+
+  // dispatch register, shared by the column's two tiles
+  assign held_leave = held_valid & tile_ready[held_row];
+  assign held_free = ~held_valid | held_leave;
+  assign ray_write_ready = held_free;
+
+  // A ray write starts only when no node of the current stamp is left in any
+  // skid buffer, so it never meets node_take in the same cycle.
+  assign ray_take = ray_write_valid & held_free;
+  assign node_take = head_current & held_free;
+  assign held_load = ray_take | node_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      held_valid <= 1'b0;
+    else if (held_load)
+      held_valid <= 1'b1;
+    else if (held_leave)
+      held_valid <= 1'b0;
+  end
+
+  btu_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (held_load),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  // generation and replay_enable are stamped here
+  always_ff @(posedge held_clk) begin
+    tile_ray <= ray_write_valid;
+    if (ray_write_valid) begin
+      held_row <= ray_write_slot[1];
+      tile_slot <= ray_write_slot[0];
+      tile_data[255:0] <= ray_write_data;
+    end else begin
+      held_row <= head_slot[1];
+      tile_slot <= head_slot[0];
+      tile_data[255:0] <= head[255:0];
+    end
+    tile_data[319:256] <= head[319:256];
+    tile_gen <= generation[head_slot];
+    tile_replay_enable <= replay_enable;
+  end
+
+  assign tile_valid[0] = held_valid & ~held_row;
+  assign tile_valid[1] = held_valid & held_row;
+
+  // in-flight count rises with the stamp
+  assign dispatch_valid = node_take;
+  assign dispatch_slot = head_slot;
+  assign dispatch_gen = generation[head_slot];
+
+  assign empty = ~head_valid & ~held_valid;
+
+endmodule

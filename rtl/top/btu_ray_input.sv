@@ -1,0 +1,158 @@
+module btu_ray_input (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             port_enable,
+  input  logic             ray_valid,
+  output logic             ray_ready,
+  input  logic             ray_config,
+  input  logic [3:0]       ray_id,
+  input  logic [255:0]     ray_data,
+  output logic [1:0]       node_stamp,
+  output logic [1:0]       applied_stamp,
+  input  logic [3:0]       node_head_current,
+  input  logic [63:0]      count_zero,
+  output logic [15:0][1:0] generation,
+  output logic             replay_enable,
+  output logic [3:0]       ray_write_valid,
+  input  logic [3:0]       ray_write_ready,
+  output logic [1:0]       ray_write_slot,
+  output logic [255:0]     ray_write_data,
+  output logic             mirror_wr_valid,
+  input  logic             mirror_wr_ready,
+  output logic [5:0]       mirror_wr_addr,
+  output logic [255:0]     mirror_wr_data,
+  output logic             empty
+);
+
+  logic         push;
+  logic [1:0]   accept_stamp;
+  logic         head_valid;
+  logic [260:0] head;
+  logic         head_config;
+  logic [3:0]   head_id;
+  logic [1:0]   head_column;
+  logic [1:0]   head_generation;
+  logic [1:0]   load_generation;
+  logic         older_done;
+  logic         load_go;
+  logic         mirror_done;
+  logic         tile_done;
+  logic         mirror_fire;
+  logic         tile_fire;
+  logic         apply_load;
+  logic         apply_config;
+  logic         apply;
+  logic [15:0]  next_free;
+
+  btu_skid_buffer #(.WIDTH(261)) u_skid (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .scan_en  (scan_en),
+    .in_enable(port_enable),
+    .in_valid (ray_valid),
+    .in_ready (ray_ready),
+    .in_data  ({ray_config, ray_id, ray_data}),
+    .out_valid(head_valid),
+    .out_ready(apply),
+    .out_data (head)
+  );
+
+  assign push = ray_valid & ray_ready;
+  assign empty = ~head_valid;
+
+  // acceptance order against the node channels
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_stamp <= 2'd0;
+      applied_stamp <= 2'd0;
+    end else begin
+      if (push)
+        accept_stamp <= accept_stamp + 2'd1;
+      if (apply)
+        applied_stamp <= applied_stamp + 2'd1;
+    end
+  end
+
+  // a node accepted in the same cycle as a ray item counts as younger
+  assign node_stamp = accept_stamp + 2'(push);
+
+  // head decode
+  assign head_config = head[260];
+  assign head_id = head[259:256];
+  assign head_column = head_id[3:2];
+  assign head_generation = generation[head_id];
+  assign load_generation = head_generation + 2'd1;
+  assign older_done = ~|node_head_current;
+
+  // A load starts only when the count of the generation it takes is zero. Once
+  // started it cannot be withdrawn, because that count only falls while it waits.
+  assign load_go = head_valid & ~head_config & older_done & next_free[head_id];
+
+  assign mirror_wr_valid = load_go & ~mirror_done;
+  assign mirror_wr_addr = {head_id, load_generation};
+  assign mirror_wr_data = head[255:0];
+  assign mirror_fire = mirror_wr_valid & mirror_wr_ready;
+
+  for (genvar column = 0; column < 4; column++) begin : g_write
+    assign ray_write_valid[column] = load_go & ~tile_done & (head_column == 2'(column));
+  end
+
+  assign ray_write_slot = head_id[1:0];
+  assign ray_write_data = head[255:0];
+  assign tile_fire = load_go & ~tile_done & ray_write_ready[head_column];
+
+  assign apply_load = load_go & (mirror_done | mirror_wr_ready) & (tile_done | ray_write_ready[head_column]);
+  assign apply_config = head_valid & head_config & older_done;
+  assign apply = apply_load | apply_config;
+
+  // the mirror and the tile may take the ray in different cycles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mirror_done <= 1'b0;
+      tile_done <= 1'b0;
+    end else if (apply) begin
+      mirror_done <= 1'b0;
+      tile_done <= 1'b0;
+    end else begin
+      if (mirror_fire)
+        mirror_done <= 1'b1;
+      if (tile_fire)
+        tile_done <= 1'b1;
+    end
+  end
+
+  // slot generations
+  for (genvar id = 0; id < 16; id++) begin : g_slot
+    logic applying;
+
+    assign applying = apply_load & (head_id == 4'(id));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        generation[id] <= 2'd0;
+      else if (applying)
+        generation[id] <= generation[id] + 2'd1;
+    end
+
+    // The flag is set for the generation the slot holds after this edge, so it
+    // is never stale when a load advances the slot.
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        next_free[id] <= 1'b1;
+      else if (applying)
+        next_free[id] <= count_zero[{4'(id), generation[id] + 2'd2}];
+      else
+        next_free[id] <= count_zero[{4'(id), generation[id] + 2'd1}];
+    end
+  end
+
+  // configuration registers
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      replay_enable <= 1'b1;
+    else if (apply_config && head[7:0] == 8'h00)
+      replay_enable <= head[32];
+  end
+
+endmodule
