@@ -195,7 +195,7 @@ twelve bits are ``d`` and whose lower twenty bits are zero (sign, exponent and t
 mantissa bits). For a child that hits, the value is never greater than the binary32 entry
 distance of the reference test below. For a child that the reference test decides, the
 code is the largest one with that property. For a child that misses, ``d`` is ``12'h7F8``
-(positive infinity).
+(positive infinity). An entry distance of -0 has the code ``12'h000``.
 
 Configuration packet (``ray_data`` when ``ray_config`` is high; ``ray_id`` is ignored)
 
@@ -236,7 +236,9 @@ in the tiles decides a child only where its directed rounding proves the same ve
 reference test's exactly when ``replay_enable`` is 1.
 
 Every operation rounds to nearest, ties to even. Subnormal inputs and results are read and
-written as zero of the same sign. Exponent fields 0 and 255 are read as 1 and 254. For
+written as zero of the same sign. A result counts as subnormal when its correctly rounded value with
+gradual underflow is below 2^-126 in magnitude, so a result that rounds up to 2^-126 is
+kept. Exponent fields 0 and 255 are read as 1 and 254. For
 each axis with scale ``s``, origin ``o`` and inverse direction ``r``:
 
 1. ``lo = fl(p + fl(q_lo * s))`` and ``hi = fl(p + fl(q_hi * s))``.

@@ -141,7 +141,8 @@ Tile interface
    * - ``str_valid``, ``str_ready``
      - out, in
      - 1 each
-     - straddle entry handshake
+     - straddle entry handshake; ``str_ready`` comes from registers of the top and is high in
+       at most every other cycle
    * - ``str_data``
      - out
      - 256
