@@ -1,0 +1,143 @@
+Design checks
+=============
+
+Besides sign-off, Denbigh-BTU is held to three checks of its own: a four-state reset
+simulation of the block, a scan shift simulation through every chain of the placed
+netlists, and a count of SLVT cells against the specification's limit of 35%. Each is a
+make target in ``tests/checks.mk``. A target passes only when its last step finds the
+closing PASS line that it expects, so a simulation that stops early, a missing netlist or
+a line that cannot be read fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Design
+     - Passes when
+   * - ``check-reset``
+     - RTL of ``btu_top`` with the SRAM model and the PDK's clock gate model
+     - no control output is unknown after reset, and each holds the level of the Resets
+       section of Denbigh-BTU interface
+   * - ``check-reset-gates``
+     - synthesized ``btu_top`` and ``btu_tile`` netlists
+     - as ``check-reset``
+   * - ``check-scan-tile``
+     - placed ``btu_tile`` netlist
+     - every chain is traced from ``scan_in[k]`` to ``scan_out[k]``, holds at most 2,000
+       flops, and shifts a stream out with the traced length and polarity
+   * - ``check-scan-top``
+     - placed ``btu_top`` netlist with the placed tile inside every tile instance
+     - as ``check-scan-tile``, for ``scan_in[31:0]`` and ``scan_fill_in``
+   * - ``check-slvt``
+     - placed tile, placed top, and the two together
+     - SLVT cells are at most 35% of the standard cells in each
+
+Netlists run with the PDK's cell models and without timing. The PDK models RVT cells only,
+so the targets write LVT and SLVT copies of them under ``build/checks/cells``, renamed to
+their flavour and without the primitives that the RVT files define. The netlist paths are
+make variables (``CHECK_TILE_SYNTH``, ``CHECK_TOP_SYNTH``, ``CHECK_TILE_LAYOUT`` and
+``CHECK_TOP_LAYOUT``, the last two without their extension) and can point at another
+stage's netlist.
+
+Four-state reset
+----------------
+
+The testbench ``tests/reset/btu_reset_tb.sv`` starts every register of ``btu_top``
+unknown and drives every input to a known level from time zero: valid inputs low, result
+ready inputs high, ``test_mode`` and ``scan_en`` low, and a fixed word on ``fill_in``. It
+pulses ``trst_n`` low for 5 ns, holds ``rst_n`` low for 16 ``gclk`` cycles after that and
+then releases it. ``gclk`` runs at 1.06 GHz, ``fill_clk`` at 1.0 GHz and ``tck`` at
+50 MHz, each from its own phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Checked
+     - Expected
+   * - ``ray_ready``, ``node0_ready`` to ``node3_ready``
+     - last cycle of reset, then 24 cycles from the sixth edge after release
+     - low in reset, high after it
+   * - ``result0_valid`` to ``result3_valid``
+     - as above
+     - low
+   * - ``tdo``, ``scan_out``, ``scan_fill_out``
+     - as above
+     - known
+   * - ``fill_out``
+     - every falling edge of ``fill_clk`` from the fourth rising edge
+     - equal to the ``fill_in`` word
+
+The fill stages have no reset, so ``fill_out`` is judged only after ``fill_in`` has been
+known for two ``fill_clk`` edges. ``fill_rst_n`` rises during the run and must change
+nothing. The closing line is ``reset check PASS`` with the number of checks, or
+``reset check FAIL``.
+
+The gate-level target runs the same testbench on the synthesized top, with the
+synthesized tile inside every tile instance. Scan outputs are tied low there, as in the
+RTL. A placed netlist drives them from the last flop of each chain, which may hold no
+reset, so the placed netlists are left to the scan check.
+
+Scan shift
+----------
+
+``tests/scan/scan_chains.py`` reads the placed netlist, and for the top the tile netlist
+too, and traces each chain from its input port. From a net it follows buffers, inverters,
+assignments and the ports of a tile instance to the next scan flop's ``SI`` pin or to the
+matching output port (``scan_in[k]`` to ``scan_out[k]``, ``scan_fill_in`` to
+``scan_fill_out``). Every SDFH flop counts one inversion, because it has only ``QN``, and
+every inverter on the path counts another. The trace fails when a net reaches no scan
+load, or more than one, and the script then fails when a chain ends on the wrong port,
+holds more than 2,000 flops, shares a flop with another chain, or when some scan flop is
+on no chain.
+
+From the trace the script writes a testbench that holds ``scan_en`` high (and, at the top,
+``test_mode`` high, ``rst_n`` and ``fill_rst_n`` high and ``trst_n`` low), clocks ``gclk``
+and ``fill_clk`` together at 100 MHz, and drives a different 32-bit LFSR stream into every
+chain for the longest chain's length plus 64 cycles. A bit driven before edge t must leave
+the chain after edge t plus its length, inverted when the chain inverts. Every compared
+bit must match and be known. Clock gates pass the clock because ``scan_en`` drives their
+test enable. The closing line is ``scan check PASS`` with the number of chains and bits
+compared. The shift runs even when a length rule fails, and the target then fails after
+it.
+
+SLVT share
+----------
+
+``scripts/slvt_share.py`` counts the standard-cell instances of a netlist by the suffix
+of their names (``_R``, ``_L`` and ``_SL`` for RVT, LVT and SLVT), through every module
+that the given netlists define, so the top and tile netlists together count the whole
+block. Tap, filler and decap cells are counted and also listed apart. Instances of
+modules that the netlists do not define, the SRAMs and tile boxes, are listed and not
+counted. The script fails when SLVT cells are above 35% of the counted cells, and prints
+their share of logic cells alone for comparison.
+
+Failing inputs
+--------------
+
+Each check was run on a deliberately broken copy of its input, and each failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Broken input
+     - Result
+   * - reset, RTL
+     - copy of ``btu_top`` whose ``node2_ready`` comes from an unreset flop
+     - ``node2_ready is x ... expected 0``, ``reset check FAIL: 1 of 390 checks failed``
+   * - reset, gates
+     - copy of the synthesized top with ``node2_ready`` gated by an unreset toggling flop
+     - ``reset check FAIL: 24 of 390 checks failed``
+   * - scan, trace
+     - copy of the placed top with one ``SI`` pin tied low
+     - ``chain from scan_fill_in forks or ends after 551 flops ... reaches nothing``
+   * - scan, shift
+     - copy of the placed tile with one flop's ``SE`` tied low
+     - ``scan check FAIL: 64 of 259 bits wrong, 64 unknown``
+   * - scan, shift
+     - tile testbench with the polarity of every chain inverted
+     - ``scan check FAIL: 259 of 259 bits wrong``
+   * - SLVT
+     - copy of the placed top with every cell renamed to ``_SL``
+     - ``slvt: FAIL, SLVT is 100.00% of cells, above 35%``

@@ -1,0 +1,75 @@
+CHECKS := build/checks
+CHECK_TILE_SYNTH ?= build/btu_tile/synth/btu_tile.v
+CHECK_TOP_SYNTH ?= build/btu_top/synth/btu_top.v
+CHECK_TILE_LAYOUT ?= build/btu_tile/layout/place
+CHECK_TOP_LAYOUT ?= build/btu_top/layout/place
+CHECK_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAM_MODELS := sim/btu_sram_fault_pkg.sv sim/fakeram7_64x256.sv
+
+.PHONY: check-reset check-reset-gates check-scan-tile check-scan-top check-slvt
+
+# cell models
+# The kit models RVT cells only. LVT and SLVT cells get renamed copies, without the
+# primitives that the RVT files already define.
+CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
+CELL_SOURCES := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v
+CELL_COPIES := $(foreach flavour,LVT SLVT,$(patsubst $(CELL_MODEL_DIR)/%,$(CHECKS)/cells/$(flavour)/%,$(CELL_SOURCES)))
+CELL_MODELS := $(CELL_SOURCES) $(CELL_COPIES)
+CELL_LIBRARIES = $(foreach model,$(CELL_MODELS),$(SIM_LIBRARY) $(model))
+
+$(CHECKS)/cells/LVT/%.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' $< | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $@
+
+$(CHECKS)/cells/SLVT/%.v: $(CELL_MODEL_DIR)/%.v
+	@mkdir -p $(@D)
+	awk '/^primitive/ { skip = 1 } !skip { print } /^endprimitive/ { skip = 0 }' $< | sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' > $@
+
+# four-state reset
+check-reset: $(CHECK_DESIGN_FILES) $(SRAM_MODELS) tests/reset/btu_reset_tb.sv $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/reset
+	$(SIM) $(SIM_OPTIONS) $(CHECK_DESIGN_FILES) $(SIM_FILES) tests/reset/files.f $(CELL_LIBRARIES) \
+	  $(SIM_TOP) btu_reset_tb 2>&1 | tee $(CHECKS)/reset/rtl.log
+	grep -q '^reset check PASS' $(CHECKS)/reset/rtl.log
+
+check-reset-gates: $(CHECK_TOP_SYNTH) $(CHECK_TILE_SYNTH) $(SRAM_MODELS) tests/reset/btu_reset_tb.sv $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/reset
+	$(SIM) $(SIM_OPTIONS) $(SIM_GATES) $(CHECK_TOP_SYNTH) $(CHECK_TILE_SYNTH) $(SIM_FILES) tests/reset/files.f \
+	  $(CELL_LIBRARIES) $(SIM_TOP) btu_reset_tb 2>&1 | tee $(CHECKS)/reset/gates.log
+	grep -q '^reset check PASS' $(CHECKS)/reset/gates.log
+
+# scan shift through every chain
+# Chains are traced in the placed netlist, and the testbench written from the trace
+# shifts a pseudo-random stream through each and compares what comes out. The shift
+# runs even when a chain breaks a length rule, and the target then still fails.
+check-scan-tile: $(CHECK_TILE_LAYOUT).odb tests/scan/scan_chains.py $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/scan/tile
+	rm -f $(CHECKS)/scan/tile/btu_scan_tb.sv
+	status=0; \
+	python3 tests/scan/scan_chains.py $(CHECK_TILE_LAYOUT).v --top btu_tile --clock clk \
+	  --set scan_en=1 --set rst_n=1 --max-length 2000 --testbench $(CHECKS)/scan/tile/btu_scan_tb.sv || status=1; \
+	$(SIM) $(SIM_OPTIONS) $(SIM_GATES) $(CHECK_TILE_LAYOUT).v $(CELL_LIBRARIES) \
+	  $(CHECKS)/scan/tile/btu_scan_tb.sv $(SIM_TOP) btu_scan_tb 2>&1 | tee $(CHECKS)/scan/tile/sim.log || status=1; \
+	grep -q '^scan check PASS' $(CHECKS)/scan/tile/sim.log || status=1; \
+	exit $$status
+
+# The TAP stays in reset and test_mode holds the reset synchronizers transparent.
+check-scan-top: $(CHECK_TOP_LAYOUT).odb $(CHECK_TILE_LAYOUT).odb $(SRAM_MODELS) tests/scan/scan_chains.py $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/scan/top
+	rm -f $(CHECKS)/scan/top/btu_scan_tb.sv
+	status=0; \
+	python3 tests/scan/scan_chains.py $(CHECK_TOP_LAYOUT).v $(CHECK_TILE_LAYOUT).v --top btu_top \
+	  --clock gclk --clock fill_clk --set scan_en=1 --set test_mode=1 --set rst_n=1 --set fill_rst_n=1 \
+	  --max-length 2000 --testbench $(CHECKS)/scan/top/btu_scan_tb.sv || status=1; \
+	$(SIM) $(SIM_OPTIONS) $(SIM_GATES) $(CHECK_TOP_LAYOUT).v $(CHECK_TILE_LAYOUT).v $(SRAM_MODELS) $(CELL_LIBRARIES) \
+	  $(CHECKS)/scan/top/btu_scan_tb.sv $(SIM_TOP) btu_scan_tb 2>&1 | tee $(CHECKS)/scan/top/sim.log || status=1; \
+	grep -q '^scan check PASS' $(CHECKS)/scan/top/sim.log || status=1; \
+	exit $$status
+
+# SLVT share of the tile, of the top's own cells and of the whole block
+check-slvt: $(CHECK_TILE_LAYOUT).odb $(CHECK_TOP_LAYOUT).odb scripts/slvt_share.py
+	status=0; \
+	python3 scripts/slvt_share.py $(CHECK_TILE_LAYOUT).v --top btu_tile || status=1; \
+	python3 scripts/slvt_share.py $(CHECK_TOP_LAYOUT).v --top btu_top || status=1; \
+	python3 scripts/slvt_share.py $(CHECK_TOP_LAYOUT).v $(CHECK_TILE_LAYOUT).v --top btu_top || status=1; \
+	exit $$status
