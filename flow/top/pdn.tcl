@@ -1,0 +1,55 @@
+source flow/common/libraries.tcl
+read_db $env(PREVIOUS)
+source flow/common/constraints.tcl
+
+# M8 and M9 have no resistance in the platform, so the grid analysis gets the
+# extraction rules' values for them
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# rails follow the spine's rows on M1 and M2 and rise on M5 straps. M6 crosses every
+# tile M5 strap at least every 5.4 um and leaves sub-bands of about 2.4 um between its
+# straps for the node, result and fill buses. M7 rises to the M8 and M9 mesh, which
+# the bumps feed.
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+# pdngen's default V6 arrays break the cut spacing rule, so the cuts get a wider pitch
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+# the same for V8, whose default arrays fail the layout's wire check
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# tiles
+# the top's M6 straps land on the tile's M5 supply pins, which are its only feed.
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells btu_tile
+add_pdn_connect -grid tile -layers {M5 M6}
+
+# srams
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {2.16 2.16 2.16 2.16}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# the nets have no ports, because the bumps feed them at points on M9.
+foreach net {VDD VSS} {
+    check_power_grid -net $net -floorplanning -dont_require_terminals -error_file $env(BUILD)/pdn_$net.rpt
+}
+
+write_db $env(BUILD)/pdn.odb
+write_def $env(BUILD)/pdn.def
