@@ -193,9 +193,10 @@ Result (``resultK_data``)
 The entry distance is a 12-bit code ``d``. Its value is the binary32 number whose upper
 twelve bits are ``d`` and whose lower twenty bits are zero (sign, exponent and three
 mantissa bits). For a child that hits, the value is never greater than the binary32 entry
-distance of the reference test below. For a child that the reference test decides, the
-code is the largest one with that property. For a child that misses, ``d`` is ``12'h7F8``
-(positive infinity). An entry distance of -0 has the code ``12'h000``.
+distance of the reference test below. For a straddling child that the binary32 re-test
+decides, the code is the largest one with that property. A zero entry distance of either
+sign has the code ``12'h000``, and no other code with a zero exponent field is produced. For a child that misses, ``d`` is ``12'h7F8``
+(positive infinity).
 
 Configuration packet (``ray_data`` when ``ray_config`` is high; ``ray_id`` is ignored)
 

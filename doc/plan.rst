@@ -76,13 +76,20 @@ The reduced datapath works relative to a per-node reference distance ``t0`` and 
   infinity, so that each bound still holds.
 
 An axis without products (infinite ``r``, or an overflowing ``s * r``) takes no plane
-products. The tile bounds the rounding of ``fl(p + q * s)`` by half a unit in the last place
-of ``P`` and turns the test ``lo <= o <= hi`` into two integer thresholds on ``q``, each
-widened by that bound. An axis whose verdict falls inside the widened band is unbounded for
+products. The tile bounds the rounding of ``fl(p + q * s)`` by ``max(ulp(P)/2, 2^-126)``,
+because a subnormal sum is flushed to zero, and turns the test ``lo <= o <= hi`` into two
+integer thresholds on ``q``, each widened by that bound. An axis whose verdict falls inside the widened band is unbounded for
 the outward interval and empty for the inward one, so the child straddles.
 
-A node whose ``A`` or ``t0`` is beyond ``2^125`` in magnitude, or whose ``q * s`` can
-overflow, has every non-empty child straddle. An empty child always misses.
+A node whose ``A`` or ``t0`` is beyond ``2^125`` in magnitude, whose ``|p| + 255 * s`` reaches
+``2^125`` on any axis, whose ``q * s`` can overflow, or whose inverse direction is zero after
+flushing on an axis, has every non-empty child straddle. An empty child always misses.
+
+The step ``delta`` comes from the axis with the smallest ``|B|``. ``A`` is rounded to nearest
+with at least a 24-bit significand, and ``t_min`` and ``t_max`` are rounded directly to
+``delta``. The reference model states ``E`` from exponents alone as
+``2^-21 * (2^(eP+1) * 2^(er+1) + 2^(eA+1) + 2^(eB+9)) + 2^-123 * (2^(er+1) + 1)``, rounded up
+to a power of two, where ``eX`` is the unbiased exponent of ``X``.
 
 The entry distance of a child that the tile decides as a hit is ``t0`` plus its outward
 entry, converted to the 12-bit code and rounded down. The binary32 re-test gives the
