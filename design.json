@@ -49,6 +49,8 @@
     "files": ["sim/btu_sram_fault_pkg.sv", "sim/fakeram7_64x256.sv",
               "tb/btu_ref_pkg.sv", "tb/btu_stimulus_pkg.sv", "tb/btu_tb.sv"],
     "inc": [],
+    "data": [],
+    "timescale": "1ns/1ps",
     "plusargs": ["+test=sustained", "+test=latency", "+test=virus", "+test=order", "+test=straddle",
                  "+test=special", "+test=reuse", "+test=mbist", "+test=resets", "+test=backpressure",
                  "+test=config"]

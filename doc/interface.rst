@@ -351,7 +351,8 @@ later, like any other.
 
 ``trst_n`` resets the TAP controller to Test-Logic-Reset asynchronously, with its
 instruction register at IDCODE, and clears the MBIST start level and the held MBIST
-status. ``trst_n`` must be pulsed at power-up, because a TMS reset leaves the start level
+status. A run that is going when ``trst_n`` arrives finishes, but its status is not
+captured, so the held status reads zero until the next start. ``trst_n`` must be pulsed at power-up, because a TMS reset leaves the start level
 as it is.
 
 Test access port
@@ -408,7 +409,8 @@ pins, so it has no boundary-scan register, and EXTEST and SAMPLE/PRELOAD select 
 MBIST
 -----
 
-A rising edge of the start level, synchronized to ``gclk``, starts MBIST. The start level
+A rising edge of the start level, synchronized to ``gclk``, starts MBIST. ``ray_ready`` and every
+``nodeK_ready`` are low from the fourth ``gclk`` edge after the start level rises. The start level
 must be written low and then high again to start another run, and a start level that is
 already high when ``rst_n`` ends starts nothing. On entry ``ray_ready`` and every
 ``nodeK_ready`` fall. Work in flight may finish for 256 cycles, after which what remains is
