@@ -54,14 +54,15 @@ at most
 ``E = 2^-21 * (P * |r| + max(|A|, |A + 255 * B|)) + 2^-123 * (|r| + 1)``
 
 where ``P = |p| + 255 * s``. The first term covers the three roundings of the reference
-test and the rounding of ``A``. The second covers flushed subnormals. The tile uses a power
-of two at least as large as ``E``, taken from exponents alone.
+test and the rounding of ``A``. The second covers flushed subnormals. The tile uses a bound at
+least as large as ``E``, taken from the exponents and the top three mantissa bits.
 
 The reduced datapath works relative to a per-node reference distance ``t0`` and a step
 ``delta``:
 
-* ``delta = 2^(m - PLANE_BITS)``, where ``2^m`` is the smallest power of two at least
-  ``256 * |B|`` over the axes that take products. The window therefore holds the node's
+* ``delta = 2^(m - PLANE_BITS)`` with ``m = e_min + 9``, where ``e_min`` is the smallest
+  unbiased exponent of ``B`` over the axes that take products, so ``2^m`` is at least
+  ``256 * |B|`` on that axis. The window therefore holds the node's
   shortest extent in about ``2^PLANE_BITS`` steps.
 * ``t0`` is the parent box's latest near plane, ``max`` over the axes that take products of
   ``A`` (positive ``r``) or ``A + 255 * B`` (negative ``r``), rounded down to a multiple of
@@ -92,7 +93,8 @@ with at least a 24-bit significand, and ``t_min`` and ``t_max`` are rounded dire
 to a power of two, where ``eX`` is the unbiased exponent of ``X``.
 
 The entry distance of a child that the tile decides as a hit is ``t0`` plus its outward
-entry, converted to the 12-bit code and rounded down. The binary32 re-test gives the
+entry, converted to the 12-bit code and rounded down. Where that sum is not positive, the
+code of ``t_min`` rounded down is given instead. The binary32 re-test gives the
 largest code not above its exact entry distance.
 
 Tile interface
@@ -154,6 +156,9 @@ Tile interface
      - out
      - 256
      - straddle entry
+
+A node's ray slot is ray-id bit 0 (``in_data[312]``). A node accepted at the edge where
+``rst_n`` is first sampled low is dropped, and a result transferred at that edge is delivered.
 
 A node whose children all resolve gives one tile result. A node with straddling children
 gives no tile result. It gives one straddle entry for each straddling child, back to back
