@@ -8,3 +8,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] btu_top_io.sdc]
+
+# scan outputs
+# the tester reads scan_out only while shifting, which the shift mode times at 10 ns.
+# Here they carry the last flop of each chain, so only their hold check is kept.
+set_false_path -setup -to [get_ports scan_out*]

@@ -8,12 +8,18 @@ SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 TILE_LEF := $(TILE)/abstract/btu_tile.lef
 TILE_LIB_SS := $(TILE)/abstract/btu_tile_SS.lib
+TILE_LIB_FF := $(TILE)/abstract/btu_tile_FF.lib
+TILE_GDS := $(TILE)/layout/final.gds
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # every layout stage of the top reads the slow corner with both macros
 TOP_LAYOUT_ENV = LIB_FILES="$(LIB_SS) $(SRAM_LIB) $(TILE_LIB_SS)" MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" \
   SDC=$(TOP_FLOW_SDC)
+# from the clock tree on, hold is repaired at the fast corner
+TOP_CORNER_ENV = $(TOP_LAYOUT_ENV) FAST_LIB_FILES="$(LIB_FF) $(SRAM_LIB) $(TILE_LIB_FF)"
 
-.PHONY: synth-top floorplan-top pdn-top place-top timing-top early-top check-floorplan picture bump-sources
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top finish-top gds-top timing-top early-top \
+  check-floorplan picture bump-sources
 
 # top synthesis
 # The tiles and SRAMs are black boxes, timed by their own views.
@@ -53,6 +59,42 @@ $(TOP)/layout/place.odb: $(TOP)/layout/pdn.odb $(TOP)/layout/place.sha
 
 $(TOP)/layout/place.def $(TOP)/layout/place.v: $(TOP)/layout/place.odb
 
+cts-top: $(TOP)/layout/cts.odb
+route-top: $(TOP)/layout/route.odb
+finish-top: $(TOP)/layout/final.def
+gds-top: $(TOP)/layout/final.gds
+
+$(TOP)/layout/cts.sha: flow/top/cts.tcl flow/top/corners.tcl $(FLOW_COMMON) $(TOP_SDC) $(TILE_LIB_FF) FORCE
+	$(stamp)
+
+$(TOP)/layout/cts.odb: $(TOP)/layout/place.odb $(TOP)/layout/cts.sha
+	BUILD=$(@D) PREVIOUS=$< $(TOP_CORNER_ENV) $(PNR) flow/top/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+$(TOP)/layout/route.sha: flow/top/route.tcl flow/top/corners.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(TOP)/layout/route.odb: $(TOP)/layout/cts.odb $(TOP)/layout/route.sha
+	BUILD=$(@D) PREVIOUS=$< $(TOP_CORNER_ENV) $(PNR) flow/top/route.tcl 2>&1 | tee $(@D)/route.log
+
+$(TOP)/layout/route.def: $(TOP)/layout/route.odb
+
+$(TOP)/layout/finish.sha: flow/top/finish.tcl flow/top/corners.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(TOP)/layout/final.def: $(TOP)/layout/route.odb $(TOP)/layout/finish.sha
+	BUILD=$(@D) PREVIOUS=$< $(TOP_CORNER_ENV) $(PNR) flow/top/finish.tcl 2>&1 | tee $(@D)/finish.log
+
+$(TOP)/layout/final.odb $(TOP)/layout/final.v $(TOP)/layout/final.spef: $(TOP)/layout/final.def
+
+# GDS
+# KLayout streams the final DEF with the platform's layer map and takes each cell from
+# its own GDS, so cells stay instances. The kit has no layout of the SRAM, which stays a
+# black box.
+$(TOP)/layout/final.gds: $(TOP)/layout/final.def flow/top/gds.py $(TILE_GDS)
+	DESIGN=btu_top DEF=$< OUT=$@ TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  LEF_FILES="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(TILE_LEF)" GDS_FILES="$(CELL_GDS) $(TILE_GDS)" \
+	  ALLOW_EMPTY=fakeram7_64x256 klayout -zz -r flow/top/gds.py
+
 # placed timing in each sign-off mode, slow corner
 timing-top: $(foreach mode,$(TOP_MODES),$(TOP)/timing/$(mode).rpt)
 
@@ -78,13 +120,18 @@ check-floorplan: $(TILE)/layout/place.odb $(TOP)/layout/place.odb scripts/check_
 	  $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check/top.log
 
 # layout pictures, drawn by OpenROAD from the placed DEFs
-picture: build/pictures/btu_tile.png build/pictures/btu_top.png
+picture: build/pictures/btu_tile.png build/pictures/btu_top.png build/pictures/btu_top_routed.png
 
 build/pictures/btu_tile.png: $(TILE)/layout/place.def scripts/picture.tcl
 	@mkdir -p $(@D)
 	DEF=$< IMAGE=$@ MACRO_LEFS="" QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
 
 build/pictures/btu_top.png: $(TOP)/layout/place.def scripts/picture.tcl
+	@mkdir -p $(@D)
+	DEF=$< IMAGE=$@ MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/picture.tcl
+
+build/pictures/btu_top_routed.png: $(TOP)/layout/final.def scripts/picture.tcl
 	@mkdir -p $(@D)
 	DEF=$< IMAGE=$@ MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl

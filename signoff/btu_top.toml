@@ -4,11 +4,12 @@ patience = 2
 
 [vars]
 tile = "build/btu_tile"
+top = "build/btu_top"
 
 [files]
-synth = "build/btu_top/synth/btu_top.v"
-def = "build/btu_top/layout/final.def"
-gds = "build/btu_top/layout/final.gds"
+synth = "$top/synth/btu_top.v"
+def = "$top/layout/final.def"
+gds = "$top/layout/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,141 @@
+Top back end
+============
+
+The top ``btu_top`` is taken from its placed database to GDS in three stages: clock tree,
+routing and finish. Each stage reads the database of the stage before it and writes its
+own, with a DEF of the same state. The tiles and SRAMs enter as abstracts, a LEF and one
+Liberty view per corner. Setup is repaired at SS and hold at FF, in one session with both
+corners loaded. The tools that run each step are listed in ``tools/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Make target
+     - Script
+     - Writes (under ``build/btu_top/layout/``)
+   * - clock tree, repair and detailed placement
+     - ``cts-top``
+     - ``flow/top/cts.tcl``
+     - ``cts.odb``, ``.def``, ``cts_setup.rpt``, ``cts_hold.rpt``
+   * - global route, repair and detailed route
+     - ``route-top``
+     - ``flow/top/route.tcl``
+     - ``global_route.odb``, ``route.odb``, ``route.def``, ``congestion.rpt``, ``route_drc.rpt``
+   * - fill, final views and parasitics
+     - ``finish-top``
+     - ``flow/top/finish.tcl``
+     - ``final.odb``, ``final.def``, ``final.v``, ``final.spef``, ``final_setup.rpt``, ``final_hold.rpt``
+   * - GDS
+     - ``gds-top``
+     - ``flow/top/gds.py``
+     - ``final.gds``
+
+``build/pictures/btu_top_routed.png`` (make ``picture``) is drawn from ``final.def``.
+
+Outline
+-------
+
+The floorplan takes the tile's size from its LEF, as described in doc/floorplan.rst. With
+the present tile of 116.208 x 116.640 um the die is 486.432 x 307.800 um, with the spine's
+rows from 123.12 to 184.68 um. The outline follows every change of the tile, and the bump
+feed points of the sign-off configuration are written again from it (make
+``bump-sources``).
+
+Clock tree
+----------
+
+``gclk``, ``fill_clk`` and ``tck`` each get a tree of LVT buffers (``BUFx4`` to
+``BUFx12f``), with at most 24 sinks and 40 um to a leaf cluster. The skew of the top's
+own tree is bounded to 40 ps, so that the tile's tree fits beside it within the
+specification's 100 ps over the registers of both levels. Clock wires are estimated on M5,
+on which the tree routes, and the clock routes on M4 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reason
+   * - The SRAM clock pins are cut before the tree is built, and each is joined after it to
+       the ungated leaf net whose registers lie nearest to it.
+     - The tree builder would put the SRAMs on one macro tree with the tiles and clock them
+       well ahead of the registers that drive their inputs.
+   * - The tile clock pins are balanced against the tile's insertion delay, which the stage
+       reads from the ``max_clock_tree_path`` arc of the tile's slow view.
+     - The tile's registers, not its clock pin, must line up with the top's registers.
+   * - The constraints are read again after the tree, with ``::clock_tree_built`` set.
+     - The port budgets count from the mean clock arrival at the registers, which exists
+       only once the tree stands.
+
+Setup is then repaired at SS with a margin of 10 ps, and hold at FF with a margin of
+10 ps. The SRAM inputs need about 50 ps of hold at every corner, which the repair meets with
+buffers beside the SRAM pins.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7. Supplies own M8 and M9. Global routing
+runs at a capacity adjustment of 0.25 on every layer and stops the stage on congestion.
+Setup and hold are then repaired on the global routes without design repair, because that
+repair buffers every net that crosses a tile for edge rate, which no limit asks for. The
+stage stops before the detailed route when setup misses by more than a tenth of the period
+(``ROUTE_SETUP_FLOOR`` in ps overrides that bound). The routed database and DEF are written
+before any extraction, which would drop the router's patches.
+
+Finish
+------
+
+Filler cells close the rows. Decap cells are not used after routing, because they can break
+spacing to the wires. Every supply pin is checked for a net, and the final database, DEF
+and netlist are written before parasitics are extracted with the platform's rules. The GDS
+is streamed from ``final.def`` with the platform's layer map, and every cell is taken from
+its own GDS file, so cells stay instances. The kit has no layout of ``fakeram7_64x256``,
+which stays a black box. The tile's layout is ``build/btu_tile/layout/final.gds``, and the
+GDS stage fails while that file is missing.
+
+Flow constraints
+----------------
+
+``constraints/btu_top_flow.sdc`` leaves ``scan_en`` and ``test_mode`` free, so that the
+shift paths are repaired with the functional ones. Three exceptions keep that from binding
+paths that no mode has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Reason
+   * - ``scan_en`` gets a ``fill_clk`` arrival, and its ``gclk`` arrival is false to
+       ``fill_clk`` registers and the reverse.
+     - The fill chain shifts on ``fill_clk``, which is asynchronous to ``gclk``.
+   * - Ten-cycle multicycle paths from ``scan_en`` and to ``scan_out``.
+     - Both change or are read only in scan shift, where the clocks run at 10 ns.
+
+The functional and MBIST modes keep only the hold check to ``scan_out``, because the tester
+reads it only while shifting.
+
+Results
+-------
+
+Every figure below rests on the tile's placed abstract with an ideal clock and on the SRAM's
+typical view with derates, so all are estimates. The runs are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup WNS, functional mode at SS, sign-off
+     - -105.2 ps, from tile outputs into the straddle merges
+   * - hold WNS, functional mode at FF, sign-off
+     - +7.8 ps
+   * - ``gclk`` tree
+     - 10,790 sinks, 594 leaf buffers, 6 to 9 levels
+   * - router violations after detailed routing
+     - 0
+   * - global routing overflow
+     - 0
+   * - signal wire
+     - 1.23 m, 733,255 vias
+   * - design area, cells and macros
+     - 119,837 um\ :sup:`2`

@@ -1,0 +1,18 @@
+# the slow corner times setup, the fast corner hold
+define_corners SS FF
+foreach lib $env(LIB_FILES) { read_liberty -corner SS $lib }
+foreach lib $env(FAST_LIB_FILES) { read_liberty -corner FF $lib }
+
+# the clock tree delay inside a hardened block, from the max_clock_tree_path arc on its
+# clock pin
+proc tile_insertion_delay {liberty} {
+    set file [open $liberty]
+    set text [read $file]
+    close $file
+    set start [string first {pin("clk")} $text]
+    if {$start < 0} { error "$liberty: no clk pin" }
+    set arc [string first {max_clock_tree_path} $text $start]
+    if {$arc < 0} { error "$liberty: clk has no max_clock_tree_path" }
+    regexp -start $arc {values\("([-0-9.eE]+)"\)} $text -> delay
+    return $delay
+}

@@ -1,0 +1,125 @@
+source flow/top/corners.tcl
+read_db $env(PREVIOUS)
+source flow/common/constraints.tcl
+set_dont_use $env(DONT_USE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock wires
+# the platform prices clock wires at 51 ohm/um, while the tree routes on M5 at 19
+set_wire_rc -clock -layer M5
+
+# tile insertion delay
+# The tree builder balances the tile clock pins against the tile's own tree, which it
+# reads from the tile's views. The figure is logged for the skew across both levels.
+set insertion [tile_insertion_delay [lindex [lsearch -all -inline -glob $env(LIB_FILES) *btu_tile_SS.lib] 0]]
+puts [format "tile insertion delay at SS: %.1f ps" $insertion]
+
+# srams off the tree
+# The tree builder would put both SRAMs on one macro tree with the tiles and clock them
+# well before the registers around them. Their clock pins are cut here and joined to the
+# register tree below.
+set srams [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+    set inst
+}]
+foreach sram $srams {
+    [$sram findITerm clk] disconnect
+}
+
+# trees
+# gclk reaches the tiles, the spine registers and the clock gates; fill_clk and tck have
+# their own trees. Skew is bounded well inside the specification's 100 ps so that the
+# tiles' own skew fits beside it.
+set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx12f_ASAP7_75t_L \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 40 -apply_ndr root_only
+
+# srams on the register tree
+# Each SRAM clock pin joins the ungated leaf net whose registers sit closest to it, so the
+# SRAM is clocked with the read and write registers at its pin edge. A leaf counts as
+# ungated when only tree buffers lie between it and the gclk port.
+proc ungated {driver} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+        if {[llength [$net getBTerms]]} { return [expr {[[lindex [$net getBTerms] 0] getName] eq "gclk"}] }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+    }
+    return 0
+}
+
+foreach sram $srams {
+    set pin [$sram findITerm clk]
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 1e18
+    foreach net [$block getNets] {
+        set driver ""
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst]; continue }
+            if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+                incr registers
+            }
+        }
+        if {$driver eq "" || !$registers || ![ungated $driver]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $net
+            }
+        }
+    }
+    if {$best eq ""} { error "cts: no register leaf for [$sram getName]" }
+    $pin connect $best
+    puts [format "%s clk on %s, %.1f um from its nearest register" [$sram getName] [$best getName] \
+        [expr {$best_distance / double($dbu)}]]
+}
+
+# port budgets after the tree
+# the budgets count from the mean clock arrival at the registers, which the SDC reads
+# only once the tree stands
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+report_clock_latency -include_internal_latency -digits 1 -corner SS
+report_clock_skew -include_internal_latency -digits 1 -corner SS
+
+# repair
+# setup at the slow corner, then hold at the fast corner with a margin of 10 ps
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -warn_on_max_buffer_count
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+puts [format "cts: setup %.1f ps (tns %.1f) at SS, hold %.1f ps (tns %.1f) at FF" \
+    [worst_slack -max -corner SS] [total_negative_slack -max -corner SS] \
+    [worst_slack -min -corner FF] [total_negative_slack -min -corner FF]]
+report_clock_latency -include_internal_latency -digits 1 -corner SS
+report_clock_latency -include_internal_latency -digits 1 -corner FF
+report_clock_skew -include_internal_latency -digits 1 -corner SS
+report_clock_skew -hold -include_internal_latency -digits 1 -corner FF
+report_checks -path_delay max -corner SS -group_path_count 5 -format end > $env(BUILD)/cts_setup.rpt
+report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 >> $env(BUILD)/cts_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 5 -format end > $env(BUILD)/cts_hold.rpt
+report_checks -path_delay min -corner FF -fields {slew cap fanout} -digits 1 >> $env(BUILD)/cts_hold.rpt
+report_design_area
+
+write_db $env(BUILD)/cts.odb
+write_def $env(BUILD)/cts.def

@@ -1,0 +1,56 @@
+source flow/top/corners.tcl
+read_db $env(PREVIOUS)
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $env(DONT_USE)
+set period 943.4
+
+# layers
+# signals of the top route on M2 to M7, supplies go up to M9. The clock keeps to M4 and
+# above, whose resistance the tree was built for.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# global route
+# Congestion stops the stage here, with its report, before any detailed routing.
+global_route -guide_file $env(BUILD)/route.guide -congestion_report_file $env(BUILD)/congestion.rpt
+estimate_parasitics -global_routing
+puts [format "global route: setup %.1f ps (tns %.1f) at SS, hold %.1f ps at FF" \
+    [worst_slack -max -corner SS] [total_negative_slack -max -corner SS] [worst_slack -min -corner FF]]
+report_clock_latency -include_internal_latency -digits 1 -corner SS
+report_checks -path_delay max -corner SS -group_path_count 5 -format end > $env(BUILD)/global_route_before.rpt
+report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 >> $env(BUILD)/global_route_before.rpt
+
+# repair on global routes
+# No design repair here: it buffers every net that crosses the tiles for sharper edges,
+# which no limit asks for, and took over 20,000 buffers on this die.
+global_route -start_incremental
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -warn_on_max_buffer_count
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# The detailed route is only worth its run time on a design that nearly meets timing,
+# so a setup miss beyond a tenth of the period stops the stage with its reports.
+set setup_slack [worst_slack -max -corner SS]
+set hold_slack [worst_slack -min -corner FF]
+puts [format "repaired global route: setup %.1f ps (tns %.1f) at SS, hold %.1f ps at FF" \
+    $setup_slack [total_negative_slack -max -corner SS] $hold_slack]
+report_checks -path_delay max -corner SS -group_path_count 5 -format end > $env(BUILD)/global_route_setup.rpt
+report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 >> $env(BUILD)/global_route_setup.rpt
+report_checks -path_delay min -corner FF -group_path_count 5 -format end > $env(BUILD)/global_route_hold.rpt
+write_db $env(BUILD)/global_route.odb
+set floor [expr {[info exists env(ROUTE_SETUP_FLOOR)] ? $env(ROUTE_SETUP_FLOOR) : -0.1 * $period}]
+if {$setup_slack < $floor} {
+    error [format "global route misses setup by %.1f ps, beyond %.1f ps" $setup_slack $floor]
+}
+
+# detailed route
+detailed_route -output_drc $env(BUILD)/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+check_wiring
+
+# the database and DEF are written before any extraction, which drops the router's patches
+write_db $env(BUILD)/route.odb
+write_def $env(BUILD)/route.def
