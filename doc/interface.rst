@@ -277,15 +277,17 @@ holds across all four node channels.
 
 Internally, the column dispatch is the one point where the order is kept. Nodes accepted
 before a waiting ray load or configuration packet dispatch first, with the old ray and
-setting. Nodes accepted with it or after it wait until it is applied. A slot's generation
+setting. Nodes of the load's slot accepted with it or after it wait until it is applied,
+and a configuration packet holds every node accepted with it or after it. Nodes of other
+slots pass a waiting load. A slot's generation
 advances when its ray load is applied, and every node is stamped with its slot's
 generation and ``replay_enable`` at dispatch.
 
 Each ``{ray id, generation}`` pair has an in-flight count that rises when a node is
 dispatched with that generation and falls when the node's result is transferred at its
 port. A ray load is applied only when the count of the generation it is about to take is
-zero. The load waits otherwise, and so does every node accepted with it or after it, on all
-channels. Such a wait ends as soon as the four-generation-old nodes of that slot have left,
+zero. The load waits otherwise, and so does every node of its slot accepted with it or
+after it. Such a wait ends as soon as the four-generation-old nodes of that slot have left,
 which needs no node accepted later.
 
 Shared resources
@@ -341,7 +343,8 @@ tiles at edge 5. After ``rst_n`` rises, the top's logic runs from edge 4 and the
 edge 5, and the ready signals are high after edge 4, so the first transfer can happen at
 edge 5. Every node in flight is dropped, and gets no result. Ray slots,
 generations, counts, ``ctrl`` and both SRAM contents are cleared or made invalid, so rays
-must be loaded again. A transfer offered in the first cycle that the ready signals are
+must be loaded again. A node of a slot not loaded since reset reports its straddling
+children as hits with the straddle mask set, as with ``replay_enable`` low. A transfer offered in the first cycle that the ready signals are
 high is accepted.
 
 ``fill_rst_n`` has no effect inside the block. The fill stages hold no state, so they
@@ -409,8 +412,10 @@ pins, so it has no boundary-scan register, and EXTEST and SAMPLE/PRELOAD select 
 MBIST
 -----
 
-A rising edge of the start level, synchronized to ``gclk``, starts MBIST. ``ray_ready`` and every
-``nodeK_ready`` are low from the fourth ``gclk`` edge after the start level rises. The start level
+A rising edge of the start level, synchronized to ``gclk``, starts MBIST. Counting edges as for
+``rst_n`` (edge 1 is the first ``gclk`` edge at which the synchronizer samples the high start
+level), ``ray_ready`` and every ``nodeK_ready`` are low after edge 3, so edge 3 is the last
+at which a transfer can happen. The start level
 must be written low and then high again to start another run, and a start level that is
 already high when ``rst_n`` ends starts nothing. On entry ``ray_ready`` and every
 ``nodeK_ready`` fall. Work in flight may finish for 256 cycles, after which what remains is

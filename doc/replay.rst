@@ -61,6 +61,11 @@ cycle of a read. Re-test reads are at least six cycles apart, so a ray write wai
 one cycle. A straddle entry reaches the re-test many cycles after the ray write of its
 generation, because every node passes through a tile first.
 
+Every address that the re-test reads has been written since the last reset, because a
+node of a slot that has not been loaded since reset is dispatched with ``replay_enable``
+low and sends no straddle entry. After a reset the generations restart at zero, while the
+mirror still holds words written under the old generations or never written at all.
+
 Re-test
 -------
 

@@ -24,9 +24,9 @@ doc/replay.rst.
      - 64 counts of 7 bits, one per ray id and generation
    * - ``btu_result_merge``
      - 4, one per column
-     - holding register per tile, priority merge and output stage of result channel k
+     - result buffer per tile, priority merge and output stage of result channel k
    * - ``btu_skid_buffer``
-     - 5
+     - 13
      - two-entry buffer whose ``ready`` comes from its occupancy register
    * - ``btu_reset_sync``
      - 1
@@ -35,7 +35,7 @@ doc/replay.rst.
      - 2
      - 288-bit register on ``fill_clk``
 
-Every wide register (skid entries, dispatch registers, holding and output registers)
+Every wide register (buffer entries, dispatch registers, output registers)
 is clocked through its own ``btu_clock_gate``, whose test enable is ``scan_en``. Control
 flops reset synchronously. Data registers have no reset and are qualified by their
 valid flags.
@@ -51,8 +51,14 @@ the ray id (the row) is 0 and of tile k+4 when it is 1. The column bits of the r
 not read, because the channel gives the column. A node waits in the dispatch register
 until its tile raises ``in_ready``, and the channel stalls behind it.
 
-Ray loads use the same dispatch register. A ray write enters it only when it is free, so
-the tile sees ray writes and nodes in the order in which they were applied.
+Ray loads use the same dispatch register. A ray write enters it only when it is free, and
+it goes ahead of a node of another slot that waits in the column's skid buffer in the same
+cycle, so the tile sees the ray write after every older node of its slot and before every
+younger one.
+
+A slot that has not been loaded since reset has no mirror entry. Its nodes are dispatched
+with ``replay_enable`` low, so their straddling children are reported as hits and the
+re-test never reads a mirror address that was not written since reset.
 
 Ordering
 --------
@@ -60,8 +66,13 @@ Ordering
 The ray input counts the ray items (loads and configuration packets) that it accepts and
 those that it applies, modulo four. A node is stamped with the accepted count, including
 a ray item accepted in the same cycle, so a node and a load accepted together count as
-younger than the load. At most two ray items wait in the ray skid buffer, so a stamp
-is never more than two ahead of the applied count and two bits suffice.
+younger than the load. At most two ray items wait in the ray skid buffer, so a stamp is
+never more than two ahead of the applied count and two bits suffice. A small table,
+written at acceptance and indexed by the count, keeps the kind and ray id of each waiting
+item.
+
+A node whose stamp equals the applied count is older than every waiting item. A node one
+ahead is younger than the first waiting item, and a node two ahead is younger than both.
 
 .. list-table::
    :header-rows: 1
@@ -69,20 +80,23 @@ is never more than two ahead of the applied count and two bits suffice.
    * - Step
      - Condition
    * - node moves from its skid buffer into dispatch
-     - its stamp equals the applied count, and the dispatch register is free
+     - no waiting item that is older than the node is a configuration packet or a load of
+       the node's slot, the dispatch register is free and no ray write is offered to it
    * - configuration packet is applied
-     - no skid buffer head has a stamp equal to the applied count
+     - no skid buffer head is older than the packet
    * - ray load is started
-     - as for a packet, and the count of ``{ray id, generation + 1}`` is zero
+     - the head of its column's skid buffer is not older than the load, and the count of
+       ``{ray id, generation + 1}`` is zero
    * - ray load is applied
      - the mirror has taken the write and the column's dispatch register has taken the ray
 
-The head of each node skid buffer is its oldest entry, so the packet and load conditions
-mean that every node accepted before the ray item has already been stamped. Nodes
-accepted with it or after it wait on every channel until it is applied. A node that is
-held in a dispatch register behind a busy tile has already been stamped, so it never
-blocks a later load of its ray. The load waits for the dispatch register and follows the
-node into the tile.
+A load therefore holds only the younger nodes of its own slot, and a configuration packet
+holds every younger node on every channel. Nodes of other slots pass a waiting load, also
+in its own column. The head of each node skid buffer is its oldest entry, so the load
+condition means that every node of the column accepted before the load has already been
+stamped. A node that is held in a dispatch register behind a busy tile has already been
+stamped, so it never blocks a later load of its ray. The load waits for the dispatch
+register and follows the node into the tile.
 
 A started load raises ``mirror_wr_valid`` and the column's ray write together. The two
 may complete in different cycles, and the load is applied, with the generation advanced
@@ -94,6 +108,13 @@ slot's next generation is zero. When a load advances a slot, the flag is loaded 
 count of the generation after the new one, so it never describes a generation that the
 slot no longer holds. Counts fall one cycle after the result transfer at the port. Both
 delays only make a load wait longer.
+
+A ray load costs one node slot of its own column, the cycle in which the ray write holds
+the dispatch register, and no slot on the other columns. With every channel offering
+nodes, the column therefore loses four box tests for each load. A node of the loaded slot
+that is accepted with the load or after it is dispatched one cycle later than it would be
+without the load. A load that waits for its count, or for older nodes of its column,
+holds only the nodes of its slot while it waits.
 
 In-flight counts
 ----------------
@@ -112,14 +133,18 @@ the ray skid buffer, every node skid buffer and every dispatch register are empt
 Result merge
 ------------
 
-Each column has a holding register for each of its two tiles. A tile's ``res_ready`` is
-high when its holding register is empty or is being emptied, so it depends only on
-registers of the top and on ``rp_valid``. One result a cycle moves from the re-test, from
-tile k's holding register or from tile k+4's, in that order of priority, into the output
-stage. The output stage has a spare register, so the upstream side sees a registered
-``space`` flag and ``resultK_data`` comes straight from flops. The in-flight count of the
-result's ray id and generation falls when ``resultK_valid`` and ``resultK_ready`` are both
-high.
+Each column has a two-entry result buffer for each of its two tiles. A tile's
+``res_ready`` is high when its buffer is not full, so it comes from the buffer's occupancy
+register alone. One result a cycle moves from the re-test, from tile k's buffer or from
+tile k+4's, in that order of priority, into the output stage. The output stage has a spare
+register, so the upstream side sees a registered ``space`` flag and ``resultK_data`` comes
+straight from flops. The in-flight count of the result's ray id and generation falls when
+``resultK_valid`` and ``resultK_ready`` are both high.
+
+The buffers hold the backlog that a re-test result leaves when it takes the output stage.
+A tile's store is full in steady traffic, so a backlog left in the tile would stop its
+input, and that node slot would be lost. Held in the top, the backlog fills the gap that
+the next straddling node leaves in the tile's results.
 
 Latency
 -------
@@ -141,7 +166,7 @@ accepted (edge 0), with no other traffic in the column.
    * - 14
      - tile result FIFO (``res_valid`` high after this edge)
    * - 15
-     - holding register of the result merge
+     - result buffer of the result merge
    * - 16
      - output stage (``resultK_valid`` high after this edge)
 

@@ -8,8 +8,11 @@ module btu_node_input (
   input  logic [319:0]    node_data,
   input  logic [1:0]      node_stamp,
   input  logic [1:0]      applied_stamp,
-  output logic            head_current,
+  input  logic [3:0]      hold_first,
+  input  logic [3:0]      hold_second,
+  output logic            head_older,
   input  logic [3:0][1:0] generation,
+  input  logic [3:0]      loaded,
   input  logic            replay_enable,
   input  logic            ray_write_valid,
   output logic            ray_write_ready,
@@ -31,7 +34,9 @@ module btu_node_input (
   logic         head_valid;
   logic [321:0] head;
   logic [1:0]   head_stamp;
+  logic [1:0]   head_ahead;
   logic [1:0]   head_slot;
+  logic         head_waits;
   logic         node_take;
   logic         ray_take;
   logic         held_valid;
@@ -55,20 +60,23 @@ module btu_node_input (
   );
 
   // The ray id's column bits are ignored, the channel gives the column. A node
-  // moves on only when every ray item accepted before it has been applied.
+  // waits only for a configuration packet or a load of its own slot that was
+  // accepted before it and is not yet applied.
   assign head_stamp = head[321:320];
+  assign head_ahead = head_stamp - applied_stamp;
   assign head_slot = head[313:312];
-  assign head_current = head_valid & (head_stamp == applied_stamp);
+  assign head_older = head_valid & (head_ahead == 2'd0);
+  assign head_waits = (head_ahead != 2'd0 & hold_first[head_slot]) | (head_ahead == 2'd2 & hold_second[head_slot]);
 
   // dispatch register, shared by the column's two tiles
   assign held_leave = held_valid & tile_ready[held_row];
   assign held_free = ~held_valid | held_leave;
   assign ray_write_ready = held_free;
 
-  // A ray write starts only when no node of the current stamp is left in any
-  // skid buffer, so it never meets node_take in the same cycle.
+  // A ray write starts only when no older node is left in this skid buffer. It
+  // goes ahead of younger nodes of other slots.
   assign ray_take = ray_write_valid & held_free;
-  assign node_take = head_current & held_free;
+  assign node_take = head_valid & ~head_waits & ~ray_write_valid & held_free;
   assign held_load = ray_take | node_take;
 
   always_ff @(posedge clk) begin
@@ -87,7 +95,8 @@ module btu_node_input (
     .gated_clk  (held_clk)
   );
 
-  // generation and replay_enable are stamped here
+  // Generation and replay_enable are stamped here. A slot not loaded since
+  // reset has no mirror entry, so its nodes are not re-tested.
   always_ff @(posedge held_clk) begin
     tile_ray <= ray_write_valid;
     if (ray_write_valid) begin
@@ -101,7 +110,7 @@ module btu_node_input (
     end
     tile_data[319:256] <= head[319:256];
     tile_gen <= generation[head_slot];
-    tile_replay_enable <= replay_enable;
+    tile_replay_enable <= replay_enable & loaded[head_slot];
   end
 
   assign tile_valid[0] = held_valid & ~held_row;

@@ -10,9 +10,12 @@ module btu_ray_input (
   input  logic [255:0]     ray_data,
   output logic [1:0]       node_stamp,
   output logic [1:0]       applied_stamp,
-  input  logic [3:0]       node_head_current,
+  output logic [15:0]      hold_first,
+  output logic [15:0]      hold_second,
+  input  logic [3:0]       node_head_older,
   input  logic [63:0]      count_zero,
   output logic [15:0][1:0] generation,
+  output logic [15:0]      loaded,
   output logic             replay_enable,
   output logic [3:0]       ray_write_valid,
   input  logic [3:0]       ray_write_ready,
@@ -25,25 +28,27 @@ module btu_ray_input (
   output logic             empty
 );
 
-  logic         push;
-  logic [1:0]   accept_stamp;
-  logic         head_valid;
-  logic [260:0] head;
-  logic         head_config;
-  logic [3:0]   head_id;
-  logic [1:0]   head_column;
-  logic [1:0]   head_generation;
-  logic [1:0]   load_generation;
-  logic         older_done;
-  logic         load_go;
-  logic         mirror_done;
-  logic         tile_done;
-  logic         mirror_fire;
-  logic         tile_fire;
-  logic         apply_load;
-  logic         apply_config;
-  logic         apply;
-  logic [15:0]  next_free;
+  logic            push;
+  logic [1:0]      accept_stamp;
+  logic            head_valid;
+  logic [260:0]    head;
+  logic            head_config;
+  logic [3:0]      head_id;
+  logic [1:0]      head_column;
+  logic [1:0]      head_generation;
+  logic [1:0]      load_generation;
+  logic            load_go;
+  logic            mirror_done;
+  logic            tile_done;
+  logic            mirror_fire;
+  logic            tile_fire;
+  logic            apply_load;
+  logic            apply_config;
+  logic            apply;
+  logic [15:0]     next_free;
+  logic [3:0]      item_config;
+  logic [3:0][3:0] item_id;
+  logic [1:0]      second_stamp;
 
   btu_skid_buffer #(.WIDTH(261)) u_skid (
     .clk      (clk),
@@ -77,17 +82,35 @@ module btu_ray_input (
   // a node accepted in the same cycle as a ray item counts as younger
   assign node_stamp = accept_stamp + 2'(push);
 
+  // kind and slot of each waiting item, by stamp
+  always_ff @(posedge clk) begin
+    if (push) begin
+      item_config[accept_stamp] <= ray_config;
+      item_id[accept_stamp] <= ray_id;
+    end
+  end
+
+  // A node one item ahead of the applied count waits for the first waiting
+  // item, and a node two ahead for both. A load holds only nodes of its own
+  // slot, a configuration packet holds every node.
+  assign second_stamp = applied_stamp + 2'd1;
+
+  for (genvar id = 0; id < 16; id++) begin : g_hold
+    assign hold_first[id] = item_config[applied_stamp] | (item_id[applied_stamp] == 4'(id));
+    assign hold_second[id] = item_config[second_stamp] | (item_id[second_stamp] == 4'(id));
+  end
+
   // head decode
   assign head_config = head[260];
   assign head_id = head[259:256];
   assign head_column = head_id[3:2];
   assign head_generation = generation[head_id];
   assign load_generation = head_generation + 2'd1;
-  assign older_done = ~|node_head_current;
 
-  // A load starts only when the count of the generation it takes is zero. Once
-  // started it cannot be withdrawn, because that count only falls while it waits.
-  assign load_go = head_valid & ~head_config & older_done & next_free[head_id];
+  // A load starts when the older nodes of its column have been dispatched and
+  // the count of the generation it takes is zero. Once started it cannot be
+  // withdrawn, because that count only falls while it waits.
+  assign load_go = head_valid & ~head_config & ~node_head_older[head_column] & next_free[head_id];
 
   assign mirror_wr_valid = load_go & ~mirror_done;
   assign mirror_wr_addr = {head_id, load_generation};
@@ -103,7 +126,7 @@ module btu_ray_input (
   assign tile_fire = load_go & ~tile_done & ray_write_ready[head_column];
 
   assign apply_load = load_go & (mirror_done | mirror_wr_ready) & (tile_done | ray_write_ready[head_column]);
-  assign apply_config = head_valid & head_config & older_done;
+  assign apply_config = head_valid & head_config & ~|node_head_older;
   assign apply = apply_load | apply_config;
 
   // the mirror and the tile may take the ray in different cycles
@@ -129,10 +152,13 @@ module btu_ray_input (
     assign applying = apply_load & (head_id == 4'(id));
 
     always_ff @(posedge clk) begin
-      if (!rst_n)
+      if (!rst_n) begin
         generation[id] <= 2'd0;
-      else if (applying)
+        loaded[id] <= 1'b0;
+      end else if (applying) begin
         generation[id] <= generation[id] + 2'd1;
+        loaded[id] <= 1'b1;
+      end
     end
 
     // The flag is set for the generation the slot holds after this edge, so it

@@ -20,9 +20,7 @@ module btu_result_merge (
 );
 
   logic [1:0]       hold_valid;
-  logic [1:0]       hold_load;
   logic [1:0]       hold_take;
-  logic [1:0]       hold_clk;
   logic [1:0][65:0] hold;
   logic             space;
   logic             merged_valid;
@@ -40,31 +38,23 @@ module btu_result_merge (
   logic             spare_clk;
   logic [65:0]      spare;
 
-  // One holding register per tile keeps tile_result_ready off the other
-  // tile's result_valid and off the port's result_ready.
+  // Two entries per tile let the backlog left by a re-test result sit in the
+  // top, not in the tile's store, so the tile keeps taking nodes and the gap
+  // left by the next straddling node is filled from it. tile_result_ready
+  // comes from the buffer's occupancy alone.
   for (genvar tile = 0; tile < 2; tile++) begin : g_hold
-    assign tile_result_ready[tile] = ~hold_valid[tile] | hold_take[tile];
-    assign hold_load[tile] = tile_result_valid[tile] & tile_result_ready[tile];
-
-    always_ff @(posedge clk) begin
-      if (!rst_n)
-        hold_valid[tile] <= 1'b0;
-      else if (hold_load[tile])
-        hold_valid[tile] <= 1'b1;
-      else if (hold_take[tile])
-        hold_valid[tile] <= 1'b0;
-    end
-
-    btu_clock_gate u_gate (
-      .clk        (clk),
-      .enable     (hold_load[tile]),
-      .test_enable(scan_en),
-      .gated_clk  (hold_clk[tile])
+    btu_skid_buffer #(.WIDTH(66)) u_hold (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .scan_en  (scan_en),
+      .in_enable(1'b1),
+      .in_valid (tile_result_valid[tile]),
+      .in_ready (tile_result_ready[tile]),
+      .in_data  ({tile_result_gen[tile], tile_result_data[tile]}),
+      .out_valid(hold_valid[tile]),
+      .out_ready(hold_take[tile]),
+      .out_data (hold[tile])
     );
-
-    always_ff @(posedge hold_clk[tile]) begin
-      hold[tile] <= {tile_result_gen[tile], tile_result_data[tile]};
-    end
   end
 
   // re-test first, then tile k, then tile k+4

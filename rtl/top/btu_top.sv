@@ -74,7 +74,10 @@ module btu_top (
 
   logic [1:0]       node_stamp;
   logic [1:0]       applied_stamp;
+  logic [15:0]      hold_first;
+  logic [15:0]      hold_second;
   logic [15:0][1:0] generation;
+  logic [15:0]      loaded;
   logic             replay_enable;
   logic [3:0]       ray_write_valid;
   logic [3:0]       ray_write_ready;
@@ -89,7 +92,7 @@ module btu_top (
   logic [3:0]         node_valid;
   logic [3:0]         node_ready;
   logic [3:0][319:0]  node_data;
-  logic [3:0]         node_head_current;
+  logic [3:0]         node_head_older;
   logic [3:0]         node_empty;
   logic [3:0]         dispatch_valid;
   logic [3:0][1:0]    dispatch_slot;
@@ -160,9 +163,12 @@ module btu_top (
     .ray_data         (ray_data),
     .node_stamp       (node_stamp),
     .applied_stamp    (applied_stamp),
-    .node_head_current(node_head_current),
+    .hold_first       (hold_first),
+    .hold_second      (hold_second),
+    .node_head_older  (node_head_older),
     .count_zero       (count_zero),
     .generation       (generation),
+    .loaded           (loaded),
     .replay_enable    (replay_enable),
     .ray_write_valid  (ray_write_valid),
     .ray_write_ready  (ray_write_ready),
@@ -194,8 +200,11 @@ module btu_top (
       .node_data         (node_data[column]),
       .node_stamp        (node_stamp),
       .applied_stamp     (applied_stamp),
-      .head_current      (node_head_current[column]),
+      .hold_first        (hold_first[4*column+3:4*column]),
+      .hold_second       (hold_second[4*column+3:4*column]),
+      .head_older        (node_head_older[column]),
       .generation        (generation[4*column+3:4*column]),
+      .loaded            (loaded[4*column+3:4*column]),
       .replay_enable     (replay_enable),
       .ray_write_valid   (ray_write_valid[column]),
       .ray_write_ready   (ray_write_ready[column]),
