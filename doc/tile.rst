@@ -17,9 +17,10 @@ Setup
 ~~~~~
 
 Inputs are decoded with subnormals read as zero and the scale exponent field clamped to
-1 to 254, as in the reference test. An axis takes no products when ``r`` is infinite or
-zero, or when ``e(s) + e(r)`` is 128 or more, which is exactly the overflow of
-``fl(s * r)``. A negative ``r`` also adds the operand ``255 s``.
+1 to 254, as in the reference test. An axis takes no products when ``r`` is infinite, or
+when ``e(s) + e(r)`` is 128 or more, which is exactly the overflow of ``fl(s * r)``. An
+``r`` that is zero after flushing makes the node escape (see Escape). A negative ``r``
+also adds the operand ``255 s``.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +176,9 @@ a unit in the last place of ``P`` or the flush of a subnormal sum. The tile form
 
 ``w = 2^max(k_P - 23, e_max - 24, e(s) - 13, -124) / s``
 
-where ``k_P = max(e(p) + 1, e(s) + 8) + 1``, so that ``P < 2^k_P``.
+where ``k_P = max(e(p) + 1, e(s) + 8) + 1``, so that ``P < 2^k_P``. Since ``ulp(P)/2`` is
+at most ``2^(k_P - 25)``, ``w`` is never below the design plan's widening
+``max(ulp(P)/2, 2^-126) / s``.
 
 With ``n_a = floor(v - w - 2^-16)`` and ``n_b = floor(v + w + 2^-16)``, both clamped to
 -1 to 256:
@@ -203,16 +206,19 @@ Escape
 ------
 
 Every non-empty child of a node straddles (and its distance is ``t_min`` rounded down)
-when, on any axis, ``|p|`` or ``|o|`` is ``2^124`` or more or ``e(s)`` is 117 or more, or,
-on an axis with products, ``e(A)`` is 123 or more or ``e(B)`` is 116 or more, or when
-``e(t0) - 25`` exceeds the exponent of the finest axis unit by 16 or more. With
-these bounds no reference value overflows. ``t_min > t_max`` and empty children still
-miss.
+when, on any axis, ``r`` is zero after flushing, ``|p|`` or ``|o|`` is ``2^124`` or more
+or ``e(s)`` is 117 or more, or, on an axis with products, ``e(A)`` is 123 or more or
+``e(B)`` is 116 or more, or when ``e(t0) - 25`` exceeds the exponent of the finest axis
+unit by 16 or more. With these bounds no reference value overflows. They contain the
+design plan's escapes: ``|p| + 255 s`` of ``2^125`` or more needs ``|p|`` of at least
+``2^124`` or ``e(s)`` of at least 117, and ``|A|`` or ``|t0|`` of ``2^125`` or more
+needs an exponent of 123 or more. ``t_min > t_max`` and empty children still miss.
 
 Pipeline
 --------
 
-A node is in the input register from edge T.
+A node enters stage 0 at edge T, which is its acceptance edge unless it waits (see Flow
+control).
 
 .. list-table::
    :header-rows: 1
@@ -250,17 +256,40 @@ A node is in the input register from edge T.
 Flow control
 ------------
 
-Nothing in the pipeline stalls. A store of seven entries holds every node from its
+Nothing in the pipeline stalls. A store of eight entries holds every node from its
 acceptance until its result or its last straddle entry is transferred, and serves as
-the credit for the input: ``in_ready`` is a register, set at an edge when an entry will
-be free after that edge and no node was accepted at it. A node therefore always finds
-an entry for its result, and ``in_ready`` has no path from ``res_ready`` or
-``str_ready`` that does not pass through a register. An entry lives thirteen cycles when
-the output is not held, so seven entries sustain one node every two cycles.
+the credit for the input. An entry lives thirteen cycles when the output is not held.
+With one node every two cycles at most seven entries are in use, so the store never
+closes the input in steady traffic and the cycles between nodes stay open for ray
+writes.
 
-``in_ready`` is low in the cycle after a node is accepted, so nodes arrive at most every
-other cycle and a ray write never meets the one cycle in which the setup reads the ray
-slot. A ray write accepted after a node therefore never reaches it.
+``in_ready`` is a register. It is set at an edge when an entry will be free after that
+edge, unless a node was accepted at that edge while the node before it was still in
+stage 0. It therefore has no path from ``in_valid``, ``res_ready`` or ``str_ready``
+that does not pass through a register.
+
+The plane stage takes a node every second cycle, and ray writes cost no node slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input accepted at edge E
+     - Node enters stage 0
+     - ``in_ready`` after edge E
+   * - ray write
+     - (none)
+     - high when an entry is free
+   * - node, no node accepted at E-1
+     - from edge E
+     - high when an entry is free
+   * - node, a node accepted at E-1
+     - from edge E+1, after waiting one cycle in the input register
+     - low
+
+A waiting node has a latency of thirteen cycles. ``in_ready`` is low while it waits,
+because it reads its ray slot in the following cycle. A ray write at any edge therefore
+reaches every node accepted after it and none accepted before it, since a node reads
+the ray slot only in the cycle before it enters stage 1.
 
 Every output of the three channels is driven by a register. These registers are loaded
 at each edge from the entry that will be at the head after that edge, with a result that
@@ -272,66 +301,60 @@ while ``str_ready`` is high, in child order, and frees its entry with the last o
 other node presents one result. With ``replay_enable`` low, straddling children have both
 their hit bit and straddle bit set.
 
-``rst_n`` clears the stage valids, the store pointers and flags, ``in_ready``, ``res_valid``
-and ``str_valid``.
-``in_ready`` rises one cycle after ``rst_n`` is sampled high.
+``rst_n`` clears the stage valids, the waiting flag, the store pointers and flags,
+``in_ready``, ``res_valid`` and ``str_valid``. ``in_ready`` rises one cycle after
+``rst_n`` is sampled high.
 
 Size
 ----
 
 The straddle rate was measured on 20,000 nodes (80,000 children) with rays aimed at
-random points of the node from 10 to 1,000 node widths away in random directions, and
-cells and flip-flops by trial synthesis at the SS corner against the 0.9434 ns clock,
-which the estimate did not meet (worst path below).
+random points of the node from 10 to 1,000 node widths away in random directions.
 
 .. list-table::
    :header-rows: 1
 
    * - ``PLANE_BITS``
      - Straddling children
-     - Cells
-     - Flip-flops
-     - Worst path estimate
    * - 8
      - 1.00%
-     - 47,906
-     - 7,920
-     - 1.02 ns
    * - 9
      - 0.56%
-     -
-     -
-     -
    * - 10
      - 0.33%
-     -
-     -
-     -
    * - 11
      - 0.20%
-     -
-     -
-     -
    * - 12
      - 0.15%
-     - 49,694
-     - 8,164
-     - 1.15 ns
    * - 14
      - 0.12%
-     -
-     -
-     -
    * - 16
      - 0.11%
-     - 53,743
-     - 8,408
-     - 1.19 ns
 
-Ten bits is the smallest width below the 0.5% limit. The flip-flops are the store
-(2,660), the output registers (about 240), the two ray slots (512) and the setup
-pipeline. Neither the cell nor the flip-flop budget is met, and the clock is not met.
-The latest paths reported at the three widths are the aligner of ``d`` (stage 0), the
-last distance code into the output registers, the differences from ``t0`` and the plane
-bounds. Because the estimate relaxes every other path to the worst one, that list is not
-known to be complete.
+Ten bits is the smallest width below the 0.5% limit. At the default of twelve bits the
+tile measures as follows, by synthesis at the SS corner and by placement with scan
+flops, the 5% derates and the 28 ps setup uncertainty, with an ideal clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - synthesized cells
+     - 51,310
+   * - flip-flops
+     - 8,786
+   * - placed worst setup slack
+     - +8.0 ps (stage 0 aligner of ``d``)
+   * - placed total negative slack
+     - 0
+
+The flip-flops are the store (3,040), the output registers (305), the two ray slots
+(512), the input register (136) and the setup and test pipeline. Neither the cell nor
+the flip-flop budget of the design plan is met.
+
+Three measures keep the clock. The ray slot select in stage 0 is driven by sixteen
+copies of the slot bit, each steering 16 bits. The distance codes of the second child
+pair reach the output registers through one 2:1 mux, past the entry select. The offsets
+of the next straddling child are selected one-hot from the lowest remaining bit of the
+straddle mask.

@@ -59,17 +59,27 @@ module btu_tile #(
   logic [11:0] stage_valid;
   logic [2:0]  stage_index [12];
   logic [2:0]  write_index;
+  logic        node_waiting;
+  logic        node_enter;
+
+  // The plane stage takes a node every second cycle. A node accepted right after
+  // another one stays a second cycle in the input register and enters one cycle late.
+  assign node_enter = (node_write && !stage_valid[0]) || node_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 12'd0;
+      node_waiting <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[10:0], node_write};
+      stage_valid <= {stage_valid[10:0], node_enter};
+      node_waiting <= node_write && stage_valid[0];
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_index[0] <= write_index;
+    if (node_write) begin
+      stage_index[0] <= write_index;
+    end
     for (int k = 1; k < 12; k++) begin
       stage_index[k] <= stage_index[k-1];
     end
@@ -79,7 +89,7 @@ module btu_tile #(
   logic         input_clk;
   logic [95:0]  node_parent;
   logic [23:0]  node_scale;
-  logic         node_slot;
+  logic [15:0]  node_slot;
 
   btu_clock_gate u_input_gate (
     .clk        (clk),
@@ -91,17 +101,18 @@ module btu_tile #(
   always_ff @(posedge input_clk) begin
     node_parent <= in_data[95:0];
     node_scale <= in_data[119:96];
-    node_slot <= in_data[312];
+    node_slot <= {16{in_data[312]}};
   end
 
-  // one node every two cycles, and only with a free store entry
+  // A store entry must be free, and the input register must not hold a waiting
+  // node, which reads its ray in the next cycle.
   logic space_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= space_next && !node_write;
+      in_ready <= space_next && !(node_write && stage_valid[0]);
     end
   end
 
@@ -135,7 +146,10 @@ module btu_tile #(
   logic signed [11:0]   frame_lsb;
   logic [11:0]          t_min_code;
 
-  assign node_ray = ray[node_slot];
+  // ray select, one slot copy for every 16 bits to keep stage 0 short
+  for (genvar b = 0; b < 16; b++) begin : g_ray_select
+    assign node_ray[16*b+:16] = node_slot[b] ? ray[1][16*b+:16] : ray[0][16*b+:16];
+  end
 
   btu_tile_setup #(
     .PLANE_BITS(P)
@@ -239,7 +253,7 @@ module btu_tile #(
       .step_inexact   (step_inexact),
       .axis_shift     (axis_shift),
       .axis_limit     (axis_limit),
-        .error_huge     (error_huge),
+      .error_huge     (error_huge),
       .below_limit    (below_limit),
       .below_frac     (below_frac),
       .above_limit    (above_limit),

@@ -115,7 +115,7 @@ module btu_tile_axis #(
   logic               escape_0;
 
   assign extent_0 = ((parent_zero || parent_exp + 12'sd1 < scale_exp + 12'sd8) ? scale_exp + 12'sd8 : parent_exp + 12'sd1) + 12'sd1;
-  assign escape_0 = (!parent_zero && parent_exp >= 12'sd124) || (!origin_zero && origin_exp >= 12'sd124) || scale_exp >= 12'sd117 || (!flat_0 && product_exp >= 12'sd116);
+  assign escape_0 = dir_zero || (!parent_zero && parent_exp >= 12'sd124) || (!origin_zero && origin_exp >= 12'sd124) || scale_exp >= 12'sd117 || (!flat_0 && product_exp >= 12'sd116);
 
   // magnitudes as upper bounds in quarter octaves, for the error term
   localparam logic signed [13:0] LOG_ZERO = -14'sd6000;

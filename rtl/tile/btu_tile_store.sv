@@ -1,6 +1,4 @@
-module btu_tile_store #(
-  parameter int DEPTH = 7
-) (
+module btu_tile_store (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -27,6 +25,10 @@ module btu_tile_store #(
   output logic [255:0] str_data
 );
 
+  assign str_data[255:237] = '0;
+
+  localparam int DEPTH = 8;
+
   logic [DEPTH-1:0] head_select;
   logic [2:0] tail;
   logic [3:0] count;
@@ -44,20 +46,6 @@ module btu_tile_store #(
   logic         done [8];
 
   assign write_index = tail;
-
-  // unused codes of a three-bit index read as an empty entry
-  for (genvar i = DEPTH; i < 8; i++) begin : g_spare
-    assign frame[i] = '0;
-    assign offsets[i] = '0;
-    assign ray_id[i] = '0;
-    assign tag[i] = '0;
-    assign entry_gen[i] = '0;
-    assign entry_replay[i] = 1'b0;
-    assign entry_codes[i] = '0;
-    assign entry_hit[i] = '0;
-    assign entry_straddle[i] = '0;
-    assign done[i] = 1'b0;
-  end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic node_clk;
@@ -111,7 +99,7 @@ module btu_tile_store #(
     logic completing;
 
     assign completing = complete && complete_index == 3'(i);
-    assign entry_codes[i] = completing ? codes : result_q[47:0];
+    assign entry_codes[i] = result_q[47:0];
     assign entry_hit[i] = completing ? hit : result_q[51:48];
     assign entry_straddle[i] = completing ? straddle : result_q[55:52];
     assign done[i] = completing || (done_q && !(write && tail == 3'(i)));
@@ -145,7 +133,7 @@ module btu_tile_store #(
       sent <= 4'd0;
     end else begin
       if (write) begin
-        tail <= (tail == 3'(DEPTH - 1)) ? 3'd0 : tail + 3'd1;
+        tail <= tail + 3'd1;
       end
       head_select <= head_next;
       count <= count_next;
@@ -160,6 +148,7 @@ module btu_tile_store #(
   logic [3:0]   head_tag;
   logic [1:0]   head_gen;
   logic         head_replay;
+  logic [47:0]  stored_codes;
   logic [47:0]  head_codes;
   logic [3:0]   head_hit;
   logic [3:0]   head_straddle;
@@ -172,7 +161,7 @@ module btu_tile_store #(
     head_tag = '0;
     head_gen = '0;
     head_replay = 1'b0;
-    head_codes = '0;
+    stored_codes = '0;
     head_hit = '0;
     head_straddle = '0;
     head_done = 1'b0;
@@ -183,12 +172,16 @@ module btu_tile_store #(
       head_tag = head_tag | (tag[i] & {4{head_next[i]}});
       head_gen = head_gen | (entry_gen[i] & {2{head_next[i]}});
       head_replay = head_replay | (entry_replay[i] & head_next[i]);
-      head_codes = head_codes | (entry_codes[i] & {48{head_next[i]}});
+      stored_codes = stored_codes | (entry_codes[i] & {48{head_next[i]}});
       head_hit = head_hit | (entry_hit[i] & {4{head_next[i]}});
       head_straddle = head_straddle | (entry_straddle[i] & {4{head_next[i]}});
       head_done = head_done | (done[i] & head_next[i]);
     end
   end
+
+  // The last distance codes arrive late, so they pass the entry select and take a
+  // single mux in front of the output registers.
+  assign head_codes = (complete && head_next[complete_index]) ? codes : stored_codes;
 
   // one result, or one straddle entry per straddling child
   logic       head_ready;
@@ -202,8 +195,18 @@ module btu_tile_store #(
   assign head_replays = head_replay && head_straddle != 4'd0;
   assign remaining = head_straddle & ~sent_next;
   assign child = remaining[0] ? 2'd0 : remaining[1] ? 2'd1 : remaining[2] ? 2'd2 : 2'd3;
-  assign child_bit = 4'd1 << child;
+  assign child_bit = remaining & ~(remaining - 4'd1);
   assign last = (remaining & ~child_bit) == 4'd0;
+
+  // offsets of the next straddling child, selected one-hot
+  logic [47:0] child_offsets;
+
+  always_comb begin
+    child_offsets = '0;
+    for (int c = 0; c < 4; c++) begin
+      child_offsets = child_offsets | (head_offsets[48*c+:48] & {48{child_bit[c]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,7 +221,7 @@ module btu_tile_store #(
   always_ff @(posedge clk) begin
     res_data <= {head_ray_id, head_tag, head_straddle, head_hit | head_straddle, head_codes};
     res_gen <= head_gen;
-    str_data <= {19'd0, head_codes, last, head_straddle, head_hit, head_tag, head_gen, head_ray_id, child, head_offsets[48*child+:48], head_frame};
+    str_data[236:0] <= {head_codes, last, head_straddle, head_hit, head_tag, head_gen, head_ray_id, child, child_offsets, head_frame};
   end
 
 endmodule
