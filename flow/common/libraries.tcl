@@ -1,0 +1,1 @@
+foreach lib $env(LIB_FILES) { read_liberty $lib }

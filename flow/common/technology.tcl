@@ -1,0 +1,2 @@
+read_lef $env(TECH_LEF)
+foreach lef $env(CELL_LEFS) { read_lef $lef }
