@@ -6,3 +6,10 @@ SIM = poppy sim
 EQUIV = tools/equiv.sh
 
 SYNTH_SCRIPT = tools/synth.tcl
+
+# simulator options for the project's own checks
+SIM_OPTIONS = --timescale 1ns/1ps --threads $(THREADS)
+SIM_GATES = -nospecify
+SIM_FILES = -f
+SIM_LIBRARY = -v
+SIM_TOP = --top
