@@ -97,6 +97,7 @@ function-%: FORCE
 -include flow/tile_backend.mk
 -include flow/top.mk
 -include model/model.mk
+include tests/checks.mk
 
 # continuous integration
 # Every step runs, failed or not, and the last line counts them. The sign-off runs on
