@@ -142,6 +142,34 @@ it. Bench runs are named by their plusarg (``+test=NAME``).
      - A node whose ``A`` or ``t0`` is beyond ``2^125`` in magnitude, or whose ``q * s``
        can overflow, has every non-empty child straddle.
      - ``special``; reference model self-test
+   * - S7
+     - A ray write reaches a tile through the column's node input, which carries a node
+       every cycle at full rate, so every ray load costs the column one node slot (four box
+       tests). With a load every 16 cycles the sustained run measured 14.94 box tests a
+       cycle, and 15.79 once loads held only their own slot.
+     - high
+     - The tile takes ray writes on a port of their own, in any cycle. The column dispatch
+       still orders them: a ray write is sent once every older node of its slot has read
+       its ray in the tile, and younger nodes of the slot follow it.
+     - ``sustained`` (``FIGURE box_tests_per_cycle``); ``order``
+   * - S8
+     - Each node's acceptance stamp counts ray items modulo four. A load waits only for
+       older nodes of its own column, so a node waiting in another column's skid buffer
+       falls one item behind, reads as three items ahead, and is overtaken by a load of its
+       slot: it is tested against the new ray (``resets`` failed on 9 of 24 seeds).
+     - high
+     - A stamp one behind counts as older than every waiting item, and no load starts while
+       any skid head is behind, so no node falls two behind.
+     - ``resets`` and ``order`` over 24 seeds each
+   * - S9
+     - The four result channels carry one result a cycle each, exactly the tiles' rate at
+       16 box tests a cycle. A straddling node leaves its tile's result cycle unused and its
+       re-test result later takes another, so each straddle costs a result cycle that no
+       buffer can repay. At 0.2% straddling children the sustained run measures 15.98.
+     - medium
+     - None yet. The ports carry one result a cycle by the plan, and the locked sustained
+       goal stays open with its figure.
+     - ``sustained`` (``FIGURE box_tests_per_cycle``)
 
 The budget part of the first review also corrected two figures: scan adds about 6% of tile
 area, not 12%, and the spine is about 65 um tall, so a 46.8 um SRAM keeps its halo.

@@ -308,9 +308,9 @@ Shared resources
    * - result channel k
      - re-test result, tile k result, tile k+4 result
      - re-test first, then tile k, then tile k+4
-   * - tile input
-     - ray write, node of the same column
-     - in acceptance order
+   * - ray write to a tile
+     - ray write, nodes of the same slot
+     - in acceptance order; nodes of other slots pass
    * - straddle chain merges
      - entries of two tiles or columns
      - a grant is held until the entry with the last flag

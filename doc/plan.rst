@@ -119,26 +119,30 @@ Tile interface
      - in, in, out
      - 1, 4, 4
      - scan, stitched in the layout; ``scan_out`` is low in the RTL
+   * - ``ray_valid``, ``ray_ready``
+     - in, out
+     - 1 each
+     - ray write handshake; ``ray_ready`` comes from registers
+   * - ``ray_slot``
+     - in
+     - 1
+     - ray slot written
+   * - ``ray_data``
+     - in
+     - 256
+     - ray, in the format of doc/interface.rst
    * - ``in_valid``, ``in_ready``
      - in, out
      - 1 each
-     - input handshake; ``in_ready`` comes from registers
-   * - ``in_ray``
-     - in
-     - 1
-     - 1: ray write into slot ``in_slot``, data in ``in_data[255:0]``; 0: node
-   * - ``in_slot``
-     - in
-     - 1
-     - ray slot
+     - node handshake; ``in_ready`` comes from registers
    * - ``in_gen``, ``in_replay_enable``
      - in
      - 2, 1
-     - generation and ``replay_enable`` stamped at dispatch, for nodes
+     - generation and ``replay_enable`` stamped at dispatch
    * - ``in_data``
      - in
      - 320
-     - node, or ray in the low 256 bits
+     - node
    * - ``res_valid``, ``res_ready``
      - out, in
      - 1 each
@@ -157,8 +161,16 @@ Tile interface
      - 256
      - straddle entry
 
-A node's ray slot is ray-id bit 0 (``in_data[312]``). A node accepted at the edge where
-``rst_n`` is first sampled low is dropped, and a result transferred at that edge is delivered.
+A node's ray slot is ray-id bit 0 (``in_data[312]``). Ray writes have a port of their own
+and are taken in any cycle in which ``ray_ready`` is high, so they cost no node slot. A ray
+write taken at an edge applies to every node of its slot accepted at that edge or later,
+and to no node accepted at an earlier edge. ``in_ready`` is high only when ``ray_ready`` is
+high, so a ray write offered at an edge where a node is accepted is taken at that edge.
+The order between ray writes and nodes is set by the column dispatch in the top.
+
+A node accepted at the edge where ``rst_n`` is first sampled low is dropped, and a result
+transferred at that edge is delivered. ``in_ready`` and ``ray_ready`` are cleared by
+``rst_n`` and rise one cycle after it is sampled high.
 
 A node whose children all resolve gives one tile result. A node with straddling children
 gives no tile result. It gives one straddle entry for each straddling child, back to back

@@ -260,36 +260,39 @@ Nothing in the pipeline stalls. A store of eight entries holds every node from i
 acceptance until its result or its last straddle entry is transferred, and serves as
 the credit for the input. An entry lives thirteen cycles when the output is not held.
 With one node every two cycles at most seven entries are in use, so the store never
-closes the input in steady traffic and the cycles between nodes stay open for ray
-writes.
+closes the input in steady traffic.
 
-``in_ready`` is a register. It is set at an edge when an entry will be free after that
-edge, unless a node was accepted at that edge while the node before it was still in
-stage 0. It therefore has no path from ``in_valid``, ``res_ready`` or ``str_ready``
-that does not pass through a register.
+``in_ready`` and ``ray_ready`` are registers. ``in_ready`` is set at an edge when an
+entry will be free after that edge, unless a node was accepted at that edge while the
+node before it was still in stage 0. ``ray_ready`` is set at every edge with that same
+exception. Neither has a path from ``in_valid``, ``ray_valid``, ``res_ready`` or
+``str_ready`` that does not pass through a register.
 
-The plane stage takes a node every second cycle, and ray writes cost no node slot.
+The plane stage takes a node every second cycle.
 
 .. list-table::
    :header-rows: 1
 
-   * - Input accepted at edge E
+   * - Node accepted at edge E
      - Node enters stage 0
-     - ``in_ready`` after edge E
-   * - ray write
-     - (none)
-     - high when an entry is free
-   * - node, no node accepted at E-1
+     - Reads its ray in cycle
+     - ``in_ready`` and ``ray_ready`` after edge E
+   * - no node accepted at E-1
      - from edge E
-     - high when an entry is free
-   * - node, a node accepted at E-1
+     - E to E+1
+     - ``in_ready`` high when an entry is free, ``ray_ready`` high
+   * - a node accepted at E-1
      - from edge E+1, after waiting one cycle in the input register
-     - low
+     - E+1 to E+2
+     - both low
 
-A waiting node has a latency of thirteen cycles. ``in_ready`` is low while it waits,
-because it reads its ray slot in the following cycle. A ray write at any edge therefore
-reaches every node accepted after it and none accepted before it, since a node reads
-the ray slot only in the cycle before it enters stage 1.
+Ray writes arrive on their own port and are taken at any edge where ``ray_ready`` is
+high, whatever the node input does. A write updates its slot at the edge where it is
+taken, and stage 0 reads the slot of the node in the input register. A node accepted at
+the write's edge or later therefore sees the new ray. A node accepted earlier has
+already read its ray, except a waiting node, which reads it in the cycle after its own
+acceptance edge. ``ray_ready`` is low for that one cycle, so no write lands before the
+waiting node has read its ray. A waiting node has a latency of thirteen cycles.
 
 Every output of the three channels is driven by a register. These registers are loaded
 at each edge from the entry that will be at the head after that edge, with a result that
@@ -302,8 +305,8 @@ other node presents one result. With ``replay_enable`` low, straddling children 
 their hit bit and straddle bit set.
 
 ``rst_n`` clears the stage valids, the waiting flag, the store pointers and flags,
-``in_ready``, ``res_valid`` and ``str_valid``. ``in_ready`` rises one cycle after
-``rst_n`` is sampled high.
+``in_ready``, ``ray_ready``, ``res_valid`` and ``str_valid``. ``in_ready`` and
+``ray_ready`` rise one cycle after ``rst_n`` is sampled high.
 
 Size
 ----

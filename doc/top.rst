@@ -15,7 +15,8 @@ doc/replay.rst.
      - Function
    * - ``btu_ray_input``
      - 1
-     - ray skid buffer, configuration register, slot generations, ray writes and mirror writes
+     - ray skid buffer, configuration register, slot generations, ray write register and
+       mirror writes
    * - ``btu_node_input``
      - 4, one per column
      - node skid buffer and dispatch register of column k, feeding tiles k and k+4
@@ -35,10 +36,10 @@ doc/replay.rst.
      - 2
      - 288-bit register on ``fill_clk``
 
-Every wide register (buffer entries, dispatch registers, output registers)
-is clocked through its own ``btu_clock_gate``, whose test enable is ``scan_en``. Control
-flops reset synchronously. Data registers have no reset and are qualified by their
-valid flags.
+Every wide register (buffer entries, dispatch registers, the ray write register, output
+registers) is clocked through its own ``btu_clock_gate``, whose test enable is
+``scan_en``. Control flops reset synchronously. Data registers have no reset and are
+qualified by their valid flags.
 
 Node dispatch
 -------------
@@ -51,10 +52,10 @@ the ray id (the row) is 0 and of tile k+4 when it is 1. The column bits of the r
 not read, because the channel gives the column. A node waits in the dispatch register
 until its tile raises ``in_ready``, and the channel stalls behind it.
 
-Ray loads use the same dispatch register. A ray write enters it only when it is free, and
-it goes ahead of a node of another slot that waits in the column's skid buffer in the same
-cycle, so the tile sees the ray write after every older node of its slot and before every
-younger one.
+Ray loads do not pass through the dispatch register. The ray input keeps one ray write
+register for the whole array, with a valid for each tile, and drives the ray port of
+every tile from it along the spine. A tile takes the write at any edge at which its
+``ray_ready`` is high, so a load costs no node slot.
 
 A slot that has not been loaded since reset has no mirror entry. Its nodes are dispatched
 with ``replay_enable`` low, so their straddling children are reported as hits and the
@@ -73,6 +74,11 @@ item.
 
 A node whose stamp equals the applied count is older than every waiting item. A node one
 ahead is younger than the first waiting item, and a node two ahead is younger than both.
+A load waits only for the older nodes of its own column, so a node of another column can
+still wait in its skid buffer when the load is applied. That node is then one behind the
+applied count, which two bits show as three ahead, and it is older than every waiting
+item. No load is started while any skid buffer head is behind, so no node falls two
+behind, where it would read as two ahead.
 
 .. list-table::
    :header-rows: 1
@@ -80,28 +86,50 @@ ahead is younger than the first waiting item, and a node two ahead is younger th
    * - Step
      - Condition
    * - node moves from its skid buffer into dispatch
-     - no waiting item that is older than the node is a configuration packet or a load of
-       the node's slot, the dispatch register is free and no ray write is offered to it
+     - the dispatch register is free after this edge, and no waiting item that is older than
+       the node is a configuration packet or a load of the node's slot, unless it is a load
+       applied in this cycle
    * - configuration packet is applied
      - no skid buffer head is older than the packet
    * - ray load is started
-     - the head of its column's skid buffer is not older than the load, and the count of
-       ``{ray id, generation + 1}`` is zero
+     - the head of its column's skid buffer is not older than the load, no skid buffer head
+       is behind, and the count of ``{ray id, generation + 1}`` is zero
+   * - ray write enters the ray write register
+     - the load is started, the register is empty and no node of the load's slot is in the
+       column's dispatch register
    * - ray load is applied
-     - the mirror has taken the write and the column's dispatch register has taken the ray
+     - the mirror has taken the write and the ray write register has taken the ray
 
 A load therefore holds only the younger nodes of its own slot, and a configuration packet
 holds every younger node on every channel. Nodes of other slots pass a waiting load, also
 in its own column. The head of each node skid buffer is its oldest entry, so the load
 condition means that every node of the column accepted before the load has already been
 stamped. A node that is held in a dispatch register behind a busy tile has already been
-stamped, so it never blocks a later load of its ray. The load waits for the dispatch
-register and follows the node into the tile.
+stamped with the old generation, so it never blocks a later load of its ray through the
+counts. The ray write waits until that node has left the dispatch register.
 
-A started load raises ``mirror_wr_valid`` and the column's ray write together. The two
-may complete in different cycles, and the load is applied, with the generation advanced
-and the skid buffer popped, when both have. A started load cannot be withdrawn, because
-no node can raise the count that it waits on.
+The tile applies a ray write to every node accepted at the write's edge or later. Its
+``in_ready`` is high only when its ``ray_ready`` is, so a write waiting in the ray write
+register is taken no later than any node that reaches the tile after it. Order at the
+tile follows from the table:
+
+* Every older node of the slot has left the dispatch register before the edge at which
+  the write enters its register, and the tile takes the write one edge later at the
+  earliest. The older nodes are therefore taken at earlier edges and keep the old ray.
+* A younger node of the slot is released in the cycle in which the load is applied, and
+  the write has entered its register by the end of that cycle. The node enters the
+  dispatch register at that edge at the earliest, so it reaches the tile at the write's
+  edge or later and sees the new ray.
+
+The generation and ``loaded`` flag that the dispatch registers read already include a
+load applied in the same cycle, so a node released by the load is stamped with the new
+generation. A node held by a configuration packet moves one cycle after the packet is
+applied, so it reads the new ``replay_enable``.
+
+A started load raises ``mirror_wr_valid`` and offers its ray to the ray write register
+together. The two may complete in different cycles, and the load is applied, with the
+generation advanced and the skid buffer popped, when both have. A started load cannot be
+withdrawn, because no node can raise the count that it waits on.
 
 The count test uses one registered flag per slot that is set when the count of the
 slot's next generation is zero. When a load advances a slot, the flag is loaded from the
@@ -109,12 +137,10 @@ count of the generation after the new one, so it never describes a generation th
 slot no longer holds. Counts fall one cycle after the result transfer at the port. Both
 delays only make a load wait longer.
 
-A ray load costs one node slot of its own column, the cycle in which the ray write holds
-the dispatch register, and no slot on the other columns. With every channel offering
-nodes, the column therefore loses four box tests for each load. A node of the loaded slot
-that is accepted with the load or after it is dispatched one cycle later than it would be
-without the load. A load that waits for its count, or for older nodes of its column,
-holds only the nodes of its slot while it waits.
+A ray load costs no node slot. When the load can be applied in the cycle after its
+acceptance, a node of its slot accepted with it is dispatched as early as it would be
+without the load. A load that waits for its count, for older nodes of its column, for the
+mirror or for the ray write register holds only the nodes of its slot while it waits.
 
 In-flight counts
 ----------------
@@ -128,7 +154,8 @@ straddle path, the queue and the result merge together must hold fewer than 128 
 one slot.
 
 ``inflight_empty``, which the memory test waits for, is high when every count is zero and
-the ray skid buffer, every node skid buffer and every dispatch register are empty.
+the ray skid buffer, the ray write register, every node skid buffer and every dispatch
+register are empty.
 
 Result merge
 ------------

@@ -6,10 +6,12 @@ module btu_tile #(
   input  logic         scan_en,
   input  logic [3:0]   scan_in,
   output logic [3:0]   scan_out,
+  input  logic         ray_valid,
+  output logic         ray_ready,
+  input  logic         ray_slot,
+  input  logic [255:0] ray_data,
   input  logic         in_valid,
   output logic         in_ready,
-  input  logic         in_ray,
-  input  logic         in_slot,
   input  logic [1:0]   in_gen,
   input  logic         in_replay_enable,
   input  logic [319:0] in_data,
@@ -30,8 +32,8 @@ module btu_tile #(
   logic ray_write;
   logic node_write;
 
-  assign ray_write = in_valid && in_ready && in_ray;
-  assign node_write = in_valid && in_ready && !in_ray;
+  assign ray_write = ray_valid && ray_ready;
+  assign node_write = in_valid && in_ready;
 
   // ray slots
   logic [255:0] ray [2];
@@ -41,7 +43,7 @@ module btu_tile #(
 
     btu_clock_gate u_gate (
       .clk        (clk),
-      .enable     (ray_write && in_slot == 1'(s)),
+      .enable     (ray_write && ray_slot == 1'(s)),
       .test_enable(scan_en),
       .gated_clk  (slot_clk)
     );
@@ -49,7 +51,7 @@ module btu_tile #(
     logic [255:0] ray_q;
 
     always_ff @(posedge slot_clk) begin
-      ray_q <= in_data[255:0];
+      ray_q <= ray_data;
     end
 
     assign ray[s] = ray_q;
@@ -61,10 +63,12 @@ module btu_tile #(
   logic [2:0]  write_index;
   logic        node_waiting;
   logic        node_enter;
+  logic        wait_next;
 
   // The plane stage takes a node every second cycle. A node accepted right after
   // another one stays a second cycle in the input register and enters one cycle late.
   assign node_enter = (node_write && !stage_valid[0]) || node_waiting;
+  assign wait_next = node_write && stage_valid[0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -72,7 +76,7 @@ module btu_tile #(
       node_waiting <= 1'b0;
     end else begin
       stage_valid <= {stage_valid[10:0], node_enter};
-      node_waiting <= node_write && stage_valid[0];
+      node_waiting <= wait_next;
     end
   end
 
@@ -104,15 +108,18 @@ module btu_tile #(
     node_slot <= {16{in_data[312]}};
   end
 
-  // A store entry must be free, and the input register must not hold a waiting
-  // node, which reads its ray in the next cycle.
+  // A node that waits in the input register reads its ray one cycle late, so
+  // both inputs close for that cycle. A ray write taken at an edge is then seen
+  // by every node accepted at that edge or later, and by none accepted earlier.
   logic space_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_ready <= 1'b0;
+      ray_ready <= 1'b0;
     end else begin
-      in_ready <= space_next && !(node_write && stage_valid[0]);
+      in_ready <= space_next && !wait_next;
+      ray_ready <= !wait_next;
     end
   end
 

@@ -13,13 +13,15 @@ module btu_ray_input (
   output logic [15:0]      hold_first,
   output logic [15:0]      hold_second,
   input  logic [3:0]       node_head_older,
+  input  logic [3:0]       node_head_behind,
+  input  logic [15:0]      node_held,
   input  logic [63:0]      count_zero,
   output logic [15:0][1:0] generation,
   output logic [15:0]      loaded,
   output logic             replay_enable,
-  output logic [3:0]       ray_write_valid,
-  input  logic [3:0]       ray_write_ready,
-  output logic [1:0]       ray_write_slot,
+  output logic [7:0]       ray_write_valid,
+  input  logic [7:0]       ray_write_ready,
+  output logic             ray_write_slot,
   output logic [255:0]     ray_write_data,
   output logic             mirror_wr_valid,
   input  logic             mirror_wr_ready,
@@ -35,13 +37,20 @@ module btu_ray_input (
   logic            head_config;
   logic [3:0]      head_id;
   logic [1:0]      head_column;
+  logic [2:0]      head_tile;
+  logic [15:0][1:0] slot_generation;
+  logic [15:0]     slot_loaded;
   logic [1:0]      head_generation;
   logic [1:0]      load_generation;
   logic            load_go;
   logic            mirror_done;
-  logic            tile_done;
+  logic            write_done;
   logic            mirror_fire;
-  logic            tile_fire;
+  logic            write_taken;
+  logic            write_free;
+  logic            write_open;
+  logic            write_launch;
+  logic            write_clk;
   logic            apply_load;
   logic            apply_config;
   logic            apply;
@@ -64,7 +73,7 @@ module btu_ray_input (
   );
 
   assign push = ray_valid & ray_ready;
-  assign empty = ~head_valid;
+  assign empty = ~head_valid & ~|ray_write_valid;
 
   // acceptance order against the node channels
   always_ff @(posedge clk) begin
@@ -95,8 +104,10 @@ module btu_ray_input (
   // slot, a configuration packet holds every node.
   assign second_stamp = applied_stamp + 2'd1;
 
+  // A load applied in this cycle already releases its younger nodes, which
+  // take the new generation below.
   for (genvar id = 0; id < 16; id++) begin : g_hold
-    assign hold_first[id] = item_config[applied_stamp] | (item_id[applied_stamp] == 4'(id));
+    assign hold_first[id] = ~apply_load & (item_config[applied_stamp] | (item_id[applied_stamp] == 4'(id)));
     assign hold_second[id] = item_config[second_stamp] | (item_id[second_stamp] == 4'(id));
   end
 
@@ -104,44 +115,71 @@ module btu_ray_input (
   assign head_config = head[260];
   assign head_id = head[259:256];
   assign head_column = head_id[3:2];
-  assign head_generation = generation[head_id];
+  assign head_tile = {head_id[1], head_id[3:2]};
+  assign head_generation = slot_generation[head_id];
   assign load_generation = head_generation + 2'd1;
 
   // A load starts when the older nodes of its column have been dispatched and
-  // the count of the generation it takes is zero. Once started it cannot be
-  // withdrawn, because that count only falls while it waits.
-  assign load_go = head_valid & ~head_config & ~node_head_older[head_column] & next_free[head_id];
+  // the count of the generation it takes is zero. It also waits while a node of
+  // any column is already behind the applied count, so no stamp falls two items
+  // behind, where two bits would read it as two ahead. Once started it cannot
+  // be withdrawn, because nothing else is applied and the count only falls.
+  assign load_go = head_valid & ~head_config & ~node_head_older[head_column] & ~|node_head_behind &
+                   next_free[head_id];
 
   assign mirror_wr_valid = load_go & ~mirror_done;
   assign mirror_wr_addr = {head_id, load_generation};
   assign mirror_wr_data = head[255:0];
   assign mirror_fire = mirror_wr_valid & mirror_wr_ready;
 
-  for (genvar column = 0; column < 4; column++) begin : g_write
-    assign ray_write_valid[column] = load_go & ~tile_done & (head_column == 2'(column));
+  // The ray write register serves every tile, with one valid per tile. A load
+  // enters it when it is empty and no node of the slot is in the column's
+  // dispatch register, so every older node of the slot reaches its tile at an
+  // earlier edge than the ray. Both tests read registers alone, to keep the
+  // tiles' ready outputs off the path that releases held nodes.
+  assign write_taken = |(ray_write_valid & ray_write_ready);
+  assign write_free = ~|ray_write_valid;
+  assign write_open = write_free & ~node_held[head_id];
+  assign write_launch = load_go & ~write_done & write_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ray_write_valid <= 8'd0;
+    else if (write_launch)
+      ray_write_valid <= 8'd1 << head_tile;
+    else if (write_taken)
+      ray_write_valid <= 8'd0;
   end
 
-  assign ray_write_slot = head_id[1:0];
-  assign ray_write_data = head[255:0];
-  assign tile_fire = load_go & ~tile_done & ray_write_ready[head_column];
+  btu_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (write_launch),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
 
-  assign apply_load = load_go & (mirror_done | mirror_wr_ready) & (tile_done | ray_write_ready[head_column]);
+  always_ff @(posedge write_clk) begin
+    ray_write_slot <= head_id[0];
+    ray_write_data <= head[255:0];
+  end
+
+  assign apply_load = load_go & (mirror_done | mirror_wr_ready) & (write_done | write_open);
   assign apply_config = head_valid & head_config & ~|node_head_older;
   assign apply = apply_load | apply_config;
 
-  // the mirror and the tile may take the ray in different cycles
+  // the mirror and the write register may take the ray in different cycles
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mirror_done <= 1'b0;
-      tile_done <= 1'b0;
+      write_done <= 1'b0;
     end else if (apply) begin
       mirror_done <= 1'b0;
-      tile_done <= 1'b0;
+      write_done <= 1'b0;
     end else begin
       if (mirror_fire)
         mirror_done <= 1'b1;
-      if (tile_fire)
-        tile_done <= 1'b1;
+      if (write_launch)
+        write_done <= 1'b1;
     end
   end
 
@@ -153,13 +191,17 @@ module btu_ray_input (
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        generation[id] <= 2'd0;
-        loaded[id] <= 1'b0;
+        slot_generation[id] <= 2'd0;
+        slot_loaded[id] <= 1'b0;
       end else if (applying) begin
-        generation[id] <= generation[id] + 2'd1;
-        loaded[id] <= 1'b1;
+        slot_generation[id] <= slot_generation[id] + 2'd1;
+        slot_loaded[id] <= 1'b1;
       end
     end
+
+    // stamps for a node dispatched at this edge
+    assign generation[id] = slot_generation[id] + 2'(applying);
+    assign loaded[id] = slot_loaded[id] | applying;
 
     // The flag is set for the generation the slot holds after this edge, so it
     // is never stale when a load advances the slot.
@@ -167,9 +209,9 @@ module btu_ray_input (
       if (!rst_n)
         next_free[id] <= 1'b1;
       else if (applying)
-        next_free[id] <= count_zero[{4'(id), generation[id] + 2'd2}];
+        next_free[id] <= count_zero[{4'(id), slot_generation[id] + 2'd2}];
       else
-        next_free[id] <= count_zero[{4'(id), generation[id] + 2'd1}];
+        next_free[id] <= count_zero[{4'(id), slot_generation[id] + 2'd1}];
     end
   end
 

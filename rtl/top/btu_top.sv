@@ -79,9 +79,9 @@ module btu_top (
   logic [15:0][1:0] generation;
   logic [15:0]      loaded;
   logic             replay_enable;
-  logic [3:0]       ray_write_valid;
-  logic [3:0]       ray_write_ready;
-  logic [1:0]       ray_write_slot;
+  logic [7:0]       ray_write_valid;
+  logic [7:0]       ray_write_ready;
+  logic             ray_write_slot;
   logic [255:0]     ray_write_data;
   logic             mirror_wr_valid;
   logic             mirror_wr_ready;
@@ -93,12 +93,12 @@ module btu_top (
   logic [3:0]         node_ready;
   logic [3:0][319:0]  node_data;
   logic [3:0]         node_head_older;
+  logic [3:0]         node_head_behind;
+  logic [15:0]        node_held;
   logic [3:0]         node_empty;
   logic [3:0]         dispatch_valid;
   logic [3:0][1:0]    dispatch_slot;
   logic [3:0][1:0]    dispatch_gen;
-  logic [3:0]         column_ray;
-  logic [3:0]         column_slot;
   logic [3:0][1:0]    column_gen;
   logic [3:0]         column_replay_enable;
   logic [3:0][319:0]  column_data;
@@ -166,6 +166,8 @@ module btu_top (
     .hold_first       (hold_first),
     .hold_second      (hold_second),
     .node_head_older  (node_head_older),
+    .node_head_behind (node_head_behind),
+    .node_held        (node_held),
     .count_zero       (count_zero),
     .generation       (generation),
     .loaded           (loaded),
@@ -203,20 +205,16 @@ module btu_top (
       .hold_first        (hold_first[4*column+3:4*column]),
       .hold_second       (hold_second[4*column+3:4*column]),
       .head_older        (node_head_older[column]),
+      .head_behind       (node_head_behind[column]),
       .generation        (generation[4*column+3:4*column]),
       .loaded            (loaded[4*column+3:4*column]),
       .replay_enable     (replay_enable),
-      .ray_write_valid   (ray_write_valid[column]),
-      .ray_write_ready   (ray_write_ready[column]),
-      .ray_write_slot    (ray_write_slot),
-      .ray_write_data    (ray_write_data),
+      .held_slots        (node_held[4*column+3:4*column]),
       .dispatch_valid    (dispatch_valid[column]),
       .dispatch_slot     (dispatch_slot[column]),
       .dispatch_gen      (dispatch_gen[column]),
       .tile_valid        ({tile_in_valid[column+4], tile_in_valid[column]}),
       .tile_ready        ({tile_in_ready[column+4], tile_in_ready[column]}),
-      .tile_ray          (column_ray[column]),
-      .tile_slot         (column_slot[column]),
       .tile_gen          (column_gen[column]),
       .tile_replay_enable(column_replay_enable[column]),
       .tile_data         (column_data[column]),
@@ -281,10 +279,12 @@ module btu_top (
     .scan_en         (scan_en),
     .scan_in         (scan_in[3:0]),
     .scan_out        (scan_out[3:0]),
+    .ray_valid       (ray_write_valid[0]),
+    .ray_ready       (ray_write_ready[0]),
+    .ray_slot        (ray_write_slot),
+    .ray_data        (ray_write_data),
     .in_valid        (tile_in_valid[0]),
     .in_ready        (tile_in_ready[0]),
-    .in_ray          (column_ray[0]),
-    .in_slot         (column_slot[0]),
     .in_gen          (column_gen[0]),
     .in_replay_enable(column_replay_enable[0]),
     .in_data         (column_data[0]),
@@ -303,10 +303,12 @@ module btu_top (
     .scan_en         (scan_en),
     .scan_in         (scan_in[7:4]),
     .scan_out        (scan_out[7:4]),
+    .ray_valid       (ray_write_valid[1]),
+    .ray_ready       (ray_write_ready[1]),
+    .ray_slot        (ray_write_slot),
+    .ray_data        (ray_write_data),
     .in_valid        (tile_in_valid[1]),
     .in_ready        (tile_in_ready[1]),
-    .in_ray          (column_ray[1]),
-    .in_slot         (column_slot[1]),
     .in_gen          (column_gen[1]),
     .in_replay_enable(column_replay_enable[1]),
     .in_data         (column_data[1]),
@@ -325,10 +327,12 @@ module btu_top (
     .scan_en         (scan_en),
     .scan_in         (scan_in[11:8]),
     .scan_out        (scan_out[11:8]),
+    .ray_valid       (ray_write_valid[2]),
+    .ray_ready       (ray_write_ready[2]),
+    .ray_slot        (ray_write_slot),
+    .ray_data        (ray_write_data),
     .in_valid        (tile_in_valid[2]),
     .in_ready        (tile_in_ready[2]),
-    .in_ray          (column_ray[2]),
-    .in_slot         (column_slot[2]),
     .in_gen          (column_gen[2]),
     .in_replay_enable(column_replay_enable[2]),
     .in_data         (column_data[2]),
@@ -347,10 +351,12 @@ module btu_top (
     .scan_en         (scan_en),
     .scan_in         (scan_in[15:12]),
     .scan_out        (scan_out[15:12]),
+    .ray_valid       (ray_write_valid[3]),
+    .ray_ready       (ray_write_ready[3]),
+    .ray_slot        (ray_write_slot),
+    .ray_data        (ray_write_data),
     .in_valid        (tile_in_valid[3]),
     .in_ready        (tile_in_ready[3]),
-    .in_ray          (column_ray[3]),
-    .in_slot         (column_slot[3]),
     .in_gen          (column_gen[3]),
     .in_replay_enable(column_replay_enable[3]),
     .in_data         (column_data[3]),
@@ -369,10 +375,12 @@ module btu_top (
     .scan_en         (scan_en),
     .scan_in         (scan_in[19:16]),
     .scan_out        (scan_out[19:16]),
+    .ray_valid       (ray_write_valid[4]),
+    .ray_ready       (ray_write_ready[4]),
+    .ray_slot        (ray_write_slot),
+    .ray_data        (ray_write_data),
     .in_valid        (tile_in_valid[4]),
     .in_ready        (tile_in_ready[4]),
-    .in_ray          (column_ray[0]),
-    .in_slot         (column_slot[0]),
     .in_gen          (column_gen[0]),
     .in_replay_enable(column_replay_enable[0]),
     .in_data         (column_data[0]),
@@ -391,10 +399,12 @@ module btu_top (
     .scan_en         (scan_en),
     .scan_in         (scan_in[23:20]),
     .scan_out        (scan_out[23:20]),
+    .ray_valid       (ray_write_valid[5]),
+    .ray_ready       (ray_write_ready[5]),
+    .ray_slot        (ray_write_slot),
+    .ray_data        (ray_write_data),
     .in_valid        (tile_in_valid[5]),
     .in_ready        (tile_in_ready[5]),
-    .in_ray          (column_ray[1]),
-    .in_slot         (column_slot[1]),
     .in_gen          (column_gen[1]),
     .in_replay_enable(column_replay_enable[1]),
     .in_data         (column_data[1]),
@@ -413,10 +423,12 @@ module btu_top (
     .scan_en         (scan_en),
     .scan_in         (scan_in[27:24]),
     .scan_out        (scan_out[27:24]),
+    .ray_valid       (ray_write_valid[6]),
+    .ray_ready       (ray_write_ready[6]),
+    .ray_slot        (ray_write_slot),
+    .ray_data        (ray_write_data),
     .in_valid        (tile_in_valid[6]),
     .in_ready        (tile_in_ready[6]),
-    .in_ray          (column_ray[2]),
-    .in_slot         (column_slot[2]),
     .in_gen          (column_gen[2]),
     .in_replay_enable(column_replay_enable[2]),
     .in_data         (column_data[2]),
@@ -435,10 +447,12 @@ module btu_top (
     .scan_en         (scan_en),
     .scan_in         (scan_in[31:28]),
     .scan_out        (scan_out[31:28]),
+    .ray_valid       (ray_write_valid[7]),
+    .ray_ready       (ray_write_ready[7]),
+    .ray_slot        (ray_write_slot),
+    .ray_data        (ray_write_data),
     .in_valid        (tile_in_valid[7]),
     .in_ready        (tile_in_ready[7]),
-    .in_ray          (column_ray[3]),
-    .in_slot         (column_slot[3]),
     .in_gen          (column_gen[3]),
     .in_replay_enable(column_replay_enable[3]),
     .in_data         (column_data[3]),
