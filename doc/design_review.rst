@@ -170,6 +170,13 @@ it. Bench runs are named by their plusarg (``+test=NAME``).
      - None yet. The ports carry one result a cycle by the plan, and the locked sustained
        goal stays open with its figure.
      - ``sustained`` (``FIGURE box_tests_per_cycle``)
+   * - S10
+     - The plan gives each tile four scan chains for about 3,000 flops. The tile as built
+       has 8,787 flops, so each chain holds 2,197 before the top adds its own flops, over
+       the limit of 2,000 flops a chain.
+     - medium
+     - Six chains a tile, 48 at the top, each about 1,465 tile flops and 250 top flops.
+     - scan shift simulation through every chain; floorplan check of chain lengths
 
 The budget part of the first review also corrected two figures: scan adds about 6% of tile
 area, not 12%, and the spine is about 65 um tall, so a 46.8 um SRAM keeps its halo.

@@ -232,10 +232,10 @@ timing is therefore an estimate.
 Scan
 ----
 
-The top's own ``gclk`` flops are cut into 32 segments, one in front of each tile chain.
-Port ``scan_in[4t+j]`` feeds a segment, whose last flop feeds ``scan_in[j]`` of tile t,
-whose ``scan_out[j]`` drives port ``scan_out[4t+j]``. The flops of a column are split by
-height between its north and south tile, and each half is split across the tile's four
+The top's own ``gclk`` flops are cut into 48 segments, one in front of each tile chain.
+Port ``scan_in[6t+j]`` feeds a segment, whose last flop feeds ``scan_in[j]`` of tile t,
+whose ``scan_out[j]`` drives port ``scan_out[6t+j]``. The flops of a column are split by
+height between its north and south tile, and each half is split across the tile's six
 chains in bands of 5.4 um. The fill stages form one chain of their own on ``fill_clk``
 from ``scan_fill_in`` to ``scan_fill_out``. The TAP's flops and both stages of every
 ``btu_sync`` stay off the chains. A chain holds at most 2,000 flops. Chains invert at every
@@ -249,6 +249,6 @@ a failure on any miss. It checks the tile's utilization (58% within 4 points), t
 pins on its north edge, every routing layer limit (M5 for the tile, M7 for the top), the
 tile orientations, the channels (at most 10 um), the SRAM pins facing each other, cells
 outside the spine or inside an SRAM halo, the edge of every top pin and the column of every
-node and result pin, and the scan chains (32 through the tiles, one fill chain, at most
+node and result pin, and the scan chains (48 through the tiles, one fill chain, at most
 2,000 flops each, none ending on a synchronizer's first stage, no TAP or synchronizer flop
 on a chain).

@@ -139,11 +139,11 @@ name, with ``SE`` on ``scan_en``. ``SDFH`` has no asynchronous reset and only an
 output, so the RTL resets every flop synchronously and each chain inverts at every flop.
 The stage stops if any other flop remains.
 
-After the first global placement the scan flops are stitched into four chains. One walk
+After the first global placement the scan flops are stitched into six chains. One walk
 visits the flops in bands of 5.4 um height, alternately west to east and east to west, and
-is cut into four chains of equal length (2,197 flops each at the present flop count).
-A chain at the top may hold at most 2,000 flops, tile flops included, so four chains serve
-only a tile of fewer than 8,000 flops.
+is cut into six chains of equal length (about 1,465 flops each at the present flop count).
+A chain at the top may hold at most 2,000 flops, tile flops included. Four chains would hold
+2,197 flops each, so the tile has six, which leaves about 500 flops a chain for the top.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The tie cell that drives
 ``scan_out[k]`` in the synthesized netlist is removed, and a buffer from the last flop
 drives the port. The clock gates take ``scan_en`` on their test enable in the RTL.

@@ -63,7 +63,7 @@ Every port of ``btu_top`` is listed below. Directions are seen from the block.
      - scan shift enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 32 each
+     - 48 each
      - ``gclk``
      - scan chains of the ``gclk`` domain
    * - ``scan_fill_in``, ``scan_fill_out``

@@ -117,7 +117,7 @@ Tile interface
      - synchronous reset from the top's spine registers, active low
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 4, 4
+     - 1, 6, 6
      - scan, stitched in the layout; ``scan_out`` is low in the RTL
    * - ``ray_valid``, ``ray_ready``
      - in, out

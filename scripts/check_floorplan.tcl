@@ -141,7 +141,7 @@ if {$level eq "tile"} {
         pass "tile chain $chain: $length flops"
     }
     close $out
-    if {$chain != 4} { miss "tile has $chain scan chains, planned 4" }
+    if {$chain != 6} { miss "tile has $chain scan chains, planned 6" }
 }
 
 if {$level eq "top"} {
@@ -263,7 +263,7 @@ if {$level eq "top"} {
         if {$total > 2000} { miss "chain $chain holds $total flops" }
         incr chains
     }
-    if {$chains != 32} { miss "$chains gclk chains reach a tile, planned 32" }
+    if {$chains != 48} { miss "$chains gclk chains reach a tile, planned 48" }
     lassign [trace_chain [[$block findBTerm scan_fill_in] getNet]] fill_length fill_end
     if {$fill_end ne "scan_fill_out"} { miss "fill chain ends at '$fill_end'" }
     pass "$chains gclk chains of at most $longest flops, fill chain of $fill_length flops"

@@ -26,4 +26,4 @@ load_ff = 5.0
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout swaps every flop for its scan twin and stitches four chains by placement"
+reason = "the layout swaps every flop for its scan twin and stitches six chains by placement"

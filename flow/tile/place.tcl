@@ -11,7 +11,7 @@ unset_case_analysis [get_ports scan_en]
 global_placement -timing_driven -density 0.64
 
 # scan chains
-set scan_chains 4
+set scan_chains 6
 set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_band_um 5.4

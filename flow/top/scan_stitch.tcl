@@ -1,8 +1,8 @@
-# the top's gclk scan flops are cut into 32 segments, one ahead of each tile chain:
-# scan_in[4t+j] feeds a segment, whose last flop feeds scan_in[j] of tile t, whose
-# scan_out[j] drives scan_out[4t+j] as the netlist has it. Each column's flops are
+# the top's gclk scan flops are cut into 48 segments, one ahead of each tile chain:
+# scan_in[6t+j] feeds a segment, whose last flop feeds scan_in[j] of tile t, whose
+# scan_out[j] drives scan_out[6t+j] as the netlist has it. Each column's flops are
 # split between its north and south tile by height, and each half between the tile's
-# four chains, walking the spine in bands so that neighbours in a chain are near. The
+# six chains, walking the spine in bands so that neighbours in a chain are near. The
 # fill stages form a chain of their own on fill_clk. Chains invert at every flop,
 # since SDFH has only QN.
 source flow/top/scan_domains.tcl
@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round(5.4 * $dbu)}]
-set tile_chains 4
+set tile_chains 6
 
 proc centre {inst} {
     set box [$inst getBBox]

@@ -4,8 +4,8 @@ module btu_tile #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
-  input  logic [3:0]   scan_in,
-  output logic [3:0]   scan_out,
+  input  logic [5:0]   scan_in,
+  output logic [5:0]   scan_out,
   input  logic         ray_valid,
   output logic         ray_ready,
   input  logic         ray_slot,
@@ -27,7 +27,7 @@ module btu_tile #(
   localparam int P = PLANE_BITS;
 
   // chains are stitched in the layout
-  assign scan_out = 4'd0;
+  assign scan_out = 6'd0;
 
   logic ray_write;
   logic node_write;
