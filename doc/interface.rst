@@ -258,6 +258,22 @@ Results are defined for rays whose origin, ``t_min`` and ``t_max`` are finite an
 inverse direction components are non-zero and not NaN. Any other ray still gets exactly one
 result for each node, with unspecified hit mask and distances.
 
+Resolution
+----------
+
+The straddle mask is free within one bound: the tiles decide every child that the
+reference test decides by a clear margin. Let ``w`` be the smallest ``255 * |fl(s * r)|``
+over the axes that take products (the node's shortest extent in distance), and let the
+ray and node be near, meaning that on every axis ``|o|``, ``|p|`` and ``|p - o|`` are at
+most ``1024 * 255 * s`` of the axis with the smallest ``255 * s``, and ``|t_min|`` and
+``|t_max|`` are at most ``1024 * w``. For a near ray and node, a non-empty child whose
+axes without products each have ``o`` at least four offset steps (``4 * s``) inside or
+outside both planes is never in the straddle mask when its reference ``exit - entry`` is
+above ``w / 16`` (a clear hit), or below ``-w / 16`` (a clear miss), or when an axis
+without products has ``o`` at least four offset steps outside a plane (a clear miss). The
+tile's rounding and error bound are far inside this margin for near rays, so a wider
+straddle band shows a fault.
+
 Ordering rules
 --------------
 
