@@ -108,7 +108,7 @@ bump-sources: $(TOP)/layout/pdn.odb
 	PDN_DB=$< SOURCES=signoff/btu_top.power.toml $(PNR) scripts/bump_sources.tcl
 
 # sign-off before routing
-early-top: $(TOP)/layout/place.def
+early-top: $(TOP)/layout/place.def $(TILE_VIEWS)
 	signoff run signoff/btu_top.toml --early $< --out build/signoff/btu_top.early
 
 # floorplan and scan targets, tile first for its chain lengths

@@ -15,6 +15,11 @@ set die [$block getDieArea]
 set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
 set cells [lmap inst [$block getInsts] { if {![[$inst getMaster] isCore]} continue; set inst }]
 
+# A chain's last flop may also drive a functional output, so only scan outputs end a chain.
+proc scan_output {term} {
+    expr {[$term getIoType] eq "OUTPUT" && [string match scan*out* [$term getName]]}
+}
+
 # one step along a chain: the next scan flop, a tile's scan input, an output port, or
 # a buffer whose output leads to one of those.
 proc next_hop {net} {
@@ -30,7 +35,7 @@ proc next_hop {net} {
     foreach ports {0 1} {
         if {$ports} {
             foreach term [$net getBTerms] {
-                if {[$term getIoType] eq "OUTPUT"} { return [list port [$term getName]] }
+                if {[scan_output $term]} { return [list port [$term getName]] }
             }
         }
         foreach iterm [$net getITerms] {
@@ -54,7 +59,7 @@ proc leads_on {net depth ports} {
         if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} { return 1 }
     }
     if {$ports} {
-        foreach term [$net getBTerms] { if {[$term getIoType] eq "OUTPUT"} { return 1 } }
+        foreach term [$net getBTerms] { if {[scan_output $term]} { return 1 } }
     }
     if {$depth == 0} { return 0 }
     foreach iterm [$net getITerms] {
