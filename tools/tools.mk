@@ -7,6 +7,9 @@ EQUIV = tools/equiv.sh
 
 SYNTH_SCRIPT = tools/synth.tcl
 
+# the tree builder's skew bound, which OpenROAD's command lacks
+PNR_SKEW_OPTION = -max_skew
+
 # simulator options for the project's own checks
 SIM_OPTIONS = --timescale 1ns/1ps --threads $(THREADS)
 SIM_GATES = -nospecify
