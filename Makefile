@@ -124,3 +124,24 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# full sign-off, from a clean checkout to GDS at both levels
+# The tile runs first, because the top's levels check reads the tile's verdict.
+SIGNOFF_CHECKS ?= check-reset check-reset-gates check-scan-tile check-scan-top check-slvt \
+  check-floorplan check-virus-ratio check-ir-sum check-flat-timing
+.PHONY: signoff signoff-tile signoff-top
+signoff-tile: finish-tile views-tile
+	signoff run signoff/btu_tile.toml -j $(THREADS) --out build/signoff/btu_tile
+
+signoff-top: signoff-tile finish-top gds-top
+	signoff run signoff/btu_top.toml -j $(THREADS) --out build/signoff/btu_top
+
+signoff:
+	@passed=0; failed=0; \
+	for step in signoff-tile signoff-top $(SIGNOFF_CHECKS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

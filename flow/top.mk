@@ -68,7 +68,7 @@ $(TOP)/layout/cts.sha: flow/top/cts.tcl flow/top/corners.tcl $(FLOW_COMMON) $(TO
 	$(stamp)
 
 $(TOP)/layout/cts.odb: $(TOP)/layout/place.odb $(TOP)/layout/cts.sha
-	BUILD=$(@D) PREVIOUS=$< $(TOP_CORNER_ENV) $(PNR) flow/top/cts.tcl 2>&1 | tee $(@D)/cts.log
+	BUILD=$(@D) PREVIOUS=$< $(TOP_CORNER_ENV) SKEW_OPTION="$(PNR_SKEW_OPTION)" $(PNR) flow/top/cts.tcl 2>&1 | tee $(@D)/cts.log
 
 $(TOP)/layout/route.sha: flow/top/route.tcl flow/top/corners.tcl $(FLOW_COMMON) FORCE
 	$(stamp)

@@ -33,8 +33,10 @@ foreach sram $srams {
 # tiles' own skew fits beside it.
 set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 estimate_parasitics -placement
+set tree_options {}
+if {[info exists env(SKEW_OPTION)] && $env(SKEW_OPTION) ne ""} { set tree_options [list $env(SKEW_OPTION) 40] }
 clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx12f_ASAP7_75t_L \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 40 -apply_ndr root_only
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr root_only {*}$tree_options
 
 # srams on the register tree
 # Each SRAM clock pin joins the ungated leaf net whose registers sit closest to it, so the

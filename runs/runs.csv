@@ -1,0 +1,28 @@
+level,run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+top,top_backend_01,4062e3a-dirty,place,-761.8,-434208,51.7,,,118919
+top,top_backend_02,4062e3a-dirty,place,-77.0,-4061,52.7,,,118878
+top,top_backend_02,4062e3a-dirty,cts,-107.6,-6725,9.7,,,119119
+top,top_backend_02,4062e3a-dirty,global_route,-117.4,-6919,10.9,0,,
+top,top_backend_02,4062e3a-dirty,final,-91.7,-2106,-27.3,0,0,119837
+top,top_backend_02,4062e3a-dirty,signoff_timing,-105.2,-5674,7.8,0,0,119837
+tile,tile_backend_01,4062e3a-dirty,cts,-152.0,-142610,2.1,,,8378
+tile,tile_backend_01,4062e3a-dirty,global_route,-150.8,-147121,5.4,0,,8450
+tile,tile_backend_01,4062e3a-dirty,final,-145.5,-135718,2.0,0,0,8450
+tile,tile_backend_01,4062e3a-dirty,signoff_timing,-140.3,-123000,2.2,0,0,8450
+tile,tile_backend_02,57c4881-dirty,cts,-27.3,-4409,9.1,,,8536
+tile,tile_backend_02,57c4881-dirty,global_route,-33.8,-7559,7.1,0,,
+tile,tile_backend_02,57c4881-dirty,final,-29.0,-4530,3.7,0,0,8603
+tile,tile_backend_02,57c4881-dirty,signoff_timing,-24.8,,3.1,0,0,8603
+tile,tile_backend_03,7c522a1-dirty,cts,-5.9,-10,10.0,,,8575
+tile,tile_backend_03,7c522a1-dirty,global_route,-6.0,-122,10.2,0,,
+tile,tile_backend_03,7c522a1-dirty,final,-1.6,-5,7.3,0,0,8661
+tile,tile_backend_03,7c522a1-dirty,signoff_timing,3.1,,29.3,0,0,8661
+tile,tile_backend_03_margin,7c522a1-dirty,global_route,-3.1,-29,10.0,0,,
+tile,tile_backend_03_margin,7c522a1-dirty,final,-2.2,-10,6.9,0,0,8727
+tile,tile_backend_04,0b7b1d7-dirty,cts,-14.7,-1212,7.4,,,8616
+tile,tile_backend_04,0b7b1d7-dirty,global_route,-20.4,-3540,5.8,0,,
+tile,tile_backend_04,0b7b1d7-dirty,final,-13.4,-1085,6.8,0,0,8692
+tile,tile_backend_05,0b7b1d7-dirty,cts,-4.3,-21,9.9,,,8662
+tile,tile_backend_05,0b7b1d7-dirty,global_route,-13.6,-1204,10.0,0,,
+tile,tile_backend_05,0b7b1d7-dirty,final,-4.4,-39,8.6,0,0,8730
+tile,tile_backend_05,0b7b1d7-dirty,signoff_timing,1.1,0,8.0,0,0,8730
