@@ -98,6 +98,7 @@ function-%: FORCE
 -include flow/top.mk
 -include model/model.mk
 include tests/checks.mk
+include tests/power.mk
 
 # continuous integration
 # Every step runs, failed or not, and the last line counts them. The sign-off runs on

@@ -49,9 +49,9 @@ bench. Two kinds of node are written.
   toggle at every node. The y planes sit on odd multiples of 1/32, so they never meet a
   flat ray's origin (a multiple of 1/16) and never straddle.
 * Escape nodes have a y scale of 2^117, which makes the tile give up on every non-empty
-  child (Tile, section Escape), while the y slab from -2^117 to 2^117 still contains the ray, so the
-  binary32 re-test decides the child from x and z. They set the straddle rate without any
-  knowledge of the rays.
+  child (Tile, section Escape), while the y slab from -2^117 to 2^117 still contains the
+  ray, so the binary32 re-test decides the child from x and z. They set the straddle rate
+  without any knowledge of the rays.
 
 .. list-table:: Candidates
    :header-rows: 1
@@ -130,14 +130,49 @@ OpenSTA annotates activity by pin and not by net. The virus is judged over the w
 the header of its vectors, and the sustained workload from cycle 400 to 1800, inside the
 bench's own measurement of the sustained rate. ``scripts/power_ratio.py`` cuts each dump
 to its window and keeps only the top's ports and the cells' outputs, from which the timer
-carries activity to the loads; with every pin it read for more than ten minutes. OpenSTA
-then reads the SS libraries, the netlists and the functional constraints, annotates each
-cut with ``read_vcd`` and reports total power. Parasitics are read when given (the tile's
-once for each instance), so both workloads are judged on the same netlist and parasitics.
+carries activity to the loads. ``scripts/power_ratio.tcl`` then reads the SS libraries, the
+netlists and the functional constraints, annotates each cut with ``read_vcd`` and reports
+total power. It runs in the layout tool, where both workloads took under two minutes.
+Standalone OpenSTA had not finished after 15 minutes. Parasitics are read when given (the
+tile's once for each instance), so both workloads are judged on the same netlist and
+parasitics.
 The SRAMs count with their Liberty power in both. Their 3 mW of the drop budget is left
 out, as it does not depend on the workload.
 
-RATIO
+.. list-table:: Power at SS, synthesized netlists, no wire parasitics
+   :header-rows: 1
+
+   * - Workload
+     - Window
+     - Total (mW)
+     - Sequential
+     - Combinational
+     - Clock
+     - Macro
+   * - virus
+     - 1062.472 to 1251.272 ns
+     - 123.30
+     - 50.90
+     - 60.84
+     - 5.58
+     - 5.99
+   * - sustained
+     - 377.36 to 1698.12 ns
+     - 117.10
+     - 46.86
+     - 58.88
+     - 5.40
+     - 5.97
+
+The virus draws 1.053 times the sustained power, and the check fails. Both runs annotate
+the same 464,569 driver pins. The sustained workload already keeps every tile at its full
+rate of two children a cycle with random node data, so the virus adds only the replay
+datapath, the fill bus and the toggling of its data, whose worst window switches 6% more
+than random data (table above). The output of each clock gate is not in the dump, so the timer takes every
+gated clock as running in both workloads, which hides whatever gating the sustained
+workload has. Clock power at the registers will also rise once the clock tree and wire
+parasitics are read. The figure is therefore an estimate on the synthesized netlists, and
+the check has to be repeated on the routed netlists with their parasitics.
 
 Drop sum
 --------

@@ -1,0 +1,92 @@
+set corner $::env(CORNER)
+set mode $::env(MODE)
+
+foreach path [concat $::env(LIB_FILES) $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(TILE_NETLIST) $::env(TILE_SPEF) $::env(SDC)] {
+    if {![file exists $path]} {
+        puts "flat timing: FAIL, $path is missing"
+        exit 1
+    }
+}
+
+# libraries and netlists
+define_corners $corner
+foreach library $::env(LIB_FILES) {
+    read_liberty -corner $corner $library
+}
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+
+# the tile is linked from its netlist, not from its abstract, so every register of
+# both levels is timed in one graph
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design -hier btu_top
+
+# parasitics
+foreach tile $::env(TILE_INSTANCES) {
+    if {[llength [get_cells -quiet $tile/*]] == 0} {
+        puts "flat timing: FAIL, no cells inside $tile"
+        exit 1
+    }
+    read_spef -corner $corner -path $tile $::env(TILE_SPEF)
+}
+if {$::env(TOP_SPEF) ne ""} {
+    read_spef -corner $corner $::env(TOP_SPEF)
+} else {
+    puts "flat timing: no parasitics of the top, its wires are ideal"
+}
+
+# constraints of the mode, on the built clock tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# setup, hold and the clock spread over every register of both levels
+set setup [worst_slack -max -corner $corner]
+set hold [worst_slack -min -corner $corner]
+puts [format "flat timing: %s %s setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold]
+report_checks -path_delay max -corner $corner -format end -group_path_count 5
+report_checks -path_delay min -corner $corner -format end -group_path_count 5
+report_checks -path_delay max -corner $corner -digits 1
+report_checks -path_delay min -corner $corner -digits 1
+
+with_output_to_variable latency { report_clock_latency -clocks gclk -include_internal_latency -digits 1 -corner $corner }
+puts $latency
+set spread ""
+foreach line [split $latency "\n"] {
+    if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*$} $line -> low high]} {
+        if {$spread eq "" || $high - $low > $spread} {
+            set spread [expr {$high - $low}]
+            set insertion [list $low $high]
+        }
+    }
+}
+if {$spread eq ""} {
+    puts "flat timing: FAIL, no gclk latency read"
+    exit 1
+}
+puts [format "flat timing: %s %s gclk insertion %.1f to %.1f ps, spread %.1f ps" \
+    $mode $corner {*}$insertion $spread]
+report_clock_skew -clocks gclk -include_internal_latency -digits 1 -corner $corner
+report_clock_skew -hold -clocks gclk -include_internal_latency -digits 1 -corner $corner
+
+set failed 0
+if {$setup < 0} {
+    puts "flat timing: FAIL, setup misses by [format %.1f [expr {-$setup}]] ps"
+    set failed 1
+}
+if {$hold < 0} {
+    puts "flat timing: FAIL, hold misses by [format %.1f [expr {-$hold}]] ps"
+    set failed 1
+}
+if {$spread > $::env(SKEW_LIMIT)} {
+    puts "flat timing: FAIL, gclk spread [format %.1f $spread] ps above $::env(SKEW_LIMIT) ps"
+    set failed 1
+}
+if {$failed} {
+    exit 1
+}
+puts "flat timing: PASS $mode $corner"
+exit 0

@@ -1,0 +1,110 @@
+POWER := build/power
+POWER_TOP_NETLIST ?= build/btu_top/synth/btu_top.v
+POWER_TILE_NETLIST ?= build/btu_tile/synth/btu_tile.v
+POWER_NETLISTS = $(POWER_TOP_NETLIST) $(POWER_TILE_NETLIST)
+POWER_TOP_SPEF ?=
+POWER_TILE_SPEF ?=
+POWER_LIBS = $(LIB_SS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+POWER_BENCH = tb/btu_ref_pkg.sv tb/btu_stimulus_pkg.sv tb/btu_tb.sv tests/cases/virus_dump.sv
+POWER_CANDIDATES := $(shell python3 tests/cases/virus_candidates.py --list)
+GCLK_PERIOD_NS := 0.9434
+TILE_INSTANCES := u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
+
+.PHONY: virus-vectors check-virus-ratio check-ir-sum check-flat-timing
+
+# gate-level run of one bench test with a dump
+# $(1) test, $(2) plusargs, $(3) output stem, $(4) kind of dump (wsa_vcd or power_vcd)
+define power_run
+	@mkdir -p $(@D)
+	$(SIM) $(SIM_OPTIONS) $(SIM_GATES) $(POWER_NETLISTS) $(SRAM_MODELS) $(CELL_LIBRARIES) $(POWER_BENCH) \
+	  $(SIM_TOP) btu_tb $(SIM_TOP) btu_virus_dump +test=$(1) +period_ns=$(GCLK_PERIOD_NS) $(2) \
+	  +$(4)=$(3).vcd 2>&1 | tee $(3).sim.log
+	grep -q '^BENCH PASS' $(3).sim.log
+endef
+
+define weighted_switching
+	python3 scripts/virus_wsa.py $(1).vcd $(foreach netlist,$(POWER_NETLISTS),--netlist $(netlist)) \
+	  $(foreach library,$(POWER_LIBS),--liberty $(library)) --top btu_top --scope btu_tb.dut \
+	  --clock btu_tb.dut.gclk --window 200 --cycles-out $(1).cycles.csv | tee $(1).wsa.log
+	grep -q '^FIGURE wsa_window_start_ns' $(1).wsa.log
+endef
+
+# virus vectors
+# Every candidate runs the bench's virus on the synthesized netlists, and the one whose
+# worst 200-cycle window of weighted switching is highest is written to tests/cases.
+$(POWER)/candidates/%.hex: tests/cases/virus_candidates.py
+	@mkdir -p $(@D)
+	python3 $< $* --out $@
+
+$(POWER)/candidates/%.wsa.log: $(POWER)/candidates/%.hex $(POWER_NETLISTS) $(SRAM_MODELS) $(POWER_BENCH) \
+    scripts/virus_wsa.py $(CELL_MODELS)
+	$(call power_run,virus,+node_vectors=$<,$(POWER)/candidates/$*,wsa_vcd)
+	$(call weighted_switching,$(POWER)/candidates/$*)
+	rm -f $(POWER)/candidates/$*.vcd
+
+virus-vectors: $(foreach candidate,$(POWER_CANDIDATES),$(POWER)/candidates/$(candidate).wsa.log)
+	python3 tests/cases/virus_candidates.py --pick $^ --out tests/cases/virus_nodes.hex
+
+# virus against sustained power
+# The virus is judged over the window named in the header of its vectors, and the
+# sustained run from cycle 400 to 1800, inside the bench's own measurement. The dumps hold
+# every cell pin and start at the window, because they are large.
+VIRUS_WINDOW = $(shell sed -n 's|^// cycles .*, \([0-9.]*\) to \([0-9.]*\) ns of the virus run$$|\1 \2|p' tests/cases/virus_nodes.hex)
+SUSTAINED_WINDOW = $(shell echo "400 * $(GCLK_PERIOD_NS); 1800 * $(GCLK_PERIOD_NS)" | bc)
+
+$(POWER)/ratio/virus.sim.log: tests/cases/virus_nodes.hex $(POWER_NETLISTS) $(SRAM_MODELS) $(POWER_BENCH) $(CELL_MODELS)
+	test -n "$(VIRUS_WINDOW)"
+	$(call power_run,virus,+node_vectors=$< +power_from_ns=$(word 1,$(VIRUS_WINDOW)) +power_to_ns=$(word 2,$(VIRUS_WINDOW)),$(POWER)/ratio/virus,power_vcd)
+
+$(POWER)/ratio/sustained.sim.log: $(POWER_NETLISTS) $(SRAM_MODELS) $(POWER_BENCH) $(CELL_MODELS)
+	$(call power_run,sustained,+power_from_ns=$(word 1,$(SUSTAINED_WINDOW)) +power_to_ns=$(word 2,$(SUSTAINED_WINDOW)),$(POWER)/ratio/sustained,power_vcd)
+
+check-virus-ratio: $(POWER)/ratio/virus.sim.log $(POWER)/ratio/sustained.sim.log scripts/power_ratio.py scripts/power_ratio.tcl
+	python3 scripts/power_ratio.py --virus $(POWER)/ratio/virus.vcd $(VIRUS_WINDOW) \
+	  --sustained $(POWER)/ratio/sustained.vcd $(SUSTAINED_WINDOW) \
+	  $(foreach netlist,$(POWER_NETLISTS),--netlist $(netlist)) \
+	  $(foreach library,$(POWER_LIBS),--liberty $(library)) \
+	  --top btu_top --sdc constraints/btu_top_func.sdc --scope btu_tb/dut \
+	  --spef-top "$(POWER_TOP_SPEF)" --spef-tile "$(POWER_TILE_SPEF)" \
+	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef,--lef $(lef)) \
+	  --timer "$(PNR)" --ratio 1.3 --work $(POWER)/ratio | tee $(POWER)/ratio/ratio.log
+	grep -q '^power_ratio: PASS' $(POWER)/ratio/ratio.log
+
+# drop of each tile instance, top and tile added
+# Both sign-off runs take the virus as their workload, so each drop is scaled by 1.25.
+IR_TOP_RUN ?= build/signoff/btu_top
+IR_TILE_RUN ?= build/signoff/btu_tile
+IR_TOP_FACTOR ?= 1.25
+IR_TILE_FACTOR ?= 1.25
+
+check-ir-sum: scripts/ir_sum.py
+	@mkdir -p $(POWER)
+	python3 scripts/ir_sum.py --top $(IR_TOP_RUN)/ir --tile $(IR_TILE_RUN)/ir --instances $(TILE_INSTANCES) \
+	  --supply 0.63 --limit-pct 3 --factor-top $(IR_TOP_FACTOR) --factor-tile $(IR_TILE_FACTOR) \
+	  --def $(TOP)/layout/final.def --lef $(TILE)/views/btu_tile.lef | tee $(POWER)/ir_sum.log
+	grep -q '^ir_sum: PASS' $(POWER)/ir_sum.log
+
+# flat timing of both levels, every mode at SS and FF
+FLAT_TOP_NETLIST ?= $(TOP)/layout/final.v
+FLAT_TOP_SPEF ?= $(TOP)/layout/final.spef
+FLAT_TILE_NETLIST ?= $(TILE)/layout/final.v
+FLAT_TILE_SPEF ?= $(TILE)/layout/final.spef
+FLAT_MODES := func shift mbist
+
+check-flat-timing: scripts/flat_timing.tcl
+	@mkdir -p $(POWER)/flat
+	status=0; \
+	for corner in SS FF; do \
+	  libraries="$(LIB_SS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib"; \
+	  if [ $$corner = FF ]; then libraries="$(LIB_FF) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib"; fi; \
+	  for mode in $(FLAT_MODES); do \
+	    CORNER=$$corner MODE=$$mode LIB_FILES="$$libraries" SDC=constraints/btu_top_$$mode.sdc \
+	    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	    TILE_SPEF=$(FLAT_TILE_SPEF) TILE_INSTANCES="$(TILE_INSTANCES)" \
+	    MACRO_LEFS=$(PLATFORM_DIR)/lef/fakeram7_64x256.lef SKEW_LIMIT=100 \
+	      $(PNR) scripts/flat_timing.tcl > $(POWER)/flat/$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep '^flat timing:' $(POWER)/flat/$${mode}_$$corner.log || true; \
+	    grep -q "^flat timing: PASS $$mode $$corner" $(POWER)/flat/$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
