@@ -53,7 +53,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=sustained", "+test=latency", "+test=virus", "+test=order", "+test=straddle",
                  "+test=special", "+test=reuse", "+test=mbist", "+test=resets", "+test=backpressure",
-                 "+test=config"]
+                 "+test=config", "+test=resolution"]
   },
   "spec": "doc/plan.rst",
   "model": "model/btu_ref.py",

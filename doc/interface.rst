@@ -266,7 +266,10 @@ reference test decides by a clear margin. Let ``w`` be the smallest ``255 * |fl(
 over the axes that take products (the node's shortest extent in distance), and let the
 ray and node be near, meaning that on every axis ``|o|``, ``|p|`` and ``|p - o|`` are at
 most ``1024 * 255 * s`` of the axis with the smallest ``255 * s``, and ``|t_min|`` and
-``|t_max|`` are at most ``1024 * w``. For a near ray and node, a non-empty child whose
+``|t_max|`` are at most ``1024 * w``. A node that escapes to straddle (doc/plan.rst,
+Reduced-precision test: ``A``, ``t0`` or ``|p| + 255 * s`` near ``2^125``, or a ``q * s``
+that can overflow) is never near, and the testbench leaves out every node where one of
+these reaches ``2^124``. For a near ray and node, a non-empty child whose
 axes without products each have ``o`` at least four offset steps (``4 * s``) inside or
 outside both planes is never in the straddle mask when its reference ``exit - entry`` is
 above ``w / 16`` (a clear hit), or below ``-w / 16`` (a clear miss), or when an axis

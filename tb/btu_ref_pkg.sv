@@ -108,6 +108,10 @@ package btu_ref_pkg;
     return round32(a * b);
   endfunction
 
+  function automatic real magnitude(input real x);
+    return x < 0.0 ? -x : x;
+  endfunction
+
   function automatic real power2(input int exponent);
     return $bitstoreal({1'b0, 11'(exponent + 1023), 52'b0});
   endfunction
@@ -207,6 +211,143 @@ package btu_ref_pkg;
       end
       hit[child] = !empty && near_most <= far_most;
       entry[child] = to32(near_most);
+    end
+  endfunction
+
+  // resolution bound: children of a near ray and node that the reference decides by a
+  // clear margin. clear_hit and clear_miss are set only where the rule applies. margin is
+  // the reference exit - entry in units of w, for every child once w is known.
+  function automatic void resolution_bound(input logic [255:0] ray, input logic [319:0] node,
+                                           output bit near, output real width,
+                                           output logic [3:0] clear_hit,
+                                           output logic [3:0] clear_miss,
+                                           output logic [3:0] clear_flat,
+                                           output real margin [4]);
+    real origin [3];
+    real inverse [3];
+    real parent [3];
+    real scale [3];
+    bit products [3];
+    real t_min;
+    real t_max;
+    real smallest_scale;
+    real reach;
+
+    near = 1'b0;
+    width = 0.0;
+    clear_hit = '0;
+    clear_miss = '0;
+    clear_flat = '0;
+    for (int child = 0; child < 4; child++)
+      margin[child] = 0.0;
+
+    t_min = from32(ray[223:192]);
+    t_max = from32(ray[255:224]);
+    if (is_infinite(t_min) || is_nan(t_min) || is_infinite(t_max) || is_nan(t_max))
+      return;
+
+    // only rays whose results the specification defines
+    smallest_scale = 0.0;
+    for (int axis = 0; axis < 3; axis++) begin
+      origin[axis] = from32(ray[32 * axis +: 32]);
+      inverse[axis] = from32(ray[96 + 32 * axis +: 32]);
+      parent[axis] = from32(node[32 * axis +: 32]);
+      scale[axis] = axis_scale(node, axis);
+      if (is_infinite(origin[axis]) || is_nan(origin[axis]) || is_nan(inverse[axis]) ||
+          inverse[axis] == 0.0 || is_infinite(parent[axis]) || is_nan(parent[axis]))
+        return;
+      products[axis] = !(is_infinite(inverse[axis]) || is_infinite(mul32(scale[axis], inverse[axis])));
+      if (products[axis]) begin
+        real extent;
+        extent = 255.0 * magnitude(mul32(scale[axis], inverse[axis]));
+        if (width == 0.0 || extent < width)
+          width = extent;
+      end
+      if (axis == 0 || scale[axis] < smallest_scale)
+        smallest_scale = scale[axis];
+    end
+    if (width == 0.0)
+      return;
+
+    // nearness
+    near = 1'b1;
+    reach = 1024.0 * 255.0 * smallest_scale;
+    for (int axis = 0; axis < 3; axis++)
+      if (magnitude(origin[axis]) > reach || magnitude(parent[axis]) > reach ||
+          magnitude(parent[axis] - origin[axis]) > reach)
+        near = 1'b0;
+    if (magnitude(t_min) > 1024.0 * width || magnitude(t_max) > 1024.0 * width)
+      near = 1'b0;
+
+    // nodes that the reduced-precision test hands to the re-test whole (plane sums or A
+    // near binary32 overflow) are left out. the bound is taken at 2^124, a factor of two
+    // inside the tile's 2^125, because A and t0 are rounded before the tile compares them.
+    for (int axis = 0; axis < 3; axis++) begin
+      if (magnitude(parent[axis]) + 255.0 * scale[axis] >= power2(124))
+        near = 1'b0;
+      if (products[axis] && (magnitude((parent[axis] - origin[axis]) * inverse[axis]) >= power2(124) ||
+          magnitude((parent[axis] + 255.0 * scale[axis] - origin[axis]) * inverse[axis]) >= power2(124)))
+        near = 1'b0;
+    end
+
+    for (int child = 0; child < 4; child++) begin
+      bit empty;
+      bit flat_unclear;
+      bit flat_outside;
+      real entry;
+      real exit;
+      empty = 1'b0;
+      flat_unclear = 1'b0;
+      flat_outside = 1'b0;
+      entry = t_min;
+      exit = t_max;
+      for (int axis = 0; axis < 3; axis++) begin
+        int q_lo;
+        int q_hi;
+        real lo;
+        real hi;
+        q_lo = int'(child_offset(node, child, axis, 1'b0));
+        q_hi = int'(child_offset(node, child, axis, 1'b1));
+        if (q_lo > q_hi)
+          empty = 1'b1;
+        lo = add32(parent[axis], mul32(real'(q_lo), scale[axis]));
+        hi = add32(parent[axis], mul32(real'(q_hi), scale[axis]));
+        if (!products[axis]) begin
+          real step;
+          step = 4.0 * scale[axis];
+          if (magnitude(origin[axis] - lo) < step || magnitude(origin[axis] - hi) < step)
+            flat_unclear = 1'b1;
+          if (origin[axis] <= lo - step || origin[axis] >= hi + step)
+            flat_outside = 1'b1;
+        end else begin
+          real t1;
+          real t2;
+          t1 = mul32(sub32(lo, origin[axis]), inverse[axis]);
+          t2 = mul32(sub32(hi, origin[axis]), inverse[axis]);
+          if (t1 > t2) begin
+            real swap;
+            swap = t1;
+            t1 = t2;
+            t2 = swap;
+          end
+          if (t1 > entry)
+            entry = t1;
+          if (t2 < exit)
+            exit = t2;
+        end
+      end
+      margin[child] = (exit - entry) / width;
+      if (!near || empty || flat_unclear)
+        continue;
+      clear_flat[child] = !(products[0] && products[1] && products[2]);
+      if (flat_outside) begin
+        clear_miss[child] = 1'b1;
+        margin[child] = -1.0e30;
+      end else if (exit - entry > width / 16.0) begin
+        clear_hit[child] = 1'b1;
+      end else if (exit - entry < -width / 16.0) begin
+        clear_miss[child] = 1'b1;
+      end
     end
   endfunction
 

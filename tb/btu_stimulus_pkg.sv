@@ -149,6 +149,232 @@ package btu_stimulus_pkg;
     return node;
   endfunction
 
+  // rays for the resolution run. shape 0: origin on the grid of 2^(exponent-127) within 16
+  // node widths of zero and t_max at most 1,000 node widths, so the rule applies. shape 1:
+  // as 0, with t_min and t_max both inside that range. shape 2: origin 2^8 to 2^16 node
+  // widths from zero, where the binary32 planes round coarsely. flat_axes marks axes with
+  // a zero direction, so their inverse direction is infinite.
+  function automatic logic [255:0] resolution_ray(input int exponent, input logic [2:0] flat_axes,
+                                                  input int shape);
+    real scale;
+    real node_width;
+    real direction [3];
+    real origin [3];
+    real length;
+    real t_min;
+    real t_max;
+    logic [255:0] ray;
+    scale = power2(exponent - 127);
+    node_width = 255.0 * scale;
+    length = 0.0;
+    for (int axis = 0; axis < 3; axis++) begin
+      origin[axis] = real'(int'(random_real(-16.0 * 255.0, 16.0 * 255.0))) * scale;
+      if (shape == 2)
+        origin[axis] += (random_chance(50) ? -1.0 : 1.0) * power2(8 + int'(random_below(9))) * node_width;
+      direction[axis] = 0.0;
+      if (!flat_axes[axis]) begin
+        direction[axis] = random_real(0.05, 1.0) * (random_chance(50) ? -1.0 : 1.0);
+        length += direction[axis] * direction[axis];
+      end
+    end
+    length = $sqrt(length);
+    for (int axis = 0; axis < 3; axis++)
+      direction[axis] = direction[axis] / length;
+    t_min = random_chance(20) ? -random_real(0.0, 20.0) * node_width : 0.0;
+    t_max = (random_chance(50) ? random_real(10.0, 1000.0) : 1000.0) * node_width;
+    if (shape == 1) begin
+      t_min = random_real(10.0, 400.0) * node_width;
+      t_max = t_min + random_real(5.0, 500.0) * node_width;
+    end
+    ray = make_ray(origin[0], origin[1], origin[2], direction[0], direction[1], direction[2], t_min, t_max);
+    for (int axis = 0; axis < 3; axis++)
+      if (flat_axes[axis] && random_chance(50))
+        ray[96 + 32 * axis +: 32] = 32'hFF80_0000;
+    return ray;
+  endfunction
+
+  // offsets of the path inside the parent between distances t_first and t_last
+  function automatic void path_range(input logic [255:0] ray, input logic [319:0] node, input int axis,
+                                     input real t_first, input real t_last, output int q_lo,
+                                     output int q_hi);
+    real origin;
+    real direction;
+    real parent;
+    real scale;
+    real q_first;
+    real q_last;
+    origin = ray_origin(ray, axis);
+    direction = ray_direction(ray, axis);
+    parent = from32(node[32 * axis +: 32]);
+    scale = axis_scale(node, axis);
+    q_first = (origin + t_first * direction - parent) / scale;
+    q_last = (origin + t_last * direction - parent) / scale;
+    if (q_first > q_last) begin
+      real swap;
+      swap = q_first;
+      q_first = q_last;
+      q_last = swap;
+    end
+    q_lo = q_first < 0.0 ? 0 : q_first > 255.0 ? 255 : int'($floor(q_first));
+    q_hi = q_last < 0.0 ? 0 : q_last > 255.0 ? 255 : int'($ceil(q_last));
+  endfunction
+
+  // a node along a ray of resolution_ray's shape. shape 0 places it 10 to 1,000 widths
+  // away, and about half of the children are searched for a reference margin just beyond
+  // w/16, as clear hits or clear misses. shape 1 places it across t_min or t_max with
+  // children that end within w/20 of that bound, and shape 2 searches for children within
+  // w/20 of touching the ray. the other children are random boxes. an axis without
+  // products puts the origin inside each child, outside it, or within four steps of a plane.
+  function automatic logic [319:0] resolution_node(input logic [255:0] ray, input int exponent,
+                                                   input int shape);
+    logic [319:0] node;
+    real scale;
+    real distance;
+    real bound;
+    bit at_t_max;
+    real inverse [3];
+    bit flat [3];
+    int origin_step [3];
+    real path_first;
+    real path_last;
+    bit near;
+    real width;
+    logic [3:0] clear_hit;
+    logic [3:0] clear_miss;
+    logic [3:0] clear_flat;
+    real margin [4];
+
+    node = '0;
+    scale = power2(exponent - 127);
+    distance = 10.0 * $pow(100.0, random_real(0.0, 0.99)) * 255.0 * scale;
+    at_t_max = random_chance(50);
+    bound = from32(at_t_max ? ray[255:224] : ray[223:192]);
+    if (shape == 1)
+      distance = bound + random_real(-60.0, 60.0) * scale;
+    path_first = 0.0;
+    path_last = 1.0e30;
+    for (int axis = 0; axis < 3; axis++) begin
+      real origin;
+      real axis_scale_value;
+      int axis_exponent;
+      origin = ray_origin(ray, axis);
+      inverse[axis] = from32(ray[96 + 32 * axis +: 32]);
+      flat[axis] = is_infinite(inverse[axis]);
+      if (flat[axis]) begin
+        axis_exponent = exponent;
+        origin_step[axis] = -24 + int'(random_below(304));
+        node = set_parent(node, axis, origin - real'(origin_step[axis]) * scale, axis_exponent);
+      end else begin
+        real target;
+        real t_low;
+        real t_high;
+        axis_exponent = exponent + int'(random_below(3));
+        axis_scale_value = power2(axis_exponent - 127);
+        target = origin + distance * ray_direction(ray, axis);
+        node = set_parent(node, axis, target - random_real(30.0, 225.0) * axis_scale_value, axis_exponent);
+        t_low = (from32(node[32 * axis +: 32]) - origin) * inverse[axis];
+        t_high = (from32(node[32 * axis +: 32]) + 255.0 * axis_scale_value - origin) * inverse[axis];
+        if (t_low > t_high) begin
+          real swap;
+          swap = t_low;
+          t_low = t_high;
+          t_high = swap;
+        end
+        if (t_low > path_first)
+          path_first = t_low;
+        if (t_high < path_last)
+          path_last = t_high;
+      end
+    end
+    resolution_bound(ray, node, near, width, clear_hit, clear_miss, clear_flat, margin);
+
+    for (int child = 0; child < 4; child++) begin
+      bit search;
+      search = random_chance(shape == 0 ? 55 : 80) && path_last > path_first;
+      for (int attempt = 0; attempt < (search ? 40 : 1); attempt++) begin
+        // flat axes: inside, outside, or within four steps of a plane
+        for (int axis = 0; axis < 3; axis++) begin
+          int low;
+          int high;
+          int choice;
+          if (!flat[axis])
+            continue;
+          choice = int'(random_below(10));
+          if (choice < 7) begin
+            low = origin_step[axis] - 4 - int'(random_below(60));
+            high = origin_step[axis] + 4 + int'(random_below(60));
+          end else if (choice < 9) begin
+            low = random_chance(50) ? origin_step[axis] + 4 + int'(random_below(40))
+                                    : origin_step[axis] - 44 + int'(random_below(40));
+            high = low + int'(random_below(40));
+          end else begin
+            low = origin_step[axis] - 3 + int'(random_below(7));
+            high = low + int'(random_below(30));
+          end
+          low = low < 0 ? 0 : low > 255 ? 255 : low;
+          high = high < low ? low : high > 255 ? 255 : high;
+          node = set_child(node, child, axis, low, high);
+        end
+
+        if (search) begin
+          // a segment of the path, with one axis moved along the path to open a gap
+          real t_first;
+          real t_last;
+          real gap;
+          int moved;
+          t_first = random_real(path_first, path_last);
+          t_last = t_first + random_real(0.0, 0.3) * width;
+          gap = random_real(0.0, 0.3) * width;
+          moved = random_chance(50) ? int'(random_below(3)) : -1;
+          if (shape == 1) begin
+            moved = -1;
+            if (at_t_max) begin
+              t_first = bound + random_real(-0.05, 0.05) * width;
+              t_last = t_first + random_real(0.0, 0.3) * width;
+            end else begin
+              t_last = bound + random_real(-0.05, 0.05) * width;
+              t_first = t_last - random_real(0.0, 0.3) * width;
+            end
+          end
+          for (int axis = 0; axis < 3; axis++) begin
+            int low;
+            int high;
+            if (flat[axis])
+              continue;
+            if (axis == moved)
+              path_range(ray, node, axis, t_last + gap, t_last + gap + random_real(0.0, 0.3) * width, low, high);
+            else
+              path_range(ray, node, axis, t_first, t_last, low, high);
+            node = set_child(node, child, axis, low, high);
+          end
+          resolution_bound(ray, node, near, width, clear_hit, clear_miss, clear_flat, margin);
+          if (shape == 0 && (clear_hit[child] || clear_miss[child]) && margin[child] > -0.25 &&
+              margin[child] < 0.25)
+            break;
+          if (shape != 0 && margin[child] > -0.05 && margin[child] < 0.05)
+            break;
+        end else begin
+          for (int axis = 0; axis < 3; axis++) begin
+            int low;
+            int high;
+            if (flat[axis])
+              continue;
+            low = int'(random_below(256));
+            high = int'(random_below(256));
+            if (low > high && !random_chance(5)) begin
+              int swap;
+              swap = low;
+              low = high;
+              high = swap;
+            end
+            node = set_child(node, child, axis, low, high);
+          end
+        end
+      end
+    end
+    return node;
+  endfunction
+
   function automatic logic [3:0] random_mask(input int count);
     logic [3:0] mask;
     mask = '0;

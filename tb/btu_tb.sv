@@ -46,8 +46,8 @@ module btu_tb;
   wire tdo;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [31:0] scan_in = '0;
-  wire [31:0] scan_out;
+  logic [47:0] scan_in = '0;
+  wire [47:0] scan_out;
   logic scan_fill_in = 1'b0;
   wire scan_fill_out;
 
@@ -166,6 +166,14 @@ module btu_tb;
   bit latency_check = 1'b0;
   longint flight_sum = 0;
   longint channel_accepted [4];
+  longint near_results = 0;
+  longint clear_hits_checked = 0;
+  longint clear_misses_checked = 0;
+  longint close_margins_checked = 0;
+  longint flat_hits_checked = 0;
+  longint flat_misses_checked = 0;
+  int clear_hit_seen [8][4];
+  int clear_miss_seen [8][4];
 
   // ordering coverage
   int same_cycle_load_node = 0;
@@ -274,6 +282,44 @@ module btu_tb;
     flight_count--;
   endfunction
 
+  // resolution: a child of a near ray and node that the reference decides by a clear
+  // margin never straddles, whatever replay_enable is
+  function automatic void check_resolution(input int key, input logic [3:0] straddle, input string where);
+    bit near;
+    real width;
+    logic [3:0] clear_hit;
+    logic [3:0] clear_miss;
+    logic [3:0] clear_flat;
+    real margin [4];
+    int tile;
+    resolution_bound(flight_ray[key], flight_node[key], near, width, clear_hit, clear_miss, clear_flat,
+                     margin);
+    if (!near)
+      return;
+    tile = (key >> 6) + 4 * ((key >> 5) & 1);
+    near_results++;
+    for (int child = 0; child < 4; child++) begin
+      if (!(clear_hit[child] || clear_miss[child]))
+        continue;
+      if (clear_hit[child]) begin
+        clear_hits_checked++;
+        clear_hit_seen[tile][child]++;
+      end else begin
+        clear_misses_checked++;
+        clear_miss_seen[tile][child]++;
+      end
+      if (magnitude(margin[child]) < 0.25)
+        close_margins_checked++;
+      if (clear_flat[child] && clear_hit[child])
+        flat_hits_checked++;
+      if (clear_flat[child] && clear_miss[child])
+        flat_misses_checked++;
+      if (straddle[child])
+        fail($sformatf("child %0d straddles although the reference decides it with margin %0.4f w (w = %g, clear %s): %s",
+                       child, margin[child], width, clear_hit[child] ? "hit" : "miss", where));
+    end
+  endfunction
+
   function automatic void check_result(input int channel, input logic [63:0] result);
     int key;
     logic [3:0] hit;
@@ -323,6 +369,7 @@ module btu_tb;
     reference_test(flight_ray[key], flight_node[key], ref_hit, ref_entry);
     where = $sformatf("result %h on channel %0d, reference hit %b entries %h, %s", result, channel,
                       ref_hit, ref_entry, describe(key));
+    check_resolution(key, straddle, where);
     for (int child = 0; child < 4; child++) begin
       logic [11:0] code;
       code = result[12 * child +: 12];
@@ -570,6 +617,11 @@ module btu_tb;
       result_was_valid[k] = 1'b0;
       result_last[k] = '0;
     end
+    for (int tile = 0; tile < 8; tile++)
+      for (int child = 0; child < 4; child++) begin
+        clear_hit_seen[tile][child] = 0;
+        clear_miss_seen[tile][child] = 0;
+      end
   end
 
   initial
@@ -1120,8 +1172,8 @@ module btu_tb;
     load_all_slots(1'b0);
     set_streams(1, 100000);
 
-    // about one ray load in 16 cycles, one per 64 nodes. every applied load holds all
-    // four node channels for about a cycle, so the measured rate depends on this.
+    // about one ray load in 16 cycles, one per 64 nodes. a load holds only the nodes of
+    // its own slot while it waits, so the measured rate depends little on this.
     ray_percent = pick(6, ray_percent_override);
     ray_stream_mode = 1;
     ray_stream_left = 100000;
@@ -1141,6 +1193,11 @@ module btu_tb;
     $display("nodes in flight %0.1f", real'(flight_sum - start_flight_sum) / real'(cycle - start_cycle));
     $display("straddle rate %0.4f%% of %0d children", 100.0 * real'(children_straddled - start_straddled) /
              real'(children_checked - start_children + 1), children_checked - start_children);
+    if (children_checked - start_children < 4000)
+      fail($sformatf("only %0d children checked in the window", children_checked - start_children));
+    if (200 * (children_straddled - start_straddled) >= children_checked - start_children)
+      fail($sformatf("straddle rate of the sustained workload %0d of %0d children, limit below 0.5%%",
+                     children_straddled - start_straddled, children_checked - start_children));
     stop_streams();
     drain(2000);
   endtask
@@ -1450,6 +1507,48 @@ module btu_tb;
       send_node(4'(slot), ITEM_DATA, '0, node);
     end
 
+  endtask
+
+  task automatic run_resolution();
+    int exponent [16];
+    int shape;
+    for (int round = 0; round < 5; round++) begin
+      if (round == 1)
+        send_config(1'b0, 8'h00);
+      if (round == 2)
+        send_config(1'b1, 8'h00);
+      shape = round < 3 ? 0 : round - 2;
+      for (int slot = 0; slot < 16; slot++) begin
+        logic [2:0] flat_axes;
+        int choice;
+        exponent[slot] = 112 + int'(random_below(24));
+        choice = int'(random_below(10));
+        flat_axes = '0;
+        if (choice >= 5)
+          flat_axes[random_below(3)] = 1'b1;
+        if (choice >= 8)
+          flat_axes[random_below(3)] = 1'b1;
+        send_ray(4'(slot), resolution_ray(exponent[slot], flat_axes, shape));
+      end
+      wait_rays_loaded();
+      for (int count = 0; count < 20; count++)
+        for (int slot = 0; slot < 16; slot++)
+          send_node(4'(slot), ITEM_DATA, '0, resolution_node(slot_ray[slot], exponent[slot], shape));
+      drain(8000);
+    end
+
+    $display("resolution: %0d near results, clear hits %0d, clear misses %0d, within w/4 %0d, with axes without products: hits %0d misses %0d",
+             near_results, clear_hits_checked, clear_misses_checked, close_margins_checked, flat_hits_checked,
+             flat_misses_checked);
+    for (int tile = 0; tile < 8; tile++)
+      for (int child = 0; child < 4; child++)
+        if (clear_hit_seen[tile][child] == 0 || clear_miss_seen[tile][child] == 0)
+          fail($sformatf("tile %0d child %0d: %0d clear hits and %0d clear misses checked", tile, child,
+                         clear_hit_seen[tile][child], clear_miss_seen[tile][child]));
+    if (close_margins_checked < 200)
+      fail($sformatf("only %0d clear children within w/4 of the bound", close_margins_checked));
+    if (flat_hits_checked == 0 || flat_misses_checked == 0)
+      fail("no clear hit or clear miss with an axis without products");
   endtask
 
   task automatic run_special();
@@ -1805,6 +1904,7 @@ module btu_tb;
       "resets": run_resets();
       "backpressure": run_backpressure();
       "config": run_config();
+      "resolution": run_resolution();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
