@@ -94,6 +94,10 @@ early-tile: $(TILE)/layout/place.def
 function-%: FORCE
 	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out build/signoff/$*.function
 
+# function checks with the mutants, which repeat the bench on 50 drawn faults
+mutants-%: FORCE
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/$*.mutants
+
 -include flow/tile_backend.mk
 -include flow/top.mk
 -include model/model.mk
@@ -102,8 +106,9 @@ include tests/power.mk
 
 # continuous integration
 # Every step runs, failed or not, and the last line counts them. The sign-off runs on
-# sources alone share no build products with the flow, so they run beside it.
-CI_SOURCE_STEPS ?= function-btu_tile function-btu_top
+# sources alone share no build products with the flow, so they run beside it. The tile
+# stops at placement here, so the top is placed on the placed tile's views.
+CI_SOURCE_STEPS ?= function-btu_tile mutants-btu_top
 CI_FLOW_STEPS ?= place-tile eqcheck-tile early-tile early-top check-floorplan
 .PHONY: ci
 ci:
@@ -114,7 +119,7 @@ ci:
 	passed=0; failed=0; \
 	for step in $(CI_FLOW_STEPS); do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory TILE_VIEW_DIR=$(TILE)/abstract $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
 	done; \
 	wait; \
@@ -131,11 +136,11 @@ ci:
 SIGNOFF_CHECKS ?= check-reset check-reset-gates check-scan-tile check-scan-top check-slvt \
   check-floorplan check-virus-ratio check-ir-sum check-flat-timing
 .PHONY: signoff signoff-tile signoff-top
-signoff-tile: finish-tile views-tile
+signoff-tile: finish-tile views-tile signoff/btu_tile.power.toml
 	signoff run signoff/btu_tile.toml -j $(THREADS) --out build/signoff/btu_tile
 
 signoff-top: signoff-tile finish-top gds-top
-	signoff run signoff/btu_top.toml -j $(THREADS) --out build/signoff/btu_top
+	signoff run signoff/btu_top.toml -j $(THREADS) -D tileviews=$(TILE_VIEW_DIR) --out build/signoff/btu_top
 
 signoff:
 	@passed=0; failed=0; \

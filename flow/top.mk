@@ -6,9 +6,13 @@ TOP_MODES := func shift mbist
 
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
-TILE_LEF := $(TILE)/abstract/btu_tile.lef
-TILE_LIB_SS := $(TILE)/abstract/btu_tile_SS.lib
-TILE_LIB_FF := $(TILE)/abstract/btu_tile_FF.lib
+# The top is built on the routed tile's views. Continuous integration stops the tile at
+# placement and points TILE_VIEW_DIR at the placed tile's views instead.
+TILE_VIEW_DIR ?= $(TILE_ROUTED)
+TILE_LEF := $(TILE_VIEW_DIR)/btu_tile.lef
+TILE_LIB_SS := $(TILE_VIEW_DIR)/btu_tile_SS.lib
+TILE_LIB_FF := $(TILE_VIEW_DIR)/btu_tile_FF.lib
+TILE_VIEW_FILES := $(foreach corner,SS TT FF,$(TILE_VIEW_DIR)/btu_tile_$(corner).lib) $(TILE_LEF)
 TILE_GDS := $(TILE)/layout/final.gds
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
@@ -108,8 +112,8 @@ bump-sources: $(TOP)/layout/pdn.odb
 	PDN_DB=$< SOURCES=signoff/btu_top.power.toml $(PNR) scripts/bump_sources.tcl
 
 # sign-off before routing
-early-top: $(TOP)/layout/place.def $(TILE_VIEWS)
-	signoff run signoff/btu_top.toml --early $< --out build/signoff/btu_top.early
+early-top: $(TOP)/layout/place.def $(TILE_VIEW_FILES)
+	signoff run signoff/btu_top.toml -D tileviews=$(TILE_VIEW_DIR) --early $< --out build/signoff/btu_top.early
 
 # floorplan and scan targets, tile first for its chain lengths
 check-floorplan: $(TILE)/layout/place.odb $(TOP)/layout/place.odb scripts/check_floorplan.tcl

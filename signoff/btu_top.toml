@@ -4,6 +4,7 @@ patience = 2
 
 [vars]
 tile = "build/btu_tile"
+tileviews = "build/btu_tile/views"
 top = "build/btu_top"
 
 [files]
@@ -25,9 +26,9 @@ sdc = ["constraints/btu_top_mbist.sdc"]
 
 [[macro]]
 name = "btu_tile"
-lef = "$tile/abstract/btu_tile.lef"
+lef = "$tileviews/btu_tile.lef"
 gds = "$tile/layout/final.gds"
-lib = { slow = "$tile/abstract/btu_tile_SS.lib", typical = "$tile/abstract/btu_tile_TT.lib", fast = "$tile/abstract/btu_tile_FF.lib" }
+lib = { slow = "$tileviews/btu_tile_SS.lib", typical = "$tileviews/btu_tile_TT.lib", fast = "$tileviews/btu_tile_FF.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
