@@ -10,6 +10,9 @@ SYNTH_SCRIPT = tools/synth.tcl
 # the tree builder's skew bound, which OpenROAD's command lacks
 PNR_SKEW_OPTION = -max_skew
 
+# raises the layout tool's repair effort; sourced by the clock-tree stages
+PNR_EFFORT_HOOK = tools/effort.tcl
+
 # simulator options for the project's own checks
 SIM_OPTIONS = --timescale 1ns/1ps --threads $(THREADS)
 SIM_GATES = -nospecify
