@@ -15,12 +15,12 @@ finish-tile: $(TILE)/layout/final.gds $(TILE)/layout/final.png
 views-tile: $(TILE_ROUTED_VIEWS)
 
 # clock tree and repair at both corners
-$(TILE)/layout/cts.sha: flow/tile/cts.tcl flow/tile/corners.tcl $(FLOW_COMMON) $(TILE_BACKEND_SDC) FORCE
+$(TILE)/layout/cts.sha: flow/tile/cts.tcl flow/tile/corners.tcl $(FLOW_COMMON) $(TILE_BACKEND_SDC) $(PNR_EFFORT_HOOK) FORCE
 	$(stamp)
 
 $(TILE)/layout/cts.odb: $(TILE)/layout/place.odb $(TILE)/layout/cts.sha
 	BUILD=$(@D) PREVIOUS=$< SDC=constraints/btu_tile_func.sdc $(TILE_CORNERS) SKEW_OPTION="$(PNR_SKEW_OPTION)" \
-	  $(PNR) flow/tile/cts.tcl 2>&1 | tee $(@D)/cts.log
+	  EFFORT_HOOK="$(PNR_EFFORT_HOOK)" $(PNR) flow/tile/cts.tcl 2>&1 | tee $(@D)/cts.log
 
 # global and detailed routing
 $(TILE)/layout/route.sha: flow/tile/route.tcl flow/tile/corners.tcl $(FLOW_COMMON) $(TILE_BACKEND_SDC) FORCE
@@ -62,3 +62,11 @@ $(TILE_ROUTED)/btu_tile_%.lib: $(TILE)/layout/final.odb $(TILE_ROUTED)/inputs.sh
 	  LIB_FILES="$(LIB_$*)" $(PNR) flow/tile/views.tcl 2>&1 | tee $(@D)/views_$*.log
 
 $(TILE_ROUTED)/btu_tile.lef: $(TILE_ROUTED)/btu_tile_SS.lib
+
+# tile feed points for sign-off's drop analysis
+# The tile is fed only where the top's M6 straps cross its M5 straps.
+.PHONY: tile-sources
+tile-sources: signoff/btu_tile.power.toml
+
+signoff/btu_tile.power.toml: $(TILE)/layout/final.odb flow/top/pdn.tcl scripts/tile_sources.tcl
+	TILE_DB=$< TOP_PDN=flow/top/pdn.tcl SOURCES=$@ $(PNR) scripts/tile_sources.tcl

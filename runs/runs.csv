@@ -26,3 +26,9 @@ tile,tile_backend_05,0b7b1d7-dirty,cts,-4.3,-21,9.9,,,8662
 tile,tile_backend_05,0b7b1d7-dirty,global_route,-13.6,-1204,10.0,0,,
 tile,tile_backend_05,0b7b1d7-dirty,final,-4.4,-39,8.6,0,0,8730
 tile,tile_backend_05,0b7b1d7-dirty,signoff_timing,1.1,0,8.0,0,0,8730
+tile,tile_backend_06,4ff0834-dirty,place,10.4,0,-3.2,,,
+tile,tile_backend_06,4ff0834-dirty,cts,-18.0,-3298,8.1,,,8608
+tile,tile_backend_06,4ff0834-dirty,final,-22.9,-3842,5.9,0,0,8777
+tile,tile_backend_07,4ff0834-dirty,cts,20.5,0,9.6,,,8608
+tile,tile_backend_07,4ff0834-dirty,global_route,11.4,0,9.9,0,,
+tile,tile_backend_07,4ff0834-dirty,final,19.4,0,6.0,0,0,8675

@@ -1,4 +1,4 @@
-include = "signoff/btu_tile.limits.toml"
+include = ["signoff/btu_tile.limits.toml", "signoff/btu_tile.power.toml"]
 design = "designs/btu_tile.json"
 
 [files]

@@ -1,4 +1,9 @@
 source flow/tile/corners.tcl
+
+# repair effort
+# The setting is the layout tool's own, so it comes from the tool folder, and a tool
+# without it leaves this out.
+if {[info exists env(EFFORT_HOOK)] && $env(EFFORT_HOOK) ne ""} { source $env(EFFORT_HOOK) }
 read_db $env(PREVIOUS)
 source flow/common/constraints.tcl
 set_dont_use $env(DONT_USE)
