@@ -5,6 +5,7 @@ create_clock -name tck -period 20000 [get_ports tck]
 # scan_en and test_mode are left free here, so repair also sees the shift paths and the reset bypass
 
 source [file join [file dirname [info script]] btu_top_io.sdc]
+source [file join [file dirname [info script]] btu_top_drive.sdc]
 
 # scan enable of the fill chain
 # scan_en also reaches the fill stages, which shift on fill_clk. Here, where scan_en is

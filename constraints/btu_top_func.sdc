@@ -8,6 +8,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] btu_top_io.sdc]
+source [file join [file dirname [info script]] btu_top_drive.sdc]
 
 # scan outputs
 # the tester reads scan_out only while shifting, which the shift mode times at 10 ns.

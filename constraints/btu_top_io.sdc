@@ -1,9 +1,6 @@
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
-
 set_timing_derate -cell_delay -net_delay -early 0.95
 set_timing_derate -cell_delay -net_delay -late 1.05
 

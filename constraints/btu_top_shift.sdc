@@ -8,3 +8,4 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] btu_top_io.sdc]
+source [file join [file dirname [info script]] btu_top_drive.sdc]

@@ -68,11 +68,12 @@ route-top: $(TOP)/layout/route.odb
 finish-top: $(TOP)/layout/final.def
 gds-top: $(TOP)/layout/final.gds
 
-$(TOP)/layout/cts.sha: flow/top/cts.tcl flow/top/corners.tcl $(FLOW_COMMON) $(TOP_SDC) $(TILE_LIB_FF) FORCE
+$(TOP)/layout/cts.sha: flow/top/cts.tcl flow/top/corners.tcl $(FLOW_COMMON) $(TOP_SDC) $(TILE_LIB_FF) $(PNR_EFFORT_HOOK) FORCE
 	$(stamp)
 
 $(TOP)/layout/cts.odb: $(TOP)/layout/place.odb $(TOP)/layout/cts.sha
-	BUILD=$(@D) PREVIOUS=$< $(TOP_CORNER_ENV) SKEW_OPTION="$(PNR_SKEW_OPTION)" $(PNR) flow/top/cts.tcl 2>&1 | tee $(@D)/cts.log
+	BUILD=$(@D) PREVIOUS=$< $(TOP_CORNER_ENV) SKEW_OPTION="$(PNR_SKEW_OPTION)" EFFORT_HOOK="$(PNR_EFFORT_HOOK)" \
+	  $(PNR) flow/top/cts.tcl 2>&1 | tee $(@D)/cts.log
 
 $(TOP)/layout/route.sha: flow/top/route.tcl flow/top/corners.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
@@ -139,3 +140,33 @@ build/pictures/btu_top_routed.png: $(TOP)/layout/final.def scripts/picture.tcl
 	@mkdir -p $(@D)
 	DEF=$< IMAGE=$@ MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl
+
+# hand-off views of both levels
+# Liberty for each corner is written in a session of its own from the views SDC, which
+# leaves out the integrating chip's drivers. The mode SDCs go along as they are.
+TOP_VIEWS := $(TOP)/views
+TOP_CORNER_LIBS_SS = $(LIB_SS) $(SRAM_LIB) $(TILE_VIEW_DIR)/btu_tile_SS.lib
+TOP_CORNER_LIBS_TT = $(LIB_TT) $(SRAM_LIB) $(TILE_VIEW_DIR)/btu_tile_TT.lib
+TOP_CORNER_LIBS_FF = $(LIB_FF) $(SRAM_LIB) $(TILE_VIEW_DIR)/btu_tile_FF.lib
+
+.PHONY: views-top handoff
+views-top: $(foreach corner,SS TT FF,$(TOP_VIEWS)/btu_top_$(corner).lib) $(TOP_VIEWS)/btu_top.lef
+
+$(TOP_VIEWS)/inputs.sha: flow/top/views.tcl $(FLOW_COMMON) constraints/btu_top_views.sdc constraints/btu_top_io.sdc FORCE
+	$(stamp)
+
+$(TOP_VIEWS)/btu_top_%.lib: $(TOP)/layout/final.def $(TOP_VIEWS)/inputs.sha $(TILE_VIEW_FILES)
+	BUILD=$(@D) PREVIOUS=$(TOP)/layout/final.odb SPEF=$(TOP)/layout/final.spef SDC=constraints/btu_top_views.sdc \
+	  CORNER=$* LIB_FILES="$(TOP_CORNER_LIBS_$*)" MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" \
+	  $(PNR) flow/top/views.tcl 2>&1 | tee $(@D)/views_$*.log
+
+$(TOP_VIEWS)/btu_top.lef: $(TOP_VIEWS)/btu_top_SS.lib
+
+HANDOFF := build/handoff
+handoff: finish-tile views-tile gds-top views-top
+	@mkdir -p $(HANDOFF)/btu_tile $(HANDOFF)/btu_top
+	cp $(TILE)/layout/final.gds $(TILE)/layout/final.v $(TILE)/layout/final.spef $(HANDOFF)/btu_tile/
+	cp $(TILE_ROUTED)/btu_tile.lef $(TILE_ROUTED)/btu_tile_*.lib constraints/btu_tile_*.sdc $(HANDOFF)/btu_tile/
+	cp $(TOP)/layout/final.gds $(TOP)/layout/final.v $(TOP)/layout/final.spef $(HANDOFF)/btu_top/
+	cp $(TOP_VIEWS)/btu_top.lef $(TOP_VIEWS)/btu_top_*.lib constraints/btu_top_*.sdc $(HANDOFF)/btu_top/
+	ls -l $(HANDOFF)/*

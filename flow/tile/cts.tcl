@@ -12,8 +12,10 @@ unset_case_analysis [get_ports scan_en]
 # port buffers
 # Every input must reach only buffers or inverters, and every output must be driven by
 # one. Ports that placement left otherwise get a buffer of their own on a new net at the
-# pin, and the buffer takes over the old net. The buffers are marked dont_touch, because
-# the setup repair removes buffers that it finds of no use to timing.
+# pin, and the buffer takes over the old net. The old net gives up the port's name to the
+# new one, since a netlist written from the DEF would otherwise join the buffer's far side
+# to the port. The buffers are marked dont_touch, because the setup repair removes
+# buffers that it finds of no use to timing.
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set count 0
@@ -29,7 +31,8 @@ foreach term [$block getBTerms] {
     if {!$logic} continue
 
     set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$count"]
-    set port_net [odb::dbNet_create $block "port_net_$count"]
+    if {[$net getName] eq [$term getName]} { $net rename "port_net_$count" }
+    set port_net [odb::dbNet_create $block [$term getName]]
     $term connect $port_net
     if {$input} {
         [$buffer findITerm A] connect $port_net

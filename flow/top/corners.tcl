@@ -4,7 +4,7 @@ foreach lib $env(LIB_FILES) { read_liberty -corner SS $lib }
 foreach lib $env(FAST_LIB_FILES) { read_liberty -corner FF $lib }
 
 # the clock tree delay inside a hardened block, from the max_clock_tree_path arc on its
-# clock pin
+# clock pin, at the table's sharpest input slew
 proc tile_insertion_delay {liberty} {
     set file [open $liberty]
     set text [read $file]
@@ -13,6 +13,8 @@ proc tile_insertion_delay {liberty} {
     if {$start < 0} { error "$liberty: no clk pin" }
     set arc [string first {max_clock_tree_path} $text $start]
     if {$arc < 0} { error "$liberty: clk has no max_clock_tree_path" }
-    regexp -start $arc {values\("([-0-9.eE]+)"\)} $text -> delay
+    if {![regexp -start $arc {values\("([-0-9.eE]+)[,"]} $text -> delay]} {
+        error "$liberty: unreadable max_clock_tree_path values"
+    }
     return $delay
 }

@@ -1,4 +1,8 @@
 source flow/top/corners.tcl
+
+# repair effort
+# the layout tool's own setting, from the tool folder
+if {[info exists env(EFFORT_HOOK)] && $env(EFFORT_HOOK) ne ""} { source $env(EFFORT_HOOK) }
 read_db $env(PREVIOUS)
 source flow/common/constraints.tcl
 set_dont_use $env(DONT_USE)
