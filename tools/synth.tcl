@@ -46,9 +46,13 @@ set_layout_estimate -figures {leak_price 0.12}
 
 read_sdc -read_dir /opt/signoff $option(sdc)
 
-# instantiated clock gates stay, also those that are always enabled
+# instantiated clock gates stay, also those that are always enabled, and so do the
+# cells of the reset bypass
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} { set_dont_touch $gates }
+set bypass [concat [get_cells -hierarchical -filter "ref_name =~ AO22x1_ASAP7*"] \
+    [get_cells -hierarchical -filter "ref_name =~ INVx1_ASAP7*"]]
+if {[llength $bypass]} { set_dont_touch $bypass }
 
 synthesize -stages $out/stages
 report_results
