@@ -15,6 +15,21 @@ module btu_reset_sync (
   );
 
   // scan test drives the reset straight from the port
-  assign rst_sync_n = test_mode ? rst_async_n : rst_synchronized_n;
+  // The bypass is built from library cells, because synthesis otherwise adds a
+  // consensus term that still joins the raw reset to the registers with test_mode low.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A(test_mode),
+    .Y(functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1(test_mode),
+    .A2(rst_async_n),
+    .B1(functional_mode),
+    .B2(rst_synchronized_n),
+    .Y (rst_sync_n)
+  );
 
 endmodule
