@@ -29,11 +29,11 @@ module btu_tb;
   end
 
   // ports
-  // resets start unknown and fall just after time zero, so the TAP's asynchronous
-  // reset sees an edge in every simulator.
-  logic rst_n;
-  logic fill_rst_n;
-  logic trst_n;
+  // resets start high and fall just after time zero, so the TAP's asynchronous
+  // reset sees an edge in every simulator, also where registers start at random
+  logic rst_n = 1'b1;
+  logic fill_rst_n = 1'b1;
+  logic trst_n = 1'b1;
 
   initial begin
     #0.05;
