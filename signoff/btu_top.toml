@@ -109,6 +109,12 @@ from = ["u_tap.mbist_start_level"]
 reason = "MBIST start level from tck to gclk"
 
 [[crossing]]
+scheme = "qualified"
+from = ["u_mbist.done"]
+to = ["u_tap.status_held[0]"]
+reason = "done is copied into the held status with the other status bits, on the rising edge of its own synchronized copy, while it stays high"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.done"]
 reason = "MBIST done level from gclk to tck"
@@ -125,6 +131,6 @@ reason = "the fill stages have no reset, because the load-store unit flushes the
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "scan_fill_in", "scan_fill_out"]
+ports = ["scan_in*", "scan_out*", "scan_fill_in", "scan_fill_out", "u_tile_*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement, which also joins the tiles' scan inputs to the top's chains"
