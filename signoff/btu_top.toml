@@ -130,7 +130,7 @@ names = ["fill_rst_n"]
 reason = "the fill stages have no reset, because the load-store unit flushes the bus with idle words during its own reset"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "scan_fill_in", "scan_fill_out", "u_tile_*/scan_in*"]
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*", "scan_fill_in", "scan_fill_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement, which also joins the tiles' scan inputs to the top's chains"
