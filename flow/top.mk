@@ -125,7 +125,8 @@ check-floorplan: $(TILE)/layout/place.odb $(TOP)/layout/place.odb scripts/check_
 	  $(PNR) scripts/check_floorplan.tcl 2>&1 | tee $(TOP)/check/top.log
 
 # layout pictures, drawn by OpenROAD from the placed DEFs
-picture: build/pictures/btu_tile.png build/pictures/btu_top.png build/pictures/btu_top_routed.png
+picture: build/pictures/btu_tile.png build/pictures/btu_top.png build/pictures/btu_top_routed.png \
+  doc/images/btu_top.png doc/images/btu_tile.png
 
 build/pictures/btu_tile.png: $(TILE)/layout/place.def scripts/picture.tcl
 	@mkdir -p $(@D)
@@ -134,6 +135,14 @@ build/pictures/btu_tile.png: $(TILE)/layout/place.def scripts/picture.tcl
 build/pictures/btu_top.png: $(TOP)/layout/place.def scripts/picture.tcl
 	@mkdir -p $(@D)
 	DEF=$< IMAGE=$@ MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit scripts/picture.tcl
+
+# the pictures that the README and the records show, committed
+doc/images/btu_tile.png: $(TILE)/layout/final.def scripts/picture.tcl
+	DEF=$< IMAGE=$@ IMAGE_WIDTH=640 MACRO_LEFS="" QT_QPA_PLATFORM=offscreen openroad -no_splash -exit scripts/picture.tcl
+
+doc/images/btu_top.png: $(TOP)/layout/final.def scripts/picture.tcl
+	DEF=$< IMAGE=$@ IMAGE_WIDTH=640 MACRO_LEFS="$(SRAM_LEF) $(TILE_LEF)" QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit scripts/picture.tcl
 
 build/pictures/btu_top_routed.png: $(TOP)/layout/final.def scripts/picture.tcl
