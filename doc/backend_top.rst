@@ -56,10 +56,13 @@ on which the tree routes, and the clock routes on M4 to M7.
 
    * - Rule
      - Reason
-   * - The SRAM clock pins are cut before the tree is built, and each is joined after it to
-       the ungated leaf net whose registers lie nearest to it.
+   * - The SRAM clock pins are cut before the tree is built. After it, each is driven by a
+       ``BUFx12f`` of its own, fed from the net above the ungated leaf buffer whose registers
+       lie nearest to it.
      - The tree builder would put the SRAMs on one macro tree with the tiles and clock them
-       well ahead of the registers that drive their inputs.
+       well ahead of the registers that drive their inputs. An SRAM clock pin loads as much
+       as 50 registers, so on the leaf net itself it made that leaf and both SRAMs 70 ps
+       late.
    * - The tile clock pins are balanced against the tile's insertion delay, which the stage
        reads from the ``max_clock_tree_path`` arc of the tile's slow view.
      - The tile's registers, not its clock pin, must line up with the top's registers.

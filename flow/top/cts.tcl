@@ -43,9 +43,11 @@ clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx12f_ASAP7_75t_L \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr root_only {*}$tree_options
 
 # srams on the register tree
-# Each SRAM clock pin joins the ungated leaf net whose registers sit closest to it, so the
-# SRAM is clocked with the read and write registers at its pin edge. A leaf counts as
-# ungated when only tree buffers lie between it and the gclk port.
+# Each SRAM clock pin gets a buffer of its own, fed from the net that feeds the ungated leaf
+# buffer whose registers sit closest to it, so the SRAM is clocked with the read and write
+# registers at its pin edge. An SRAM clock pin loads as much as 50 registers, and hung on
+# the leaf itself it made that leaf and both SRAMs 70 ps late. A leaf counts as ungated
+# when only tree buffers lie between it and the gclk port.
 proc ungated {driver} {
     for {set depth 0} {$depth < 32} {incr depth} {
         if {![string match BUF* [[$driver getMaster] getName]]} { return 0 }
@@ -66,6 +68,7 @@ foreach sram $srams {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best ""
+    set best_driver ""
     set best_distance 1e18
     foreach net [$block getNets] {
         set driver ""
@@ -84,13 +87,18 @@ foreach sram $srams {
             if {$distance < $best_distance} {
                 set best_distance $distance
                 set best $net
+                set best_driver $driver
             }
         }
     }
     if {$best eq ""} { error "cts: no register leaf for [$sram getName]" }
-    $pin connect $best
-    puts [format "%s clk on %s, %.1f um from its nearest register" [$sram getName] [$best getName] \
-        [expr {$best_distance / double($dbu)}]]
+    set feed [[$best_driver findITerm A] getNet]
+    $pin connect $feed
+    set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list [$sram getName]/clk] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 2.0}]] \
+        -buffer_name clkbuf_sram -net_name clknet_sram]
+    puts [format "%s clk through %s from %s, beside leaf %s, %.1f um from its nearest register" \
+        [$sram getName] [$buffer getName] [$feed getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # port budgets after the tree
