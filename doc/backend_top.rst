@@ -90,7 +90,9 @@ Finish
 
 Filler cells close the rows. Decap cells are not used after routing, because they can break
 spacing to the wires. Every supply pin is checked for a net, and the final database, DEF
-and netlist are written before parasitics are extracted with the platform's rules. The GDS
+and netlist are written before parasitics are extracted with the platform's rules. The
+stage's timing report reads that SPEF back for both corners, since the timer would
+otherwise time the design without wires. The GDS
 is streamed from ``final.def`` with the platform's layer map, and every cell is taken from
 its own GDS file, so cells stay instances. The kit has no layout of ``fakeram7_64x256``,
 which stays a black box. The tile's layout is ``build/btu_tile/layout/final.gds``, and the
