@@ -32,3 +32,7 @@ tile,tile_backend_06,4ff0834-dirty,final,-22.9,-3842,5.9,0,0,8777
 tile,tile_backend_07,4ff0834-dirty,cts,20.5,0,9.6,,,8608
 tile,tile_backend_07,4ff0834-dirty,global_route,11.4,0,9.9,0,,
 tile,tile_backend_07,4ff0834-dirty,final,19.4,0,6.0,0,0,8675
+top,top_backend_03,d7ce647,cts,30.5,0,9.8,,,127928
+top,top_backend_03,d7ce647,global_route,18.4,0,10.7,0,,
+top,top_backend_03,9cad265,final,28.0,0,6.5,0,0,128508
+top,top_backend_03,9cad265,flat_timing,18.3,,5.9,,,
