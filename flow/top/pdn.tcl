@@ -14,14 +14,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
-# rails follow the spine's rows on M1 and M2 and rise on M5 straps. M6 crosses every
-# tile M5 strap at least every 5.4 um and leaves sub-bands of about 2.4 um between its
-# straps for the node, result and fill buses. M7 rises to the M8 and M9 mesh, which
+# rails follow the spine's rows on M1 and M2 and rise on M5 straps, every 2.7 um, since
+# at 5.4 um the spine's centre dropped 11.9 mV (1.89%) against the top's 1.8%. M6 crosses
+# every tile M5 strap at least every 5.4 um and leaves sub-bands of about 2.4 um between
+# its straps for the node, result and fill buses. M7 rises to the M8 and M9 mesh, which
 # the bumps feed.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.35
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
