@@ -375,6 +375,178 @@ package btu_stimulus_pkg;
     return node;
   endfunction
 
+  // step of the reduced test's planes, 2^(e - 3) where 2^e bounds the smallest |s * r| from below
+  function automatic real plane_step(input logic [255:0] ray, input logic [319:0] node);
+    real smallest;
+    logic [63:0] bits;
+    smallest = 0.0;
+    for (int axis = 0; axis < 3; axis++) begin
+      real inverse;
+      real product;
+      inverse = from32(ray[96 + 32 * axis +: 32]);
+      if (is_infinite(inverse))
+        continue;
+      product = magnitude(mul32(axis_scale(node, axis), inverse));
+      if (is_infinite(product))
+        continue;
+      if (smallest == 0.0 || product < smallest)
+        smallest = product;
+    end
+    if (smallest == 0.0)
+      return 0.0;
+    bits = $realtobits(smallest);
+    return power2(int'(bits[62:52]) - 1023 - 3);
+  endfunction
+
+  // nodes whose children the reference decides within a few plane steps, for rays of
+  // resolution_ray's shape 1. kind 0: the child leaves through one plane less than four
+  // steps before it enters through another, while the third axis spans both. kind 1: the
+  // child ends less than one step before t_min. kind 2: the child begins less than five
+  // steps before t_max. kind 3: the whole node lies 1.2 to 6 node extents before t_min,
+  // and kind 4 as far beyond t_max. found counts the children placed as asked.
+  // The deciding planes are put on a grid point of their axis by the parent's position,
+  // because offsets alone move a plane only in whole steps of s * r.
+  function automatic logic [319:0] edge_node(input logic [255:0] ray, input int exponent, input int kind,
+                                             output int found);
+    logic [319:0] node;
+    bit flat [3];
+    real inverse [3];
+    int origin_step [3];
+    int anchor_step [3];
+    bit anchor_far [3];
+    int products [3];
+    int product_count;
+    int exit_index;
+    int entry_index;
+    int exit_axis;
+    int entry_axis;
+    real width;
+    real step;
+    real t_min;
+    real t_max;
+    real event_time;
+    real offset;
+
+    node = '0;
+    found = 0;
+    t_min = from32(ray[223:192]);
+    t_max = from32(ray[255:224]);
+    width = 0.0;
+    product_count = 0;
+    for (int axis = 0; axis < 3; axis++) begin
+      inverse[axis] = from32(ray[96 + 32 * axis +: 32]);
+      flat[axis] = is_infinite(inverse[axis]);
+      node = set_parent(node, axis, 0.0, flat[axis] ? exponent : exponent + int'(random_below(3)));
+      anchor_step[axis] = -1;
+      anchor_far[axis] = 1'b0;
+      if (!flat[axis]) begin
+        real extent;
+        extent = 255.0 * magnitude(mul32(axis_scale(node, axis), inverse[axis]));
+        if (width == 0.0 || extent < width)
+          width = extent;
+        products[product_count] = axis;
+        product_count++;
+      end
+    end
+    step = plane_step(ray, node);
+    if (product_count < 2 && kind == 0)
+      kind = 1;
+
+    // deciding planes
+    exit_index = int'(random_below(product_count));
+    entry_index = (exit_index + 1 + int'(random_below(product_count - 1))) % product_count;
+    exit_axis = products[exit_index];
+    entry_axis = products[entry_index];
+    case (kind)
+      0: begin
+        event_time = random_real(t_min + width, t_max - width);
+        offset = random_real(0.1, 3.9) * step;
+        anchor_step[exit_axis] = 100 + int'(random_below(56));
+        anchor_far[exit_axis] = 1'b1;
+        anchor_step[entry_axis] = 100 + int'(random_below(56));
+      end
+      1: begin
+        event_time = t_min;
+        offset = random_real(0.1, 0.9) * step;
+        anchor_step[exit_axis] = 100 + int'(random_below(56));
+        anchor_far[exit_axis] = 1'b1;
+      end
+      2: begin
+        event_time = t_max;
+        offset = random_real(0.1, 4.5) * step;
+        anchor_step[exit_axis] = 100 + int'(random_below(56));
+      end
+      3: event_time = t_min - random_real(1.2, 6.0) * width;
+      default: event_time = t_max + random_real(1.2, 6.0) * width;
+    endcase
+
+    // parent: an anchored axis has its grid point at the event, less the offset for the
+    // plane that the child leaves or enters first
+    for (int axis = 0; axis < 3; axis++) begin
+      real origin;
+      real scale;
+      real anchor_time;
+      origin = ray_origin(ray, axis);
+      scale = axis_scale(node, axis);
+      if (flat[axis]) begin
+        origin_step[axis] = 40 + int'(random_below(176));
+        node = set_parent(node, axis, origin - real'(origin_step[axis]) * scale, int'(node[96 + 8 * axis +: 8]));
+      end else if (anchor_step[axis] >= 0) begin
+        anchor_time = event_time - ((kind == 0 && axis == entry_axis) ? 0.0 : offset);
+        node = set_parent(node, axis, origin + anchor_time / inverse[axis] - real'(anchor_step[axis]) * scale,
+                          int'(node[96 + 8 * axis +: 8]));
+      end else begin
+        node = set_parent(node, axis, origin + event_time / inverse[axis] - random_real(60.0, 195.0) * scale,
+                          int'(node[96 + 8 * axis +: 8]));
+      end
+    end
+
+    for (int child = 0; child < 4; child++) begin
+      bit near;
+      real bound_width;
+      logic [3:0] clear_hit;
+      logic [3:0] clear_miss;
+      logic [3:0] clear_flat;
+      real margin [4];
+      real span;
+
+      for (int axis = 0; axis < 3; axis++) begin
+        int low;
+        int high;
+        int length;
+        length = 20 + int'(random_below(20));
+        if (flat[axis]) begin
+          low = origin_step[axis] - 4 - int'(random_below(36));
+          high = origin_step[axis] + 4 + int'(random_below(36));
+        end else if (kind >= 3) begin
+          low = int'(random_below(200));
+          high = low + int'(random_below(56));
+        end else if (anchor_step[axis] >= 0) begin
+          // the anchored plane is the far one when it closes the child, the near one otherwise
+          if (anchor_far[axis] == (inverse[axis] > 0.0)) begin
+            low = anchor_step[axis] - length;
+            high = anchor_step[axis];
+          end else begin
+            low = anchor_step[axis];
+            high = anchor_step[axis] + length;
+          end
+        end else begin
+          path_range(ray, node, axis, event_time - 0.3 * width, event_time + 0.3 * width, low, high);
+        end
+        node = set_child(node, child, axis, low, high);
+      end
+
+      resolution_bound(ray, node, near, bound_width, clear_hit, clear_miss, clear_flat, margin);
+      span = margin[child] * bound_width;
+      if (kind >= 3 ||
+          (kind == 0 && span >= -4.0 * step && span < 0.0) ||
+          (kind == 1 && span >= -1.0 * step && span < 0.0) ||
+          (kind == 2 && span > 0.0 && span <= 5.0 * step))
+        found++;
+    end
+    return node;
+  endfunction
+
   function automatic logic [3:0] random_mask(input int count);
     logic [3:0] mask;
     mask = '0;

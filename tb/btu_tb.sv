@@ -1512,12 +1512,15 @@ module btu_tb;
   task automatic run_resolution();
     int exponent [16];
     int shape;
-    for (int round = 0; round < 5; round++) begin
+    int edge_found [5];
+    for (int kind = 0; kind < 5; kind++)
+      edge_found[kind] = 0;
+    for (int round = 0; round < 7; round++) begin
       if (round == 1)
         send_config(1'b0, 8'h00);
       if (round == 2)
         send_config(1'b1, 8'h00);
-      shape = round < 3 ? 0 : round - 2;
+      shape = round < 3 ? 0 : round < 5 ? round - 2 : 1;
       for (int slot = 0; slot < 16; slot++) begin
         logic [2:0] flat_axes;
         int choice;
@@ -1532,8 +1535,19 @@ module btu_tb;
       end
       wait_rays_loaded();
       for (int count = 0; count < 20; count++)
-        for (int slot = 0; slot < 16; slot++)
-          send_node(4'(slot), ITEM_DATA, '0, resolution_node(slot_ray[slot], exponent[slot], shape));
+        for (int slot = 0; slot < 16; slot++) begin
+          logic [319:0] node;
+          if (round < 5) begin
+            node = resolution_node(slot_ray[slot], exponent[slot], shape);
+          end else begin
+            int kind;
+            int found;
+            kind = int'(random_below(5));
+            node = edge_node(slot_ray[slot], exponent[slot], kind, found);
+            edge_found[kind] += found;
+          end
+          send_node(4'(slot), ITEM_DATA, '0, node);
+        end
       drain(8000);
     end
 
@@ -1549,6 +1563,11 @@ module btu_tb;
       fail($sformatf("only %0d clear children within w/4 of the bound", close_margins_checked));
     if (flat_hits_checked == 0 || flat_misses_checked == 0)
       fail("no clear hit or clear miss with an axis without products");
+    $display("children within a few steps: between planes %0d, at t_min %0d, at t_max %0d; whole nodes beyond t_min %0d, beyond t_max %0d",
+             edge_found[0], edge_found[1], edge_found[2], edge_found[3] / 4, edge_found[4] / 4);
+    for (int kind = 0; kind < 5; kind++)
+      if (edge_found[kind] < 100)
+        fail($sformatf("only %0d children of edge kind %0d placed", edge_found[kind], kind));
   endtask
 
   task automatic run_special();
