@@ -1613,6 +1613,9 @@ module btu_tb;
   endtask
 
   task automatic run_config();
+    int exponent [16];
+    int edge_children;
+    edge_children = 0;
     load_all_slots(1'b1);
     for (int round = 0; round < 16; round++) begin
       for (int k = 0; k < 4; k++)
@@ -1623,6 +1626,38 @@ module btu_tb;
     end
     send_config(1'b1, 8'h00);
     drain(8000);
+
+    // a packet held up by the backlog of one column also holds the other columns' younger
+    // nodes, whose children miss within a few steps, so they straddle and replay_enable
+    // changes their hit mask
+    for (int slot = 0; slot < 16; slot++) begin
+      exponent[slot] = 112 + int'(random_below(24));
+      send_ray(4'(slot), resolution_ray(exponent[slot], 3'b000, 1));
+    end
+    wait_rays_loaded();
+    for (int round = 0; round < 6; round++) begin
+      int busy;
+      busy = 1 + round % 3;
+      ready_low_burst[busy] = 200;
+      for (int i = 0; i < 60; i++)
+        send_node({2'(busy), 2'(random_below(4))}, ITEM_REALISTIC, '0, '0);
+      wait_cycles(60);
+      send_config(round % 2 == 1, 8'h00);
+      for (int k = 0; k < 4; k++)
+        if (k != busy)
+          for (int i = 0; i < 8; i++) begin
+            logic [3:0] slot;
+            int found;
+            slot = {2'(k), 2'(random_below(4))};
+            send_node(slot, ITEM_DATA, '0, edge_node(slot_ray[slot], exponent[slot], int'(random_below(2)), found));
+            edge_children += found;
+          end
+      drain(4000);
+    end
+    if (edge_children < 200)
+      fail($sformatf("only %0d children placed within a few steps of a miss", edge_children));
+    send_config(1'b1, 8'h00);
+    drain(1000);
     if (configs_accepted < 10)
       fail("too few configuration packets accepted");
   endtask
