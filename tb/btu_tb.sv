@@ -1273,6 +1273,18 @@ module btu_tb;
       send_node(4'(i % 16), ITEM_STRADDLE, random_mask(1), '0);
     end
     drain(6000);
+
+    // pairs of loads back to back while one tile of each column takes nodes back to back,
+    // so a ray write can wait a cycle for its tile with the next load behind it
+    for (int round = 0; round < 40; round++) begin
+      for (int k = 0; k < 4; k++)
+        for (int i = 0; i < 4; i++)
+          send_node({2'(k), 1'(round), 1'(random_below(2))}, ITEM_REALISTIC, '0, '0);
+      send_ray({2'(random_below(4)), 1'(round), 1'(random_below(2))}, random_ray(100.0));
+      send_ray(4'(random_below(16)), random_ray(100.0));
+      wait_cycles(int'(random_below(8)));
+    end
+    drain(6000);
     $display("order cases: load and node same cycle %0d, node then load %0d, load then node %0d, config between nodes %0d, ray stall cycles %0d",
              same_cycle_load_node, node_then_load, load_then_node, config_between_nodes, ray_stall_cycles);
     if (same_cycle_load_node == 0)
