@@ -997,6 +997,43 @@ module btu_tb;
       fail($sformatf("IDCODE read %h through Pause-IR and Pause-DR, expected %h", captured, IDCODE_VALUE));
   endtask
 
+  // each shift entered from its capture state through Exit1 and Pause, so the captured
+  // value waits in the register
+  task automatic check_idcode_capture_paused();
+    logic [3:0] instruction;
+    logic [31:0] captured;
+    bit bit_out;
+    bit unused;
+    instruction = IR_IDCODE;
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 4; i++)
+      tap_step(i == 3, instruction[i], bit_out);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < 32; i++) begin
+      tap_step(i == 31, 1'b0, bit_out);
+      captured[i] = bit_out;
+    end
+    tap_step(1'b1, 1'b0, unused);
+    tap_step(1'b0, 1'b0, unused);
+    if (captured !== IDCODE_VALUE)
+      fail($sformatf("IDCODE read %h after Capture-DR, Exit1-DR and Pause-DR, expected %h", captured,
+                     IDCODE_VALUE));
+  endtask
+
   task automatic mbist_start_level(input bit level);
     logic [63:0] captured;
     tap_instruction(IR_MBIST_CTRL);
@@ -1519,6 +1556,43 @@ module btu_tb;
       send_node(4'(slot), ITEM_DATA, '0, node);
     end
 
+    // no direction on any axis: only the origin is compared, and the entry is t_min
+    ray = make_ray(0.75, -2.0, 5.5, 0.0, 0.0, 0.0, 1.5, 40.0);
+    ray[127:96] = 32'hFF80_0000;
+    send_ray(4'd13, ray);
+    wait_rays_loaded();
+    node = '0;
+    node = set_parent(node, 0, 0.0, 127 - 3);
+    node = set_parent(node, 1, -4.0, 127 - 3);
+    node = set_parent(node, 2, 4.0, 127 - 3);
+    for (int child = 0; child < 4; child++) begin
+      node = set_child(node, child, 0, 0, 20);
+      node = set_child(node, child, 1, 10, 30);
+      node = set_child(node, child, 2, 0, 40);
+    end
+    node = set_child(node, 1, 0, 6, 20);
+    node = set_child(node, 2, 1, 17, 30);
+    node = set_child(node, 3, 2, 20, 40);
+    send_node(4'd13, ITEM_DATA, '0, node);
+
+    // t_max of zero, with children around, ahead of and behind the origin
+    ray = make_ray(0.5, 0.5, 0.5, 0.6, 0.8, 0.0, -3.0, 0.0);
+    send_ray(4'd14, ray);
+    wait_rays_loaded();
+    node = '0;
+    for (int axis = 0; axis < 3; axis++)
+      node = set_parent(node, axis, -2.0, 127 - 4);
+    for (int child = 0; child < 4; child++)
+      for (int axis = 0; axis < 3; axis++)
+        node = set_child(node, child, axis, 30, 50);
+    node = set_child(node, 1, 0, 48, 80);
+    node = set_child(node, 2, 0, 0, 20);
+    node = set_child(node, 2, 1, 0, 80);
+    node = set_child(node, 2, 2, 0, 80);
+    node = set_child(node, 3, 0, 0, 40);
+    node = set_child(node, 3, 1, 0, 40);
+    send_node(4'd14, ITEM_DATA, '0, node);
+
   endtask
 
   task automatic run_resolution();
@@ -1738,6 +1812,7 @@ module btu_tb;
     check_bypass(IR_SAMPLE);
     check_bypass(4'b0101);
     check_idcode_paused();
+    check_idcode_capture_paused();
     mbist_status(status);
     if (status !== 16'h0)
       fail($sformatf("MBIST status %h before any run", status));
