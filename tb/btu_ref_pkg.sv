@@ -62,6 +62,10 @@ package btu_ref_pkg;
       return x;
     if (bits[62:52] == 11'h000)
       return $bitstoreal({bits[63], 63'b0});
+    // from 2^-126 - 2^-150 up, gradual underflow rounds to 2^-126, which 24-bit rounding
+    // alone leaves below it for a product whose low bits fall just under half a step
+    if (bits[62:52] == 11'd896 && &bits[51:29])
+      return $bitstoreal({bits[63], 11'd897, 52'b0});
     kept = {1'b0, bits[62:29]};
     if (bits[28] && (bits[29] || bits[27:0] != 0))
       kept = kept + 35'd1;

@@ -223,6 +223,11 @@ module btu_tb;
     if (code_floor(1.2) != 12'h3F9) local_errors++;
     if (code_floor(from32(32'hBF99_999A)) != 12'hBFA) local_errors++;
     if (code_floor(2.0) != 12'h400) local_errors++;
+    if (bits32(power2(-126) - power2(-150)) != 32'h0080_0000) local_errors++;
+    if (bits32(power2(-126) - power2(-151)) != 32'h0080_0000) local_errors++;
+    if (bits32(power2(-126) - 3.0 * power2(-151)) != 32'h0000_0000) local_errors++;
+    if (bits32(power2(-126) - power2(-149)) != 32'h0000_0000) local_errors++;
+    if (bits32(from32(32'h00FF_FFFF) * 0.5) != 32'h0080_0000) local_errors++;
 
     // p = 1024, scale 2^-15, o = 1024 + 2^-13, infinite inverse on x: children (5, 20) and
     // (0, 3) hit, (0, 2) ends on a tie that rounds to 1024 and misses
@@ -1467,6 +1472,16 @@ module btu_tb;
       end
       send_node(4'd6, ITEM_DATA, '0, node);
     end
+    node = '0;
+    node = set_parent(node, 0, 100.0, 127 - 4);
+    node = set_parent(node, 1, -100.0 * power2(-4), 127 - 4);
+    node = set_parent(node, 2, 0.0, 127 - 4);
+    for (int child = 0; child < 4; child++) begin
+      node = set_child(node, child, 0, 16 * child, 16 * child + 20);
+      node = set_child(node, child, 1, 0, 255 - 40 * child);
+      node = set_child(node, child, 2, 4, 12);
+    end
+    send_node(4'd6, ITEM_DATA, '0, node);
 
     // origin on a y plane, so every child that the path crosses straddles, with entries
     // below zero from a negative t_min, and a subnormal origin read as zero
@@ -1575,23 +1590,66 @@ module btu_tb;
     node = set_child(node, 3, 2, 20, 40);
     send_node(4'd13, ITEM_DATA, '0, node);
 
-    // t_max of zero, with children around, ahead of and behind the origin
-    ray = make_ray(0.5, 0.5, 0.5, 0.6, 0.8, 0.0, -3.0, 0.0);
-    send_ray(4'd14, ray);
+    // t_max of zero and below zero, with children around, ahead of and behind the origin
+    for (int variant = 0; variant < 2; variant++) begin
+      ray = make_ray(0.5, 0.5, 0.5, 0.6, 0.8, 0.0, -3.0, variant == 0 ? 0.0 : -0.5);
+      send_ray(4'd14, ray);
+      wait_rays_loaded();
+      node = '0;
+      for (int axis = 0; axis < 3; axis++)
+        node = set_parent(node, axis, -2.0, 127 - 4);
+      for (int child = 0; child < 4; child++)
+        for (int axis = 0; axis < 3; axis++)
+          node = set_child(node, child, axis, 30, 50);
+      node = set_child(node, 1, 0, 48, 80);
+      node = set_child(node, 2, 0, 0, 20);
+      node = set_child(node, 2, 1, 0, 80);
+      node = set_child(node, 2, 2, 0, 80);
+      node = set_child(node, 3, 0, 0, 40);
+      node = set_child(node, 3, 1, 0, 40);
+      send_node(4'd14, ITEM_DATA, '0, node);
+    end
+
+    // the only plane difference lies just above -1, so t0 rounded down to the step is -1
+    ray = make_ray(1.0 - power2(-24), 0.5, 0.5, 1.0, 0.0, 0.0, 0.0, 10.0);
+    send_ray(4'd13, ray);
     wait_rays_loaded();
     node = '0;
-    for (int axis = 0; axis < 3; axis++)
-      node = set_parent(node, axis, -2.0, 127 - 4);
-    for (int child = 0; child < 4; child++)
-      for (int axis = 0; axis < 3; axis++)
-        node = set_child(node, child, axis, 30, 50);
-    node = set_child(node, 1, 0, 48, 80);
-    node = set_child(node, 2, 0, 0, 20);
-    node = set_child(node, 2, 1, 0, 80);
-    node = set_child(node, 2, 2, 0, 80);
-    node = set_child(node, 3, 0, 0, 40);
-    node = set_child(node, 3, 1, 0, 40);
-    send_node(4'd14, ITEM_DATA, '0, node);
+    node = set_parent(node, 0, 0.0, 127 - 8);
+    node = set_parent(node, 1, 0.0, 127 - 4);
+    node = set_parent(node, 2, 0.0, 127 - 4);
+    for (int child = 0; child < 4; child++) begin
+      node = set_child(node, child, 1, 0, 16);
+      node = set_child(node, child, 2, 0, 16);
+    end
+    node = set_child(node, 0, 0, 0, 255);
+    node = set_child(node, 1, 0, 100, 200);
+    node = set_child(node, 2, 0, 0, 200);
+    node = set_child(node, 3, 0, 250, 255);
+    send_node(4'd13, ITEM_DATA, '0, node);
+
+    // re-tested planes whose product rounds up to the next power of two, and one just
+    // below 2^-126 that rounds up to it and is kept; the origin on a y plane makes them straddle
+    for (int variant = 0; variant < 2; variant++) begin
+      ray = make_ray(0.0, 0.5, 0.5, 1.0, 0.0, 0.0, 0.0, 100.0);
+      ray[127:96] = variant == 0 ? 32'h3F00_0001 : 32'h3F00_0000;
+      send_ray(4'd15, ray);
+      wait_rays_loaded();
+      node = '0;
+      node = set_parent(node, 0, 0.0, variant == 0 ? 127 - 4 : 127 - 120);
+      node[31:0] = variant == 0 ? 32'h407F_FFFF : 32'h00FF_FFFF;
+      node = set_parent(node, 1, -3.5, 127 - 4);
+      node = set_parent(node, 2, 0.0, 127 - 4);
+      for (int child = 0; child < 4; child++) begin
+        node = set_child(node, child, 0, 0, 40);
+        node = set_child(node, child, 2, 0, 40);
+      end
+      node = set_child(node, 0, 1, 64, 80);
+      node = set_child(node, 1, 1, 50, 64);
+      node = set_child(node, 2, 1, 65, 80);
+      node = set_child(node, 3, 1, 20, 100);
+      send_node(4'd15, ITEM_DATA, '0, node);
+    end
 
   endtask
 
