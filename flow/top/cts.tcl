@@ -9,6 +9,48 @@ set_dont_use $env(DONT_USE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# port buffers
+# Every input must reach only buffers or inverters, and every output must be driven by
+# one, as for the tile. A port that placement left on logic gets a buffer of its own
+# beside its pin, on a new net that keeps the port's name, marked dont_touch so that the
+# setup repair keeps it.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set core [$block getCoreArea]
+set count 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$term getName] in {gclk fill_clk tck}} continue
+    set input [expr {[$term getIoType] eq "INPUT"}]
+    set logic 0
+    foreach iterm [$net getITerms] {
+        if {$input == [$iterm isOutputSignal]} continue
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
+    }
+    if {!$logic} continue
+
+    set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$count"]
+    if {[$net getName] eq [$term getName]} { $net rename "port_net_$count" }
+    set port_net [odb::dbNet_create $block [$term getName]]
+    $term connect $port_net
+    if {$input} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $net
+    } else {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $port_net
+    }
+    set pin [$term getBBox]
+    set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [$port_buffer getWidth]))}]
+    set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [$port_buffer getHeight]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr count
+}
+puts "port buffers: $count added"
+global_connect
+detailed_placement
+
 # clock wires
 # the platform prices clock wires at 51 ohm/um, while the tree routes on M5 at 19
 set_wire_rc -clock -layer M5

@@ -23,11 +23,15 @@ report_checks -path_delay max -corner SS -group_path_count 5 -format end > $env(
 report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 >> $env(BUILD)/global_route_before.rpt
 
 # repair on global routes
-# No design repair here: it buffers every net that crosses the tiles for sharper edges,
-# which no limit asks for, and took over 20,000 buffers on this die.
+# Without a design repair here, 26 long nets from the tiles missed the library's slew
+# limit at sign-off. The repair keeps 10% of the slew and load limits in hand, and on
+# this die adds about 16,000 buffers, most of them on long spine nets.
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -warn_on_max_buffer_count
+# Hold is repaired with 20 ps in hand. Sign-off times hold at SS and TT as well, where
+# the input ports' skid registers missed by up to 11 ps with 10 ps in hand at FF.
+repair_timing -hold -hold_margin 20 -max_buffer_percent 30 -warn_on_max_buffer_count
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
