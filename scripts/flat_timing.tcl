@@ -52,6 +52,15 @@ report_checks -path_delay min -corner $corner -format end -group_path_count 5
 report_checks -path_delay max -corner $corner -digits 1
 report_checks -path_delay min -corner $corner -digits 1
 
+report_clock_skew -clocks gclk -include_internal_latency -digits 1 -corner $corner
+report_clock_skew -hold -clocks gclk -include_internal_latency -digits 1 -corner $corner
+report_clock_latency -clocks gclk -include_internal_latency -digits 1 -corner $corner
+
+# The spread is read from the nominal delays. With the derates a single register's early
+# and late arrivals already lie 60 ps apart at 500 ps of latency, which the setup and hold
+# checks above carry with their reconvergence credit.
+set_timing_derate -cell_delay -net_delay -early 1.0
+set_timing_derate -cell_delay -net_delay -late 1.0
 with_output_to_variable latency { report_clock_latency -clocks gclk -include_internal_latency -digits 1 -corner $corner }
 puts $latency
 set spread ""
@@ -67,10 +76,8 @@ if {$spread eq ""} {
     puts "flat timing: FAIL, no gclk latency read"
     exit 1
 }
-puts [format "flat timing: %s %s gclk insertion %.1f to %.1f ps, spread %.1f ps" \
+puts [format "flat timing: %s %s gclk nominal insertion %.1f to %.1f ps, spread %.1f ps" \
     $mode $corner {*}$insertion $spread]
-report_clock_skew -clocks gclk -include_internal_latency -digits 1 -corner $corner
-report_clock_skew -hold -clocks gclk -include_internal_latency -digits 1 -corner $corner
 
 set failed 0
 if {$setup < 0} {

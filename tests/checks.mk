@@ -1,8 +1,8 @@
 CHECKS := build/checks
 CHECK_TILE_SYNTH ?= build/btu_tile/synth/btu_tile.v
 CHECK_TOP_SYNTH ?= build/btu_top/synth/btu_top.v
-CHECK_TILE_LAYOUT ?= build/btu_tile/layout/place
-CHECK_TOP_LAYOUT ?= build/btu_top/layout/place
+CHECK_TILE_LAYOUT ?= build/btu_tile/layout/final
+CHECK_TOP_LAYOUT ?= build/btu_top/layout/final
 CHECK_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MODELS := sim/btu_sram_fault_pkg.sv sim/fakeram7_64x256.sv
 
@@ -39,7 +39,7 @@ check-reset-gates: $(CHECK_TOP_SYNTH) $(CHECK_TILE_SYNTH) $(SRAM_MODELS) tests/r
 	grep -q '^reset check PASS' $(CHECKS)/reset/gates.log
 
 # scan shift through every chain
-# Chains are traced in the placed netlist, and the testbench written from the trace
+# Chains are traced in the final netlist, and the testbench written from the trace
 # shifts a pseudo-random stream through each and compares what comes out. The shift
 # runs even when a chain breaks a length rule, and the target then still fails.
 check-scan-tile: $(CHECK_TILE_LAYOUT).odb tests/scan/scan_chains.py $(CELL_MODELS)
