@@ -50,7 +50,8 @@ Port buffers
 Sign-off requires a buffer or an inverter between every port and the logic behind it.
 Before the tree is built, each input that reaches a gate or a register directly, and each
 output driven by one, gets a buffer (``BUFx4``) of its own at the pin on a new net, and
-the buffer takes over the old net. The port buffers are marked dont_touch, because the
+the buffer takes over the old net. The new net takes the port's name, since a netlist
+written from the DEF would otherwise join the buffer's far side to the port. The port buffers are marked dont_touch, because the
 setup repair removes buffers that it finds of no use to timing. Ports that already meet
 only buffers, such as the scan outputs, are left as they are.
 
@@ -87,7 +88,9 @@ budgets of the tile count from the mean clock arrival at its registers, which on
 once the tree does. The setup and hold repair then runs on propagated clocks, setup at SS
 and hold at FF. The setup repair works through the failing ends by total slack as well
 as by the worst path, because on its own it stops at a worst path that it cannot reach
-and leaves the near misses as they were. Hold is repaired to a margin of 10 ps, because hold inside a block can
+and leaves the near misses as they were. The stage runs at the layout tool's high
+repair effort (a hook in ``tools/``), which closed the distance stage's paths into the
+result store that normal effort left 18 ps short after the tree. Hold is repaired to a margin of 10 ps, because hold inside a block can
 read several picoseconds worse in flat timing of the hierarchy than alone, and extraction
 takes a few more.
 

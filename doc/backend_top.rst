@@ -37,8 +37,8 @@ Outline
 -------
 
 The floorplan takes the tile's size from its LEF, as described in doc/floorplan.rst. With
-the present tile of 116.208 x 116.640 um the die is 486.432 x 307.800 um, with the spine's
-rows from 123.12 to 184.68 um. The outline follows every change of the tile, and the bump
+the present tile of 120.528 x 120.960 um the die is 503.712 x 316.440 um. The outline
+follows every change of the tile, and the bump
 feed points of the sign-off configuration are written again from it (make
 ``bump-sources``).
 
@@ -47,8 +47,9 @@ Clock tree
 
 ``gclk``, ``fill_clk`` and ``tck`` each get a tree of LVT buffers (``BUFx4`` to
 ``BUFx12f``), with at most 24 sinks and 40 um to a leaf cluster. The skew of the top's
-own tree is bounded to 40 ps, so that the tile's tree fits beside it within the
-specification's 100 ps over the registers of both levels. Clock wires are estimated on M5,
+own tree is bounded to 40 ps. Over the registers of both levels, the flat timing check
+reads the spread of nominal insertion delays against the specification's 100 ps; with
+the 5% derates on both ends the spread reads about 40 ps more. Clock wires are estimated on M5,
 on which the tree routes, and the clock routes on M4 to M7.
 
 .. list-table::
@@ -66,12 +67,15 @@ on which the tree routes, and the clock routes on M4 to M7.
    * - The tile clock pins are balanced against the tile's insertion delay, which the stage
        reads from the ``max_clock_tree_path`` arc of the tile's slow view.
      - The tile's registers, not its clock pin, must line up with the top's registers.
+   * - Before the tree, every port that reaches logic gets a ``BUFx4`` of its own beside its
+       pin, on a net that keeps the port's name, marked dont_touch.
+     - Sign-off wants every input to meet only buffers or inverters and every output to be
+       driven by one, and the setup repair would remove buffers that do nothing for timing.
    * - The constraints are read again after the tree, with ``::clock_tree_built`` set.
      - The port budgets count from the mean clock arrival at the registers, which exists
        only once the tree stands.
 
-Setup is then repaired at SS with a margin of 10 ps, and hold at FF with a margin of
-10 ps. The SRAM inputs need about 50 ps of hold at every corner, which the repair meets with
+Setup is then repaired at SS with a margin of 10 ps, and hold with a margin of 10 ps. The SRAM inputs need about 50 ps of hold at every corner, which the repair meets with
 buffers beside the SRAM pins.
 
 Routing
@@ -79,9 +83,11 @@ Routing
 
 Signals route on M2 to M7 and clocks on M4 to M7. Supplies own M8 and M9. Global routing
 runs at a capacity adjustment of 0.25 on every layer and stops the stage on congestion.
-Setup and hold are then repaired on the global routes without design repair, because that
-repair buffers every net that crosses a tile for edge rate, which no limit asks for. The
-stage stops before the detailed route when setup misses by more than a tenth of the period
+The design repair then runs on the global routes with 10% of the slew and load limits in
+hand, since long nets from the tiles' straddle outputs otherwise missed the slew limit at
+sign-off. It adds about 16,000 buffers, most of them on long spine nets. Setup is repaired
+with 5 ps in hand and hold with 20 ps, because sign-off times hold at SS and TT as well,
+where the input skid registers missed by up to 11 ps with 10 ps in hand. The stage stops before the detailed route when setup misses by more than a tenth of the period
 (``ROUTE_SETUP_FLOOR`` in ps overrides that bound). The routed database and DEF are written
 before any extraction, which would drop the router's patches.
 
@@ -122,25 +128,5 @@ reads it only while shifting.
 Results
 -------
 
-Every figure below rests on the tile's placed abstract with an ideal clock and on the SRAM's
-typical view with derates, so all are estimates. The runs are recorded in ``runs/``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - setup WNS, functional mode at SS, sign-off
-     - -105.2 ps, from tile outputs into the straddle merges
-   * - hold WNS, functional mode at FF, sign-off
-     - +7.8 ps
-   * - ``gclk`` tree
-     - 10,790 sinks, 594 leaf buffers, 6 to 9 levels
-   * - router violations after detailed routing
-     - 0
-   * - global routing overflow
-     - 0
-   * - signal wire
-     - 1.23 m, 733,255 vias
-   * - design area, cells and macros
-     - 119,837 um\ :sup:`2`
+The figures of each run are in ``runs/runs.csv``, with a record of each run that decided
+something in ``runs/``. The README gives the sign-off figures of the present layout.
