@@ -12,8 +12,9 @@ set dbu [$block getDbUnitsPerMicron]
 # port buffers
 # Every input must reach only buffers or inverters, and every output must be driven by
 # one, as for the tile. A port that placement left on logic gets a buffer of its own
-# beside its pin, on a new net that keeps the port's name, marked dont_touch so that the
-# setup repair keeps it.
+# beside its pin, on a new net that keeps the port's name. These buffers, and those that
+# placement already put at the other ports, are marked dont_touch, since the repairs
+# remove buffers that do nothing for timing and left node3_valid on logic.
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set core [$block getCoreArea]
 set count 0
@@ -26,7 +27,10 @@ foreach term [$block getBTerms] {
         if {$input == [$iterm isOutputSignal]} continue
         if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
     }
-    if {!$logic} continue
+    if {!$logic} {
+        foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 1 }
+        continue
+    }
 
     set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$count"]
     if {[$net getName] eq [$term getName]} { $net rename "port_net_$count" }
