@@ -44,8 +44,24 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # setup, hold and the clock spread over every register of both levels
-set setup [worst_slack -max -corner $corner]
-set hold [worst_slack -min -corner $corner]
+# Only paths between registers are judged. The port budgets count from the mean clock
+# arrival of the top's own registers, which the top's sign-off times with the tiles as
+# macros, while here the mean would take in the tiles' registers too.
+puts [format "flat timing: %s %s all paths, setup %.1f ps, hold %.1f ps" $mode $corner \
+    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+set register_clocks [all_registers -clock_pins]
+set register_data [all_registers -data_pins]
+set slacks {}
+foreach delay {max min} {
+    set paths [find_timing_paths -from $register_clocks -to $register_data -path_delay $delay \
+        -corner $corner -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+        puts "flat timing: FAIL, no $delay path between registers"
+        exit 1
+    }
+    lappend slacks [get_property [lindex $paths 0] slack]
+}
+lassign $slacks setup hold
 puts [format "flat timing: %s %s setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold]
 report_checks -path_delay max -corner $corner -format end -group_path_count 5
 report_checks -path_delay min -corner $corner -format end -group_path_count 5
