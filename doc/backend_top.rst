@@ -85,9 +85,12 @@ Signals route on M2 to M7 and clocks on M4 to M7. Supplies own M8 and M9. Global
 runs at a capacity adjustment of 0.25 on every layer and stops the stage on congestion.
 The design repair then runs on the global routes with 10% of the slew and load limits in
 hand, since long nets from the tiles' straddle outputs otherwise missed the slew limit at
-sign-off. It adds about 16,000 buffers, most of them on long spine nets. Setup is repaired
-with 5 ps in hand and hold with 20 ps, because sign-off times hold at SS and TT as well,
-where the input skid registers missed by up to 11 ps with 10 ps in hand. The stage stops before the detailed route when setup misses by more than a tenth of the period
+sign-off. It adds about 16,000 buffers, most of them on long spine nets. The constraints
+are read again on the global routes before the repair, because the register that the port
+budgets count from is picked when they are read, and picked without wires it lay early
+enough to hide 20 ps of hold at the ray inputs. Setup is repaired with 5 ps in hand, hold
+with 20 ps, since sign-off times hold at SS and TT as well, and setup once more after the
+hold buffers, which can take it from the skid buffers' clock-gate enables. The stage stops before the detailed route when setup misses by more than a tenth of the period
 (``ROUTE_SETUP_FLOOR`` in ps overrides that bound). The routed database and DEF are written
 before any extraction, which would drop the router's patches.
 

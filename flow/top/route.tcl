@@ -16,6 +16,14 @@ set_global_routing_layer_adjustment M2-M7 0.25
 # Congestion stops the stage here, with its report, before any detailed routing.
 global_route -guide_file $env(BUILD)/route.guide -congestion_report_file $env(BUILD)/congestion.rpt
 estimate_parasitics -global_routing
+
+# The port budgets count from the register nearest the mean clock arrival, which the
+# constraints pick when they are read. Read before any wires, they picked one that the
+# routed tree clocks early, and the repair then saw 20 ps more hold at the ray inputs
+# than sign-off does, so they are read again on the global routes.
+source flow/common/constraints.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
 puts [format "global route: setup %.1f ps (tns %.1f) at SS, hold %.1f ps at FF" \
     [worst_slack -max -corner SS] [total_negative_slack -max -corner SS] [worst_slack -min -corner FF]]
 report_clock_latency -include_internal_latency -digits 1 -corner SS
@@ -32,6 +40,8 @@ repair_timing -setup -setup_margin 5
 # Hold is repaired with 20 ps in hand. Sign-off times hold at SS and TT as well, where
 # the input ports' skid registers missed by up to 11 ps with 10 ps in hand at FF.
 repair_timing -hold -hold_margin 20 -max_buffer_percent 30 -warn_on_max_buffer_count
+# the hold buffers on the ray inputs can take setup from the skid buffers' clock gates
+repair_timing -setup -setup_margin 5
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
