@@ -36,3 +36,11 @@ top,top_backend_03,d7ce647,cts,30.5,0,9.8,,,127928
 top,top_backend_03,d7ce647,global_route,18.4,0,10.7,0,,
 top,top_backend_03,9cad265,final,28.0,0,6.5,0,0,128508
 top,top_backend_03,9cad265,flat_timing,18.3,,5.9,,,
+top,top_backend_04,ec5f7da,cts,29.2,0,10.0,,,127785
+top,top_backend_04,ec5f7da,global_route,-19.9,-44,17.5,0,,
+top,top_backend_04,ec5f7da,final,19.7,0,2.7,0,0,129794
+top,top_backend_05,e59ab0f,cts,24.3,0,10.0,,,127850
+top,top_backend_05,e59ab0f,global_route,-28.1,-197,18.8,0,,
+top,top_backend_05,e59ab0f,final,4.1,0,13.9,0,0,129816
+top,top_backend_06,e0bebb0,global_route,-25.1,-51,14.4,0,,
+top,top_backend_06,e0bebb0,final,-7.3,-11,14.2,0,0,129709

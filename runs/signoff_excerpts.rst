@@ -1,0 +1,62 @@
+Sign-off excerpts
+=================
+
+Short excerpts of the last whole sign-off run of each level, as printed by ``signoff run``.
+The figures that the runs record stand in ``runs/signoff.csv``; the open items in
+``signoff/pending``.
+
+btu_tile
+--------
+
+Run ``btu_tile`` (``signoff run signoff/btu_tile.toml``) on the layout of tile back end 07,
+with the testbench and open items of commit e0bebb0. An earlier run of the same layout
+with ``--record`` wrote the tile's rows of ``runs/signoff.csv``.
+
+.. code-block:: text
+
+    PASS  structure    7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        5 of 5 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  gatesim      22 of 22 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    OPEN  mutants      1 of 2 items passed
+            fail all: 50 % (at least 85), 15 of 30 caught (1 others proved equivalent)
+    figures: setup_slack_ns=0.024715 hold_slack_ns=0.005919 power_mw=13.713
+             cell_area_um2=8623.5 die_area_um2=14579
+    SIGNOFF OPEN btu_tile (not signed off): 26 passed; open: mutants
+
+btu_top
+-------
+
+Run ``btu_top`` (``signoff run signoff/btu_top.toml --record``) on top back end 06, commit
+e0bebb0:
+
+.. code-block:: text
+
+    PASS  crossings    12 of 12 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    OPEN  electrical   13 of 19 items passed
+            fail slew/func/SS: 29 pins over; worst load_slew18423/A 0.4059 ns (at most 0.32)
+    PASS  slack        63 of 63 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  routing      6 of 6 items passed
+    OPEN  clocks       29 of 33 items passed
+            fail port_skew/func/SS/gclk: 0.054767 ns (at most 0.04717),
+            g_column[0].u_node_input.u_skid.entry_data[643]$_DFF_P_/CLK at 0.555, mean 0.5003;
+            9 of 3440 port registers over
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  levels       0 of 1 items passed
+            fail btu_tile: build/signoff/btu_tile/report.json says OPEN
+    OPEN  goals        1 of 2 items passed
+            fail bench_box_tests_per_cycle: 15.979 (at least 16)
+    figures: setup_slack_ns=0.009102 hold_slack_ns=0.005092 power_mw=156.02
+             synth_cells=33738 die_area_um2=1.5939e+05
+    SIGNOFF OPEN btu_top (not signed off): 25 passed; open: clocks, electrical, levels, goals
