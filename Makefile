@@ -90,13 +90,13 @@ $(TILE)/eqcheck/report.json: $(TILE)/layout/place.odb tools/equiv.sh
 early-tile: $(TILE)/layout/place.def
 	signoff run signoff/btu_tile.toml -j $(THREADS) --early $< --out build/signoff/btu_tile.early
 
-# sign-off of sources and bench, any level
+# sign-off of sources, bench and coverage, any level
 function-%: FORCE
-	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench --out build/signoff/$*.function
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage --out build/signoff/$*.function
 
 # function checks with the mutants, which repeat the bench on 50 drawn faults
 mutants-%: FORCE
-	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/$*.mutants
+	signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/$*.mutants
 
 -include flow/tile_backend.mk
 -include flow/top.mk

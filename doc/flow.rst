@@ -303,13 +303,17 @@ that passed and failed:
 
    * - Step
      - What it runs
-   * - ``function-btu_tile``, ``function-btu_top``
-     - ``signoff run --only lock,design,bench`` for each level
+   * - ``function-btu_tile``
+     - ``signoff run --only lock,design,bench,coverage`` on the tile
+   * - ``mutants-btu_top``
+     - ``signoff run --only lock,design,bench,coverage,mutants`` on the top, whose bench
+       also runs every tile
    * - ``place-tile``
      - the tile's flow through placement, with the checks above
    * - ``eqcheck-tile``
      - the equivalence of the placed tile netlist with the RTL
    * - ``early-tile``, ``early-top``
-     - ``signoff run --early``, on the tile's placed DEF and on the top's synthesized netlist
+     - ``signoff run --early`` on each level's placed DEF, the top placed on the placed
+       tile's views
    * - ``check-floorplan``
      - the floorplan and scan targets of both levels
