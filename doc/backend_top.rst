@@ -1,8 +1,8 @@
 Top back end
 ============
 
-The top ``btu_top`` is taken from its placed database to GDS in three stages: clock tree,
-routing and finish. Each stage reads the database of the stage before it and writes its
+The top ``btu_top`` is taken from its placed database to GDS in four stages: clock tree,
+routing, a clock and hold ECO, and finish. Each stage reads the database of the stage before it and writes its
 own, with a DEF of the same state. The tiles and SRAMs enter as abstracts, a LEF and one
 Liberty view per corner. Setup is repaired at SS and hold at FF, in one session with both
 corners loaded. The tools that run each step are listed in ``tools/README.rst``.
@@ -22,6 +22,10 @@ corners loaded. The tools that run each step are listed in ``tools/README.rst``.
      - ``route-top``
      - ``flow/top/route.tcl``
      - ``global_route.odb``, ``route.odb``, ``route.def``, ``congestion.rpt``, ``route_drc.rpt``
+   * - port register clock trim, hold repair and incremental route
+     - ``eco-top``
+     - ``flow/top/eco.tcl``
+     - ``eco.odb``, ``eco.spef``, ``eco_drc.rpt``
    * - fill, final views and parasitics
      - ``finish-top``
      - ``flow/top/finish.tcl``
@@ -90,9 +94,23 @@ are read again on the global routes before the repair, because the register that
 budgets count from is picked when they are read, and picked without wires it lay early
 enough to hide 20 ps of hold at the ray inputs. Setup is repaired with 5 ps in hand, hold
 with 20 ps, since sign-off times hold at SS and TT as well, and setup once more after the
-hold buffers, which can take it from the skid buffers' clock-gate enables. The stage stops before the detailed route when setup misses by more than a tenth of the period
+hold buffers, which can take it from the skid buffers' clock-gate enables.
+ The stage stops before the detailed route when setup misses by more than a tenth of the period
 (``ROUTE_SETUP_FLOOR`` in ps overrides that bound). The routed database and DEF are written
 before any extraction, which would drop the router's patches.
+
+Clock and hold ECO
+------------------
+
+A scripted ECO on the routed database trims the port registers' clock arrivals. The tree is
+balanced on estimated wires, and the routed leaf nets of the node skid buffers, which run up
+to 130 um below their clock gates, came out up to 57 ps later than the mean of the port
+registers at SS, where sign-off allows 47 ps. The stage extracts the routed wires, reads
+the constraints again on them, and in up to six rounds sizes up, one step, the slowest
+buffer below the clock gate of each register that lies more than 35 ps after the mean. It
+then repairs hold to 5 ps at FF, the worst before the change, locks every other cell for
+the detailed placement, removes the wires of each net on a changed cell and routes those
+nets again. Its report is timed on a second extraction.
 
 Finish
 ------

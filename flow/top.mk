@@ -22,7 +22,7 @@ TOP_LAYOUT_ENV = LIB_FILES="$(LIB_SS) $(SRAM_LIB) $(TILE_LIB_SS)" MACRO_LEFS="$(
 # from the clock tree on, hold is repaired at the fast corner
 TOP_CORNER_ENV = $(TOP_LAYOUT_ENV) FAST_LIB_FILES="$(LIB_FF) $(SRAM_LIB) $(TILE_LIB_FF)"
 
-.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top finish-top gds-top timing-top early-top \
+.PHONY: synth-top floorplan-top pdn-top place-top cts-top route-top eco-top finish-top gds-top timing-top early-top \
   check-floorplan picture bump-sources
 
 # top synthesis
@@ -65,6 +65,7 @@ $(TOP)/layout/place.def $(TOP)/layout/place.v: $(TOP)/layout/place.odb
 
 cts-top: $(TOP)/layout/cts.odb
 route-top: $(TOP)/layout/route.odb
+eco-top: $(TOP)/layout/eco.odb
 finish-top: $(TOP)/layout/final.def
 gds-top: $(TOP)/layout/final.gds
 
@@ -83,10 +84,17 @@ $(TOP)/layout/route.odb: $(TOP)/layout/cts.odb $(TOP)/layout/route.sha
 
 $(TOP)/layout/route.def: $(TOP)/layout/route.odb
 
+# clock skew and hold ECO on the routed database
+$(TOP)/layout/eco.sha: flow/top/eco.tcl flow/top/corners.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(TOP)/layout/eco.odb: $(TOP)/layout/route.odb $(TOP)/layout/eco.sha
+	BUILD=$(@D) PREVIOUS=$< $(TOP_CORNER_ENV) $(PNR) flow/top/eco.tcl 2>&1 | tee $(@D)/eco.log
+
 $(TOP)/layout/finish.sha: flow/top/finish.tcl flow/top/corners.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
-$(TOP)/layout/final.def: $(TOP)/layout/route.odb $(TOP)/layout/finish.sha
+$(TOP)/layout/final.def: $(TOP)/layout/eco.odb $(TOP)/layout/finish.sha
 	BUILD=$(@D) PREVIOUS=$< $(TOP_CORNER_ENV) $(PNR) flow/top/finish.tcl 2>&1 | tee $(@D)/finish.log
 
 $(TOP)/layout/final.odb $(TOP)/layout/final.v $(TOP)/layout/final.spef: $(TOP)/layout/final.def

@@ -95,6 +95,18 @@ if {$spread eq ""} {
 puts [format "flat timing: %s %s gclk nominal insertion %.1f to %.1f ps, spread %.1f ps" \
     $mode $corner {*}$insertion $spread]
 
+# the registers at both ends
+set earliest ""
+set latest ""
+foreach pin [all_registers -clock gclk -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+    if {$earliest eq "" || $arrival < [lindex $earliest 1]} { set earliest [list [get_full_name $pin] $arrival] }
+    if {$latest eq "" || $arrival > [lindex $latest 1]} { set latest [list [get_full_name $pin] $arrival] }
+}
+puts [format "flat timing: earliest %s at %.1f ps, latest %s at %.1f ps" \
+    [lindex $earliest 0] [lindex $earliest 1] [lindex $latest 0] [lindex $latest 1]]
+
 set failed 0
 if {$setup < 0} {
     puts "flat timing: FAIL, setup misses by [format %.1f [expr {-$setup}]] ps"

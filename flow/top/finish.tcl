@@ -30,9 +30,12 @@ write_spef $env(BUILD)/final.spef
 
 # timing on extracted wires
 # The timer sees this extraction only once the SPEF is read back, for each corner. Without
-# it the report below timed the design with no wires at all.
+# it the report below timed the design with no wires at all. The constraints are read
+# again on it, for the register that the port budgets count from.
 read_spef -corner SS $env(BUILD)/final.spef
 read_spef -corner FF $env(BUILD)/final.spef
+source flow/common/constraints.tcl
+set_propagated_clock [all_clocks]
 puts [format "final: setup %.1f ps (tns %.1f) at SS, hold %.1f ps (tns %.1f) at FF" \
     [worst_slack -max -corner SS] [total_negative_slack -max -corner SS] \
     [worst_slack -min -corner FF] [total_negative_slack -min -corner FF]]

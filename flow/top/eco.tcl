@@ -1,0 +1,209 @@
+source flow/top/corners.tcl
+read_db $env(PREVIOUS)
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $env(DONT_USE)
+set block [ord::get_db_block]
+
+# layers as routed
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# extracted wires
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $env(BUILD)/eco.spef
+read_spef -corner SS $env(BUILD)/eco.spef
+read_spef -corner FF $env(BUILD)/eco.spef
+
+# The port budgets count from the register nearest the mean clock arrival, which the
+# constraints pick when they are read, so they are read again on extracted wires.
+source flow/common/constraints.tcl
+set_propagated_clock [all_clocks]
+
+# port registers of gclk
+# Sign-off holds every register on a port path within 5% of the period of their mean clock
+# arrival. The tree is balanced on estimated wires, and the routed leaf nets of the node
+# skid buffers, which run up to 130 um below their clock gates, came out 20 ps later.
+set gclk_pins {}
+foreach pin [all_registers -clock gclk -clock_pins] { dict set gclk_pins [get_full_name $pin] 1 }
+# scan and test inputs are held by case analysis in the functional mode
+set ports {}
+foreach port [all_inputs] {
+    if {![regexp {^(gclk|fill_clk|tck|tdi|tms|trst_n|scan_.*|test_mode)$} [get_name $port]]} { lappend ports $port }
+}
+set port_clock_pins {}
+foreach pin [concat [get_fanout -from $ports -endpoints_only -flat] \
+                    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set inst [get_name [get_cells -of_objects $pin]]
+    set clock_pin [get_pins -quiet $inst/CLK]
+    if {$clock_pin eq "" || ![dict exists $gclk_pins [get_full_name $clock_pin]]} continue
+    dict set port_clock_pins [get_full_name $clock_pin] $clock_pin
+}
+puts "eco: [dict size $port_clock_pins] port registers on gclk"
+
+proc port_arrivals {pins} {
+    set arrivals {}
+    dict for {name pin} $pins {
+        dict set arrivals $name [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+
+proc mean {arrivals} {
+    set sum 0.0
+    dict for {name arrival} $arrivals { set sum [expr {$sum + $arrival}] }
+    return [expr {$sum / [dict size $arrivals]}]
+}
+
+# the clock buffer on the way up from a register whose stage is slowest, below the first
+# clock gate, so that one change moves only that gate's registers
+proc slowest_stage {pin} {
+    set best ""
+    set best_delay 0.0
+    set sink_arrival [get_property $pin arrival_max_rise]
+    for {set level 0} {$level < 8} {incr level} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} break
+        set inst [get_cells -of_objects $driver]
+        if {![string match BUF* [get_property $inst ref_name]]} break
+        set input [get_pins [get_name $inst]/A]
+        set input_arrival [get_property $input arrival_max_rise]
+        set delay [expr {$sink_arrival - $input_arrival}]
+        if {$delay > $best_delay && [next_size [get_property $inst ref_name]] ne ""} {
+            set best [get_name $inst]
+            set best_delay $delay
+        }
+        set pin $input
+        set sink_arrival $input_arrival
+    }
+    return $best
+}
+
+proc next_size {master} {
+    set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    set index [lsearch $sizes $master]
+    if {$index < 0 || $index == [llength $sizes] - 1} { return "" }
+    return [lindex $sizes [expr {$index + 1}]]
+}
+
+# other registers of gclk, reported only
+# The latest of them hang on a 300 um branch below the ray write gate, whose delay is in
+# the wire. Neither a larger driver nor a clone for half of its sinks moved them by more
+# than 4 ps, and the clone cost 1,700 hold buffers.
+set other_clock_pins {}
+dict for {name pin} $gclk_pins {
+    if {[dict exists $port_clock_pins $name]} continue
+    set clock_pin [get_pins $name]
+    if {[get_name $clock_pin] ne "CLK"} continue
+    dict set other_clock_pins $name $clock_pin
+}
+puts "eco: [dict size $other_clock_pins] other registers on gclk"
+
+# late branches
+# A port register later than the mean by more than 35 ps gets the slowest buffer above it
+# sized up, one step a round. The margin leaves 12 ps of the limit for sign-off's extraction.
+set margins [list $port_clock_pins 35.0]
+set resized {}
+for {set round 0} {$round < 6} {incr round} {
+    set arrivals [port_arrivals $port_clock_pins]
+    set average [mean $arrivals]
+    set targets {}
+    foreach {pins margin} $margins {
+        dict for {name arrival} [port_arrivals $pins] {
+            if {$arrival - $average <= $margin} continue
+            set buffer [slowest_stage [dict get $pins $name]]
+            if {$buffer ne ""} { dict set targets $buffer 1 }
+        }
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+    set others [port_arrivals $other_clock_pins]
+    puts [format "eco round %d: mean %.1f ps, port registers %+.1f to %+.1f ps, others up to %+.1f ps, %d buffers to size up" \
+        $round $average [expr {$earliest - $average}] [expr {$latest - $average}] \
+        [expr {[tcl::mathfunc::max {*}[dict values $others]] - $average}] [dict size $targets]]
+    if {![dict size $targets]} break
+    foreach buffer [dict keys $targets] {
+        set inst [get_cells $buffer]
+        set master [next_size [get_property $inst ref_name]]
+        replace_cell $inst $master
+        dict set resized $buffer $master
+    }
+}
+set arrivals [port_arrivals $port_clock_pins]
+set average [mean $arrivals]
+set others [port_arrivals $other_clock_pins]
+puts [format "eco: %d clock buffers sized up; port registers %+.1f to %+.1f ps about their mean at SS, others %+.1f to %+.1f ps" \
+    [dict size $resized] [expr {[tcl::mathfunc::min {*}[dict values $arrivals]] - $average}] \
+    [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $average}] \
+    [expr {[tcl::mathfunc::min {*}[dict values $others]] - $average}] \
+    [expr {[tcl::mathfunc::max {*}[dict values $others]] - $average}]]
+
+# hold
+source flow/common/constraints.tcl
+set_propagated_clock [all_clocks]
+# The earlier branches launch the skid buffers' data earlier, and they move the mean that
+# the input budgets count from. Hold is repaired at FF with 8 ps in hand, 3 ps above the
+# worst before the change.
+set before {}
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -warn_on_max_buffer_count
+set changed {}
+foreach name [dict keys $resized] { dict set changed $name 1 }
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { dict set changed [$inst getName] 1 }
+}
+puts "eco: [expr {[dict size $changed] - [dict size $resized]}] hold buffers added"
+
+# legalize and reroute
+# Only the resized and new cells may move. Every net on such a cell loses its wires, and
+# the router connects those nets again around the rest.
+if {[dict size $changed]} {
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $changed [$inst getName]]} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    set nets {}
+    foreach name [dict keys $changed] {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [dict size $nets] nets rerouted"
+    global_route -end_incremental
+    detailed_route -output_drc $env(BUILD)/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    check_wiring
+}
+
+# timing on the new wires
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $env(BUILD)/eco.spef
+read_spef -corner SS $env(BUILD)/eco.spef
+read_spef -corner FF $env(BUILD)/eco.spef
+source flow/common/constraints.tcl
+set_propagated_clock [all_clocks]
+set arrivals [port_arrivals $port_clock_pins]
+set average [mean $arrivals]
+set others [port_arrivals $other_clock_pins]
+puts [format "eco: routed, port registers %+.1f to %+.1f ps about their mean at SS, others %+.1f to %+.1f ps" \
+    [expr {[tcl::mathfunc::min {*}[dict values $arrivals]] - $average}] \
+    [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $average}] \
+    [expr {[tcl::mathfunc::min {*}[dict values $others]] - $average}] \
+    [expr {[tcl::mathfunc::max {*}[dict values $others]] - $average}]]
+puts [format "eco: setup %.1f ps (tns %.1f) at SS, hold %.1f ps (tns %.1f) at FF" \
+    [worst_slack -max -corner SS] [total_negative_slack -max -corner SS] \
+    [worst_slack -min -corner FF] [total_negative_slack -min -corner FF]]
+
+write_db $env(BUILD)/eco.odb
