@@ -49,11 +49,11 @@
     "files": ["sim/btu_sram_fault_pkg.sv", "sim/fakeram7_64x256.sv",
               "tb/btu_ref_pkg.sv", "tb/btu_stimulus_pkg.sv", "tb/btu_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/precision.hex"],
     "timescale": "1ns/1ps",
     "plusargs": ["+test=sustained", "+test=latency", "+test=virus", "+test=order", "+test=straddle",
-                 "+test=special", "+test=reuse", "+test=mbist", "+test=resets", "+test=backpressure",
-                 "+test=config", "+test=resolution"]
+                 "+test=special +also=precision", "+test=reuse", "+test=mbist", "+test=resets",
+                 "+test=backpressure", "+test=config", "+test=resolution"]
   },
   "spec": "doc/plan.rst",
   "model": "model/btu_ref.py",

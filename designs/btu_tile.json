@@ -22,7 +22,8 @@
     "instance": "dut.u_tile_0",
     "plusargs": ["+test=sustained", "+test=latency", "+test=virus", "+test=order", "+test=straddle",
                  "+test=special", "+test=reuse", "+test=mbist", "+test=resets", "+test=backpressure",
-                 "+test=config"]
+                 "+test=config", "+test=precision"],
+    "data": ["tests/cases/precision.hex"]
   },
   "spec": "doc/plan.rst",
   "model": "model/btu_ref.py",

@@ -1,9 +1,10 @@
 Design checks
 =============
 
-Besides sign-off, Denbigh-BTU is held to three checks of its own: a four-state reset
+Besides sign-off, Denbigh-BTU is held to four checks of its own: a four-state reset
 simulation of the block, a scan shift simulation through every chain of the placed
-netlists, and a count of SLVT cells against the specification's limit of 35%. Each is a
+netlists, a count of SLVT cells against the specification's limit of 35%, and a bench run
+on the nodes that the tile is known to straddle against the interface's resolution rule. Each is a
 make target in ``tests/checks.mk``. A target passes only when its last step finds the
 closing PASS line that it expects, so a simulation that stops early, a missing netlist or
 a line that cannot be read fails it.
@@ -31,6 +32,11 @@ a line that cannot be read fails it.
    * - ``check-slvt``
      - placed tile, placed top, and the two together
      - SLVT cells are at most 35% of the standard cells in each
+   * - ``check-tile-resolution``
+     - RTL of ``btu_top``
+     - the bench's ``precision`` run on ``tests/cases/precision_misses.hex`` passes, so no
+       tile straddles a child that the Resolution section of Denbigh-BTU interface has it
+       decide
 
 Netlists run with the PDK's cell models and without timing. The PDK models RVT cells only,
 so the targets write LVT and SLVT copies of them under ``build/checks/cells``, renamed to
@@ -111,6 +117,19 @@ block. Tap, filler and decap cells are counted and also listed apart. Instances 
 modules that the netlists do not define, the SRAMs and tile boxes, are listed and not
 counted. The script fails when SLVT cells are above 35% of the counted cells, and prints
 their share of logic cells alone for comparison.
+
+Tile resolution
+---------------
+
+``tests/cases/precision_cases.py`` writes two case files. ``precision.hex`` holds the
+nodes on which the tiles must agree with the reference model's reduced-precision test, and
+runs in every bench run of sign-off. ``precision_misses.hex`` holds the two kinds of node
+that the tile is known to straddle against the interface's resolution rule: a nearly
+axis-parallel ray, whose ``t0`` lies 2^41 or more steps of its finest axis away and which
+the tile escapes, and a node whose ``|s * r|`` differs by 2^6 or more between axes, where
+each plane is rounded to its own axis's step. The target fails on both today and is listed
+in ``signoff/pending`` as ``tile_resolution``. Both cost rate only, because replay settles
+every straddling child.
 
 Failing inputs
 --------------

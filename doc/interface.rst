@@ -275,7 +275,7 @@ outside both planes is never in the straddle mask when its reference ``exit - en
 above ``w / 16`` (a clear hit), or below ``-w / 16`` (a clear miss), or when an axis
 without products has ``o`` at least four offset steps outside a plane (a clear miss). The
 tile's rounding and error bound are far inside this margin for near rays, so a wider
-straddle band shows a fault.
+straddle band shows a fault. An empty child is never in the straddle mask, for any ray.
 
 Ordering rules
 --------------

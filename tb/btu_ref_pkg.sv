@@ -146,6 +146,13 @@ package btu_ref_pkg;
     return node[120 + 48 * child + 16 * axis + 8 * int'(high) +: 8];
   endfunction
 
+  function automatic bit child_empty(input logic [319:0] node, input int child);
+    for (int axis = 0; axis < 3; axis++)
+      if (child_offset(node, child, axis, 1'b0) > child_offset(node, child, axis, 1'b1))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic real axis_scale(input logic [319:0] node, input int axis);
     int exponent;
     exponent = int'(node[96 + 8 * axis +: 8]);

@@ -123,6 +123,7 @@ module btu_tb;
 
   // run state
   string test_name = "sustained";
+  string also_name = "";
   int unsigned seed = 1;
   int errors = 0;
   longint cycle = 0;
@@ -152,6 +153,9 @@ module btu_tb;
   bit flight_replay [256];
   longint flight_accepted [256];
   longint flight_first_valid [256];
+  bit flight_exact [256];
+  logic [63:0] flight_expected [256];
+  logic [7:0] flight_compared [256];
   int flight_count = 0;
 
   longint nodes_accepted = 0;
@@ -174,6 +178,10 @@ module btu_tb;
   longint flat_misses_checked = 0;
   int clear_hit_seen [8][4];
   int clear_miss_seen [8][4];
+  longint exact_checked = 0;
+  longint exact_verdicts = 0;
+  longint exact_codes = 0;
+  int exact_seen [8][4][3];
 
   // ordering coverage
   int same_cycle_load_node = 0;
@@ -325,6 +333,56 @@ module btu_tb;
     end
   endfunction
 
+  // precision cases: the result word as the reference model gives it, for the verdicts
+  // and codes that the case file marks
+  function automatic void check_exact(input int key, input logic [63:0] result, input string where);
+    logic [63:0] expected;
+    logic [7:0] compared;
+    logic [63:0] care;
+    int tile;
+    expected = flight_expected[key];
+    compared = flight_compared[key];
+    tile = (key >> 6) + 4 * ((key >> 5) & 1);
+    care = 64'hFF00_0000_0000_0000;
+    for (int child = 0; child < 4; child++) begin
+      if (compared[child]) begin
+        care[48 + child] = 1'b1;
+        care[52 + child] = 1'b1;
+        exact_verdicts++;
+      end
+      if (compared[4 + child]) begin
+        care[12 * child +: 12] = 12'hFFF;
+        exact_codes++;
+      end
+    end
+    exact_checked++;
+    if ((result & care) !== (expected & care)) begin
+      string children;
+      children = "";
+      for (int child = 0; child < 4; child++) begin
+        string part;
+        part = compared[4 + child] ? "" : compared[child] ? " (verdict only)" : " (not compared)";
+        children = {children, $sformatf(" child %0d %s/%h model %s/%h%s,", child, verdict_name(result, child),
+                                        result[12 * child +: 12], verdict_name(expected, child),
+                                        expected[12 * child +: 12], part)};
+      end
+      fail($sformatf("tile %0d result %h, model %h:%s %s", tile, result, expected, children, where));
+    end
+    if (!flight_replay[key])
+      for (int child = 0; child < 4; child++)
+        if (compared[child])
+          exact_seen[tile][child][result[52 + child] ? 2 : result[48 + child] ? 1 : 0]++;
+  endfunction
+
+  function automatic string verdict_name(input logic [63:0] result, input int child);
+    string name;
+    if (result[52 + child])
+      name = result[48 + child] ? "straddle, hit" : "straddle, miss";
+    else
+      name = result[48 + child] ? "hit" : "miss";
+    return name;
+  endfunction
+
   function automatic void check_result(input int channel, input logic [63:0] result);
     int key;
     logic [3:0] hit;
@@ -389,6 +447,8 @@ module btu_tb;
         if (straddle[child] && !hit[child])
           fail($sformatf("child %0d straddles but is not reported as a hit with replay off: %s", child, where));
       end
+      if (child_empty(flight_node[key], child) && (hit[child] || straddle[child]))
+        fail($sformatf("empty child %0d is not a miss: %s", child, where));
       if (!hit[child]) begin
         if (code != MISS_CODE)
           fail($sformatf("child %0d misses with distance code %h: %s", child, code, where));
@@ -402,6 +462,8 @@ module btu_tb;
                          code_floor(from32(ref_entry[child])), where));
       end
     end
+    if (flight_exact[key])
+      check_exact(key, result, where);
     retire(key);
   endfunction
 
@@ -517,6 +579,9 @@ module btu_tb;
           flight_replay[key] = replay_enable;
           flight_accepted[key] = cycle;
           flight_first_valid[key] = -1;
+          flight_exact[key] = offered_exact[k];
+          flight_expected[key] = {offered_expected[k][63:60], node_data[k][319:316], offered_expected[k][55:0]};
+          flight_compared[key] = offered_compared[k];
           if (load_now && load_slot == slot)
             same_cycle_load_node++;
           if (last_load_cycle[slot] == cycle - 1)
@@ -563,6 +628,9 @@ module btu_tb;
     logic [3:0] ray_id;
     logic [3:0] mask;
     bit fixed_tag;
+    bit exact;
+    logic [63:0] expected;
+    logic [7:0] compared;
   } node_item_t;
 
   // trigger: 0 at once, 1 with the last node queued on trigger_channel,
@@ -584,6 +652,9 @@ module btu_tb;
   int ready_low_burst [4];
   int tag_pointer [16];
   bit drivers_on = 1'b0;
+  bit [3:0] offered_exact = '0;
+  logic [63:0] offered_expected [4];
+  logic [7:0] offered_compared [4];
 
   // node streams: 0 off, 1 realistic, 2 mixed with straddles, 3 straddle every node
   int stream_mode [4];
@@ -598,6 +669,8 @@ module btu_tb;
 
   initial
     for (int k = 0; k < 4; k++) begin
+      offered_expected[k] = '0;
+      offered_compared[k] = '0;
       channel_accepted[k] = 0;
       node_percent[k] = 100;
       ready_percent[k] = 100;
@@ -617,6 +690,9 @@ module btu_tb;
       flight_replay[key] = 1'b0;
       flight_accepted[key] = 0;
       flight_first_valid[key] = -1;
+      flight_exact[key] = 1'b0;
+      flight_expected[key] = '0;
+      flight_compared[key] = '0;
     end
     for (int k = 0; k < 4; k++) begin
       result_was_valid[k] = 1'b0;
@@ -626,6 +702,8 @@ module btu_tb;
       for (int child = 0; child < 4; child++) begin
         clear_hit_seen[tile][child] = 0;
         clear_miss_seen[tile][child] = 0;
+        for (int verdict = 0; verdict < 3; verdict++)
+          exact_seen[tile][child][verdict] = 0;
       end
   end
 
@@ -681,6 +759,9 @@ module btu_tb;
   function automatic node_item_t next_stream_item(input int channel);
     node_item_t item;
     item.fixed_tag = 1'b0;
+    item.exact = 1'b0;
+    item.expected = '0;
+    item.compared = '0;
     item.data = '0;
     item.mask = '0;
     if (node_vector_count > 0) begin
@@ -779,6 +860,9 @@ module btu_tb;
               key_reserved[int'(item.ray_id) * 16 + tag] = 1'b1;
               node_data[k] = set_key(data, item.ray_id, 4'(tag));
               node_valid[k] = 1'b1;
+              offered_exact[k] = item.exact;
+              offered_expected[k] = item.expected;
+              offered_compared[k] = item.compared;
               offered[k] = 1'b1;
             end
           end
@@ -1149,6 +1233,23 @@ module btu_tb;
     item.mask = mask;
     item.data = data;
     item.fixed_tag = 1'b0;
+    item.exact = 1'b0;
+    item.expected = '0;
+    item.compared = '0;
+    node_queue[slot[3:2]].push_back(item);
+  endtask
+
+  task automatic send_exact(input logic [3:0] slot, input logic [319:0] data, input logic [63:0] expected,
+                            input logic [7:0] compared);
+    node_item_t item;
+    item.kind = ITEM_DATA;
+    item.ray_id = slot;
+    item.mask = '0;
+    item.data = data;
+    item.fixed_tag = 1'b0;
+    item.exact = 1'b1;
+    item.expected = expected;
+    item.compared = compared;
     node_queue[slot[3:2]].push_back(item);
   endtask
 
@@ -1714,6 +1815,93 @@ module btu_tb;
         fail($sformatf("only %0d children of edge kind %0d placed", edge_found[kind], kind));
   endtask
 
+  // precision cases, one a line: {codes and verdicts compared, result with replay on, result
+  // with replay off, node, ray}. A round loads one ray per slot and sends its nodes with replay
+  // off and then on.
+  logic [711:0] precision_cases [0:4095];
+
+  task automatic send_precision_round(input int first, input int last);
+    logic [255:0] ray [16];
+    bit loaded [16];
+    for (int slot = 0; slot < 16; slot++)
+      loaded[slot] = 1'b0;
+    for (int i = first; i < last; i++) begin
+      int slot;
+      slot = int'(precision_cases[i][571:568]);
+      if (!loaded[slot])
+        send_ray(4'(slot), precision_cases[i][255:0]);
+      loaded[slot] = 1'b1;
+      ray[slot] = precision_cases[i][255:0];
+    end
+    wait_rays_loaded();
+    for (int slot = 0; slot < 16; slot++)
+      if (loaded[slot] && slot_ray[slot] !== ray[slot])
+        fail($sformatf("precision round from line %0d: slot %0d holds another ray", first, slot));
+    for (int pass = 0; pass < 2; pass++) begin
+      send_config(pass == 1, 8'h00);
+      for (int i = first; i < last; i++)
+        send_exact(precision_cases[i][571:568], precision_cases[i][575:256],
+                   precision_cases[i][576 + 64 * pass +: 64], precision_cases[i][711:704]);
+      drain(20000);
+    end
+  endtask
+
+  task automatic run_precision();
+    string path;
+    int count;
+    int first;
+    logic [255:0] round_ray [16];
+    bit round_loaded [16];
+    if (!$value$plusargs("precision_vectors=%s", path))
+      path = "tests/cases/precision.hex";
+    for (int i = 0; i < 4096; i++)
+      precision_cases[i] = '0;
+    $readmemh(path, precision_cases);
+    count = 0;
+    while (count < 4096 && !$isunknown(precision_cases[count]) && precision_cases[count] != 0)
+      count++;
+    $display("%0d precision cases read from %s", count, path);
+    if (count == 0)
+      fail($sformatf("no precision cases in %s", path));
+
+    // a round ends where a slot would need a second ray
+    first = 0;
+    for (int slot = 0; slot < 16; slot++)
+      round_loaded[slot] = 1'b0;
+    for (int i = 0; i <= count; i++) begin
+      int slot;
+      bit close;
+      close = i == count;
+      if (!close) begin
+        slot = int'(precision_cases[i][571:568]);
+        close = round_loaded[slot] && round_ray[slot] != precision_cases[i][255:0];
+      end
+      if (close && i > first) begin
+        send_precision_round(first, i);
+        first = i;
+        for (int other = 0; other < 16; other++)
+          round_loaded[other] = 1'b0;
+      end
+      if (i < count) begin
+        round_loaded[slot] = 1'b1;
+        round_ray[slot] = precision_cases[i][255:0];
+      end
+    end
+    send_config(1'b1, 8'h00);
+    drain(1000);
+
+    $display("precision: %0d results, %0d verdicts and %0d codes compared with the model", exact_checked,
+             exact_verdicts, exact_codes);
+    if (exact_checked != 2 * count)
+      fail($sformatf("%0d of %0d precision results compared", exact_checked, 2 * count));
+    for (int tile = 0; tile < 8; tile++)
+      for (int child = 0; child < 4; child++)
+        if (exact_seen[tile][child][0] == 0 || exact_seen[tile][child][1] == 0 ||
+            exact_seen[tile][child][2] == 0)
+          fail($sformatf("tile %0d child %0d: %0d misses, %0d hits and %0d straddles compared", tile, child,
+                         exact_seen[tile][child][0], exact_seen[tile][child][1], exact_seen[tile][child][2]));
+  endtask
+
   task automatic run_special();
     load_all_slots(1'b0);
     special_cases();
@@ -2104,8 +2292,16 @@ module btu_tb;
       "backpressure": run_backpressure();
       "config": run_config();
       "resolution": run_resolution();
+      "precision": run_precision();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+
+    if ($value$plusargs("also=%s", also_name)) begin
+      if (also_name == "precision")
+        run_precision();
+      else
+        fail($sformatf("unknown test %s", also_name));
+    end
 
     finished = 1'b1;
     if (fill_checked < 10)

@@ -6,7 +6,7 @@ CHECK_TOP_LAYOUT ?= build/btu_top/layout/final
 CHECK_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MODELS := sim/btu_sram_fault_pkg.sv sim/fakeram7_64x256.sv
 
-.PHONY: check-reset check-reset-gates check-scan-tile check-scan-top check-slvt
+.PHONY: check-reset check-reset-gates check-scan-tile check-scan-top check-slvt check-tile-resolution
 
 # cell models
 # The kit models RVT cells only. LVT and SLVT cells get renamed copies, without the
@@ -37,6 +37,18 @@ check-reset-gates: $(CHECK_TOP_SYNTH) $(CHECK_TILE_SYNTH) $(SRAM_MODELS) tests/r
 	$(SIM) $(SIM_OPTIONS) $(SIM_GATES) $(CHECK_TOP_SYNTH) $(CHECK_TILE_SYNTH) $(SIM_FILES) tests/reset/files.f \
 	  $(CELL_LIBRARIES) $(SIM_TOP) btu_reset_tb 2>&1 | tee $(CHECKS)/reset/gates.log
 	grep -q '^reset check PASS' $(CHECKS)/reset/gates.log
+
+# tile resolution on the known straddles
+# The bench's precision run on the nodes that the tile straddles against the interface's
+# resolution rule, a nearly axis-parallel ray and a wide spread of axis steps. It fails
+# until the tile resolves them, and stands in signoff/pending until then.
+check-tile-resolution: $(CHECK_DESIGN_FILES) $(SRAM_MODELS) tb/btu_ref_pkg.sv tb/btu_stimulus_pkg.sv tb/btu_tb.sv \
+    tests/cases/precision_misses.hex $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/resolution
+	$(SIM) $(SIM_OPTIONS) $(CHECK_DESIGN_FILES) $(SRAM_MODELS) tb/btu_ref_pkg.sv tb/btu_stimulus_pkg.sv tb/btu_tb.sv \
+	  $(CELL_LIBRARIES) $(SIM_TOP) btu_tb +test=precision +precision_vectors=tests/cases/precision_misses.hex \
+	  +period_ns=0.9434 2>&1 | tee $(CHECKS)/resolution/rtl.log
+	grep -q '^BENCH PASS' $(CHECKS)/resolution/rtl.log
 
 # scan shift through every chain
 # Chains are traced in the final netlist, and the testbench written from the trace

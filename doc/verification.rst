@@ -1,0 +1,190 @@
+Testbench
+=========
+
+``tb/btu_tb.sv`` drives ``btu_top`` through its ports only and checks every result that
+leaves a result channel. Its own model of the block's state at the ports keeps the ray of
+every slot and ``replay_enable`` as the ordering rules of Denbigh-BTU interface give them,
+and a scoreboard keeps every node in flight under its ray id and tag. ``tb/btu_ref_pkg.sv``
+holds the binary32 reference test and a random generator that gives the same stimulus in
+every simulator, and ``tb/btu_stimulus_pkg.sv`` builds rays and nodes. A run is chosen with
+``+test=NAME`` and a seed with ``+seed=N``. It ends with ``BENCH PASS``, or with
+``BENCH FAIL`` and an ``$error``, and stops after ten errors or when its watchdog expires.
+
+Checks on every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - ports
+     - a ready or result valid is high while the domain is closed by a reset or by MBIST,
+       a ready changes between the falling and the rising edge, a result changes or drops
+       its valid before it is transferred, or ``fill_out`` differs from ``fill_in`` two
+       ``fill_clk`` edges earlier
+   * - scoreboard
+     - a result has unknown bits, has no node in flight under its key, leaves on another
+       column's channel, or a node gets no result by the end of the run
+   * - hit mask
+     - with ``replay_enable`` set, a hit bit differs from the reference test; with it
+       clear, a reference hit is reported as a miss, a reference miss as a hit outside
+       the straddle mask, or a straddling child not as a hit
+   * - distance
+     - a miss has a code other than ``12'h7F8``, a hit's code lies above the reference
+       entry, or a re-tested child's code is not the largest one at or below it
+   * - resolution
+     - a child of a near ray and node that the reference test decides by a clear margin is
+       in the straddle mask (Denbigh-BTU interface, section Resolution)
+   * - empty children
+     - an empty child is reported as a hit or in the straddle mask
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Fails also when
+   * - ``sustained``
+     - realistic nodes on every channel, a ray load in about one cycle in sixteen;
+       prints ``FIGURE box_tests_per_cycle`` over 1,500 cycles
+     - fewer than 4,000 children are checked, or 0.5% or more of them straddle
+   * - ``latency``
+     - one realistic node at a time on every slot; prints ``FIGURE node_latency_cycles``
+     - a node without a straddle takes more than 17 cycles
+   * - ``virus``
+     - the power workload: every tile busy, replay near its ceiling, the fill bus
+       toggling, reloads that keep each slot's flat plane
+     -
+   * - ``order``
+     - loads and nodes of one slot in the same and adjacent cycles with the tile busy,
+       configuration packets between two nodes of one ray, the ray skid buffer held full,
+       loads back to back
+     - no load and node of one slot meet in a cycle, no node precedes a load of its slot
+       by one cycle, or no packet lands next to a node
+   * - ``straddle``
+     - nodes with two, three and four straddling children in both tiles of every column
+     - no child straddles
+   * - ``special``
+     - the directed cases of the reduced-precision test, with replay on and then off
+     -
+   * - ``reuse``
+     - five loads of one slot back to back, with the queue empty and held full
+     -
+   * - ``mbist``
+     - TAP instructions, MBIST with traffic in flight, injected SRAM faults, ``rst_n`` and
+       ``trst_n`` during MBIST and during a status read
+     - a status or IDCODE read differs from the interface specification
+   * - ``resets``
+     - each reset alone in mid-traffic at four phases, with a transfer offered in the
+       first cycle after it
+     - the first fill word after ``fill_rst_n`` is not delivered
+   * - ``backpressure``
+     - result ready at 30% to 90% with long low bursts
+     -
+   * - ``config``
+     - packets to random addresses between straddling nodes, and a packet held by one
+       column's backlog while the other columns send nodes decided within a few steps
+     - fewer than 200 such children are placed, or fewer than ten packets are accepted
+   * - ``resolution``
+     - near rays and nodes with clear hits and misses close to the margin, on every tile
+       and child position, and children decided within a few plane steps
+     - a tile and child position sees no clear hit or no clear miss, or too few children
+       lie near the margin or beside an axis without products
+   * - ``precision``
+     - the case file ``tests/cases/precision.hex``, with replay off and then on
+     - a compared verdict or code differs from the reference model, or a tile and child
+       position compares no miss, hit or straddle with replay off
+
+The tile's sign-off runs the first eleven and ``precision``. The top's runs the first
+eleven and ``resolution``, with the precision cases appended to ``special``
+(``+test=special +also=precision``), because sign-off takes at most twelve runs.
+
+Precision cases
+---------------
+
+``tests/cases/precision_cases.py`` writes the case file from the reference model. Each
+line holds one node and its ray, the model's results with replay off and with replay on
+(``node_result`` at ``PLANE_BITS`` 12), and a byte that marks the children whose verdict
+and whose code are compared. The run loads one ray per slot, sends the nodes of that round
+with replay off and then with replay on, and compares the marked fields, the ray id and
+the tag. Slots are taken in turn, so every tile sees every kind of case, and every
+directed case is placed in all four child positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cases
+     - Nodes
+   * - directed
+     - empty children on every axis; ``t_min`` above ``t_max``; infinite inverse
+       directions on one, two and three axes with the origin inside, outside and on a
+       plane; escapes; subnormal inputs; exponent fields 0 and 255
+   * - realistic
+     - rays 10 to 1,000 node widths away, far rays to 10^6 widths, nodes so far from the
+       world origin that every child straddles
+   * - directions
+     - axis-parallel and nearly axis-parallel rays, signed zeros, an axis without products
+       with the origin near a child's plane
+   * - intervals
+     - ``t_min`` and ``t_max`` inside the node, and a few plane steps from a child's exit
+       or entry
+   * - error bound
+     - a scene moved far along one axis, so that its error bound spans a few hundred steps
+
+The tile does not give the model's verdict near the edge of a decision. The design plan
+lets it take its own bound on ``E`` (any bound at least ``E``, taken from exponents and a
+few mantissa bits), and its fixed-point rounding differs from the model's in the ways that
+Tile, section Units, describes (units of each axis, truncated ``A``). A child is therefore
+compared only where the tightest tile (exact planes with 3/4 of ``E``, the plan's flat-axis
+band) and a loose one (the model with four times its bound, two steps of each axis, a
+sixteenfold band and ``t_min`` and ``t_max`` moved out by two steps) agree with the model.
+A code is compared where both give the model's code. Where the whole entry bound lies at or
+below zero the expected code is that of ``t_min``, as the design plan states. The file of
+1,494 cases compares 10,318 verdicts (86% of the children of both passes) and 9,550 codes,
+and runs in 0.5 s.
+
+The tile and the model also differ where the plan is silent or where the tile leaves it.
+These parts are not compared:
+
+* nodes in the tile's escape conditions, which are wider than the plan's, except their
+  misses; the tile gives an escaped straddle the code of ``t_min``, the model ``12'hFF8``;
+* rays with ``t_min`` above ``t_max``, except the model's misses; the tile misses every
+  child, the model straddles a child that lies within one step;
+* nodes without an axis with products, except their empty children; the tile decides
+  them by its flat-axis limits, the model escapes;
+* codes below ``t_min``'s code; the tile reports the larger of the two.
+
+Open misses
+-----------
+
+The tile straddles clear hits and misses of some near rays, against the resolution rule:
+it escapes a nearly axis-parallel ray whose ``t0`` is 2^41 or more units of its finest
+axis (Tile, section Escape), and it rounds each plane to its own axis step, which is wider
+than the rule's margin when one axis has ``|s * r|`` 2^6 or more times the smallest. Such nodes are
+kept out of the case file. ``tests/cases/precision_misses.hex`` holds two of them that
+fail, with the other near nodes of that kind and the directed cases, and
+``+test=precision +precision_vectors=tests/cases/precision_misses.hex`` fails with
+``child 0 straddles although the reference decides it with margin -16060831.6706 w``.
+It is listed in ``signoff/pending``.
+
+Broken inputs
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Broken input
+     - Result
+   * - precision
+     - copy of the case file with the hit bit of child 0 inverted in the first expected
+       result
+     - ``tile 0 result 000c4054057f87f8, model 000d4054057f87f8: child 0 miss/7f8 model
+       hit/7f8``
+   * - empty children
+     - tile whose slab stage drops its empty-child term (a sign-off mutant)
+     - ``empty child 3 is not a miss: result 46ff000000000000``
