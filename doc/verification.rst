@@ -169,7 +169,7 @@ kept out of the case file. ``tests/cases/precision_misses.hex`` holds two of the
 fail, with the other near nodes of that kind and the directed cases, and
 ``+test=precision +precision_vectors=tests/cases/precision_misses.hex`` fails with
 ``child 0 straddles although the reference decides it with margin -16060831.6706 w``.
-It is listed in ``signoff/pending``.
+``make check-tile-resolution`` runs it, and it is listed in ``signoff/pending``.
 
 Broken inputs
 -------------

@@ -8,9 +8,9 @@ The figures that the runs record stand in ``runs/signoff.csv``; the open items i
 btu_tile
 --------
 
-Run ``btu_tile`` (``signoff run signoff/btu_tile.toml``) on the layout of tile back end 07,
-with the testbench and open items of commit e0bebb0. An earlier run of the same layout
-with ``--record`` wrote the tile's rows of ``runs/signoff.csv``.
+Run ``btu_tile`` (``signoff run signoff/btu_tile.toml --record``) on the layout of tile back
+end 07, with the testbench and open items of commit 8d00de7, which adds the bench's
+``precision`` run:
 
 .. code-block:: text
 
@@ -19,15 +19,20 @@ with ``--record`` wrote the tile's rows of ``runs/signoff.csv``.
     PASS  equiv        5 of 5 items passed
     PASS  slack        30 of 30 items passed
     PASS  clocks       10 of 10 items passed
+    PASS  bench        15 of 15 items passed
     PASS  coverage     3 of 3 items passed
-    PASS  gatesim      22 of 22 items passed
+    PASS  gatesim      24 of 24 items passed
     PASS  drc          3 of 3 items passed
     PASS  ir           2 of 2 items passed
-    OPEN  mutants      1 of 2 items passed
-            fail all: 50 % (at least 85), 15 of 30 caught (1 others proved equivalent)
+    PASS  mutants      2 of 2 items passed
     figures: setup_slack_ns=0.024715 hold_slack_ns=0.005919 power_mw=13.713
-             cell_area_um2=8623.5 die_area_um2=14579
-    SIGNOFF OPEN btu_tile (not signed off): 26 passed; open: mutants
+             lines_percent=99.19 branches_percent=98.94 mutants_percent=86.67
+             control_mutants_percent=90.0 cell_area_um2=8623.5 die_area_um2=14579
+    SIGNOFF PASS btu_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt,
+             levels, goals, faults, record
+
+The run before it, on the same layout with the testbench of e0bebb0, was open on mutants
+alone: 15 of 30 caught (50%, at least 85).
 
 btu_top
 -------
