@@ -44,3 +44,7 @@ top,top_backend_05,e59ab0f,global_route,-28.1,-197,18.8,0,,
 top,top_backend_05,e59ab0f,final,4.1,0,13.9,0,0,129816
 top,top_backend_06,e0bebb0,global_route,-25.1,-51,14.4,0,,
 top,top_backend_06,e0bebb0,final,-7.3,-11,14.2,0,0,129709
+top,top_backend_07a,e0bebb0-dirty,global_route,-142.4,-1130,-3.9,,,
+top,top_backend_07b,e0bebb0-dirty,global_route,-256.5,-4539,10.5,,,
+top,top_backend_07,e4653e4,eco,17.2,0,14.3,0,0,
+top,top_backend_07,e4653e4,final,17.2,0,14.3,0,0,129784

@@ -15,16 +15,16 @@ btu_tile,timed_endpoints,35858
 btu_tile,wire_length_um,295409
 btu_top,bench_box_tests_per_cycle,15.979
 btu_top,bench_node_latency_cycles,17
-btu_top,cell_area_um2,9873.33
+btu_top,cell_area_um2,9947.48
 btu_top,core_area_um2,30476.6
 btu_top,die_area_um2,159395
 btu_top,excepted_endpoints,658
 btu_top,exceptions,16
-btu_top,hold_slack_ns,0.005092
+btu_top,hold_slack_ns,0.013957
 btu_top,max_delays_ns,10.9434
 btu_top,period_ns,0.9434
-btu_top,power_mw,156.021
-btu_top,setup_slack_ns,0.009102
+btu_top,power_mw,156.146
+btu_top,setup_slack_ns,0.010065
 btu_top,synth_cells,33738
 btu_top,timed_endpoints,91151
-btu_top,wire_length_um,1.36641e+06
+btu_top,wire_length_um,1.36782e+06
