@@ -5,28 +5,29 @@ link_design btu_tile
 source flow/common/constraints.tcl
 
 # outline
-# The core holds the synthesized cells, grown by the scan flops (6%) and by the taps
-# and repair buffers of placement (10%, as measured on this tile), at the
-# specification's utilization. Width snaps to 0.432 um (sites and M3 tracks) and
-# height to 1.08 um (four rows), so that mirrored copies at the top stay on grid.
+# The outline is frozen at 120.528 x 120.960 um. It was sized from the first synthesis:
+# the cells grown by the scan flops (6%) and by the taps and repair buffers of placement
+# (10%) at the specification's 58%. Width sits on the 0.432 um grid of sites and M3
+# tracks and height on 1.08 um (four rows), so that mirrored copies at the top stay on
+# grid. The utilization of this netlist is reported against the 58%.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set die_width 120.528
+set die_height 120.960
+set margin_x 0.864
+set margin_y 1.08
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set utilization 0.58
-set growth 1.16
-set core_area [expr {$cell_area * $growth / $utilization}]
-set core_width [expr {ceil(sqrt($core_area) / 0.432) * 0.432}]
-set core_height [expr {ceil($core_area / $core_width / 1.08) * 1.08}]
-set margin_x 0.864
-set margin_y 1.08
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $core_width $core_height $die_width $die_height]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "utilization: synthesized cells %.1f um2, %.1f%% of the core, %.1f%% with 16%% growth (specification 58%%)" \
+    $cell_area [expr {100.0 * $cell_area / $core_width / $core_height}] \
+    [expr {116.0 * $cell_area / $core_width / $core_height}]]
+
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
