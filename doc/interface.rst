@@ -291,8 +291,9 @@ holds across all four node channels.
 * A configuration packet applies in the same way to every node on every channel.
 * Results leave in any order. The ray id and tag identify them. Every accepted node gets
   exactly one result.
-* Within one column, results that are ready together leave in this order: the FP32
-  re-test's result first, then tile k's, then tile k+4's. The order is otherwise free.
+* Within one column, a result of the FP32 re-test leaves ahead of tile results that are
+  ready with it. Results of tile k and tile k+4 that are ready together leave in turn:
+  the tile whose result left last goes second. The order is otherwise free.
 
 Internally, the column dispatch is the one point where the order is kept. Nodes accepted
 before a waiting ray load or configuration packet dispatch first, with the old ray and
@@ -323,10 +324,10 @@ Shared resources
      - pop first; the push waits one cycle
    * - ray mirror (one port)
      - ray write by a ray load, read by the re-test
-     - read first; the ray load waits
+     - read first; the write waits in the ray write register
    * - result channel k
      - re-test result, tile k result, tile k+4 result
-     - re-test first, then tile k, then tile k+4
+     - re-test first, then the two tiles in turn
    * - ray write to a tile
      - ray write, nodes of the same slot
      - in acceptance order; nodes of other slots pass

@@ -274,7 +274,7 @@ children, chosen when it is accepted. Each model checks these properties:
 * every accepted node gets exactly one result, and only while it is in flight;
 * the result carries the generation and ``replay_enable`` that the port rule gives;
 * the tile tests a node against the ray of that generation, and the re-test reads a mirror
-  entry that no later load has rewritten;
+  entry that no later load has rewritten and whose write is not still pending;
 * the entries of one node reach the re-test together;
 * the in-flight counts never overflow or underflow;
 * from every reachable state, a state with no node in flight and no ray item waiting is
@@ -304,13 +304,17 @@ the same cycle.
    * - node skid buffer
      - 2 entries: tag, slot, straddle count, number of older ray items ahead
    * - dispatch register
-     - 1 node
+     - 1 node, with the generation and ``replay_enable`` stamped on entry
+   * - ray write register
+     - slot and generation of a write for the tile, and a mirror write still pending
    * - slot table
      - generation of each slot, ``ctrl.replay_enable``
    * - in-flight counts
      - one for each ``{slot, generation}``
+   * - tile ray
+     - generation of the ray that the tile holds
    * - tile input register
-     - 1 node for two cycles, or a ray write for one
+     - 1 node for two cycles
    * - tile output stage
      - 1 node with its straddle entries still to send
    * - tile result FIFO
@@ -322,36 +326,37 @@ the same cycle.
    * - re-test
      - the held result, merging or complete
    * - result port
-     - 1 result register
+     - 1 result register, and the tile whose result goes first
 
 The model has these stalls and bypasses, and no others:
 
-* The result register takes the re-test's complete result first, then tile k's FIFO, then
-  tile k+4's.
+* The result register takes the re-test's complete result first, then the two tiles'
+  FIFOs in turn.
 * The re-test pops one entry a cycle and stops while its complete result waits for the
   result register. An entry of another node while a result is being merged is an error.
 * The queue takes a push only in a cycle without a pop.
-* A tile takes a node every two cycles. The ray write of a load takes its input register
-  for one cycle and waits while a node is in it.
+* A tile takes a node every two cycles. The ray write waits while a node is in the tile's
+  input register or a node of its slot with an older generation is in the dispatch
+  register. A node that enters the tile in the cycle of the write sees the new ray.
 * A node moves from the skid buffer to the dispatch register only when no ray item
   accepted before it or in its cycle still waits. It is stamped with the generation and
-  ``replay_enable``, and its count is raised, when it moves into the tile.
-* The oldest ray item is applied when no node accepted before it is in the skid buffer or
-  the dispatch register. A load also needs a zero count for the generation it takes, and
-  no mirror read by the re-test in that cycle.
+  ``replay_enable``, and its count is raised, when it moves into the dispatch register.
+* The oldest ray item is applied when no node accepted before it is in the skid buffer. A
+  load also needs a zero count for the generation it takes and a ray write register that
+  is empty after the tile's and the mirror's steps of the cycle, and it loads the
+  register. The mirror takes the write in a later cycle without a re-test read.
 
 These are the interface specification's ordering rules, under which a waiting load holds
 younger nodes of every slot. The design plan holds only nodes of the load's own slot.
 Both models also run with that finer rule (``LOAD_HOLDS_ALL`` false), and it passes too.
 
-A run explores 372,608 states in about 30 seconds with two threads, and 369,048 with the
-finer rule of the plan. With three node tags
-it had not finished after ten minutes (over 16 million states, with the finer rule). With
-three tags and at
-most one straddle a run reached all its cover properties and found no error in 7,190,128
-states, but took 348 seconds before its liveness check, so the model is kept at two tags.
-Two tags cannot fill a tile's result FIFO while its output stage waits, so only that
-longer run reached this back-pressure.
+A run explores 1,429,584 states in about 100 seconds with two threads, and 1,397,328 with
+the finer rule of the plan. Before the ray write register and the stamp at the dispatch
+register were modelled, three node tags had not finished after ten minutes, and three tags
+with at most one straddle took 348 seconds before the liveness check. The model is
+therefore kept at two tags. Two tags cannot fill a tile's result FIFO while its output
+stage waits, and cannot fill both tiles' FIFOs at once, so the turn of the tiles at the
+result register is never tested by a choice between two waiting results.
 
 Message model
 ~~~~~~~~~~~~~
@@ -365,9 +370,16 @@ tile, an entry of a second node while the re-test merges one, anything but an en
 queue, and a result for a node that is not in flight. The mirror keeps a version of each ray, so a
 re-test that reads a rewritten entry is caught.
 
-A run explores 6,865,032 states in about 2 minutes with two threads, with either rule.
+The ray input writes the mirror in a step of its own after the load, and the next load
+waits until that step is done. The re-test does not take an entry of the generation whose
+mirror write is still pending. This guard stands for timing that the model does not have:
+a node needs many cycles from its tile to the re-test, and the pending write waits one
+cycle at most, because re-test reads are six cycles apart. Without the guard the model
+finds a re-test that reads the entry before the mirror has taken it.
+
+A run explores 14,036,960 states in about 3.5 minutes with two threads, with either rule.
 ``make model`` runs the self-test, both models with both rules and the three failing
-variants below in about 6 minutes.
+variants below in about 11 minutes.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,10 +414,12 @@ each to fail.
        with nodes between them
    * - every matching node held
      - cycle model, ``HOLD_ALL_MATCHING``
-     - A node is accepted and moves to the dispatch register, and a load of its slot or a
-       configuration packet is accepted after it. The node is held because a matching item
-       waits, and the item waits for the older node. Deadlock within three cycles, found
-       with a load in one run and with a configuration packet in another.
+     - A node moves to the dispatch register, and two loads of its slot are accepted after
+       it. The first load is applied, and its ray write waits for the older node to leave
+       the dispatch register. The node is held because the second load, a matching item,
+       waits, and that load waits for the ray write register. Deadlock within four cycles.
+       Before the ray write register was modelled, the same variant deadlocked within three
+       cycles with one load or one configuration packet.
      - node accepted one cycle before a load of its slot, and before a configuration
        packet, with the tile busy and free
    * - merge releases its grant after each entry
@@ -446,16 +460,21 @@ Writing the models fixed these points, which the specification leaves open.
 * The flat-axis band is ``max(ulp(P)/2, 2^-126)``.
 * A node escapes also when ``p + q * s`` can overflow, when no axis takes products, and
   when a flushed inverse direction is zero.
-* A node is stamped, and its count raised, when it enters the tile from the dispatch
-  register. A node held by the ordering rule stays in the skid buffer, so the dispatch
+* A node is stamped, and its count raised, when it enters the dispatch register, as in
+  the design. A node held by the ordering rule stays in the skid buffer, so the dispatch
   register holds only a node that may go.
 * Each buffered node carries the number of ray items accepted before it or in its cycle
   that still wait, and a ray item is applied only when no node with a count of zero
-  remains before the tile. A ray item accepted in the same cycle as a node counts as
-  older. Holding only the nodes of a load's own slot is also free of deadlock, so the
+  remains in the skid buffer. A node in the dispatch register is stamped already and does
+  not hold a ray item. A ray item accepted in the same cycle as a node counts as older.
+  Holding only the nodes of a load's own slot is also free of deadlock, so the
   specification may allow it.
-* A ray write enters its tile through the tile's input register, in order behind the nodes
-  dispatched before it, and the tile reads a node's ray before a later write to that slot
-  takes effect.
+* A load is applied when it enters the ray write register. The write then waits for an
+  older node of its slot to leave the dispatch register, and a node that enters the tile
+  in the cycle of the write sees the new ray. The tile reads a node's ray before a later
+  write to that slot takes effect.
+* The mirror takes a load's write after the load is applied, in a cycle without a re-test
+  read, and the next load waits for it.
+* Tile results that are ready together leave in turn.
 * The re-test does not take the next entry while its complete result waits for the
   result port.

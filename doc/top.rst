@@ -19,7 +19,8 @@ doc/replay.rst.
        mirror writes
    * - ``btu_node_input``
      - 4, one per column
-     - node skid buffer and dispatch register of column k, feeding tiles k and k+4
+     - node skid buffer and dispatch register of column k, feeding tiles k and k+4, and
+       copies of those tiles' ``ray_ready``
    * - ``btu_inflight_counts``
      - 1
      - 64 counts of 7 bits, one per ray id and generation
@@ -28,7 +29,8 @@ doc/replay.rst.
      - result buffer per tile, priority merge and output stage of result channel k
    * - ``btu_skid_buffer``
      - 13
-     - two-entry buffer whose ``ready`` comes from its occupancy register
+     - buffer of two entries (three in the result merge) whose ``ready`` comes from a
+       register
    * - ``btu_reset_sync``
      - 1
      - two-flop synchronizer of ``rst_n``, bypassed by ``test_mode``
@@ -47,15 +49,25 @@ Node dispatch
 A node accepted on channel k is written into that channel's skid buffer together with a
 two-bit stamp. From the head of the skid buffer it moves into the column's dispatch
 register, where it is stamped with its slot's generation and ``replay_enable`` and its
-in-flight count rises. The dispatch register drives ``in_valid`` of tile k when bit 1 of
-the ray id (the row) is 0 and of tile k+4 when it is 1. The column bits of the ray id are
-not read, because the channel gives the column. A node waits in the dispatch register
-until its tile raises ``in_ready``, and the channel stalls behind it.
+in-flight count rises. A valid register for each of the two tiles drives ``in_valid`` of
+tile k when bit 1 of the ray id (the row) is 0 and of tile k+4 when it is 1, so the tiles'
+``in_valid`` pins carry no logic. The column bits of the ray id are not read, because the
+channel gives the column. A node waits in the dispatch register until its tile raises
+``in_ready``, and the channel stalls behind it.
 
 Ray loads do not pass through the dispatch register. The ray input keeps one ray write
 register for the whole array, with a valid for each tile, and drives the ray port of
-every tile from it along the spine. A tile takes the write at any edge at which its
-``ray_ready`` is high, so a load costs no node slot.
+every tile from it along the spine. The same register writes the mirror. A tile takes
+the write at any edge at which its ``ray_ready`` is high, so a load costs no node slot.
+
+Each node input keeps a copy of the ``ray_ready`` register of its two tiles. The tile
+manual states the rule: ``ray_ready`` is low exactly in the cycle after the tile takes a
+node while the node before it is still in stage 0. The copy follows it from the node
+handshakes that the dispatch register sees and from the tile's own reset. The ray input
+reads the copies to know that the register empties at this edge, because a tile's own
+``ray_ready`` reaches the centre of the spine too late to release a node in the same
+cycle. An assertion in ``btu_top`` compares each copy with the tile's register while the
+ports are open.
 
 A slot that has not been loaded since reset has no mirror entry. Its nodes are dispatched
 with ``replay_enable`` low, so their straddling children are reported as hits and the
@@ -77,7 +89,7 @@ ahead is younger than the first waiting item, and a node two ahead is younger th
 A load waits only for the older nodes of its own column, so a node of another column can
 still wait in its skid buffer when the load is applied. That node is then one behind the
 applied count, which two bits show as three ahead, and it is older than every waiting
-item. No load is started while any skid buffer head is behind, so no node falls two
+item. No load is applied while any skid buffer head is behind, so no node falls two
 behind, where it would read as two ahead.
 
 .. list-table::
@@ -91,14 +103,19 @@ behind, where it would read as two ahead.
        applied in this cycle
    * - configuration packet is applied
      - no skid buffer head is older than the packet
-   * - ray load is started
+   * - ray load is applied: generation advanced, ray write register loaded, skid buffer
+       popped
      - the head of its column's skid buffer is not older than the load, no skid buffer head
-       is behind, and the count of ``{ray id, generation + 1}`` is zero
-   * - ray write enters the ray write register
-     - the load is started, the register is empty and no node of the load's slot is in the
-       column's dispatch register
-   * - ray load is applied
-     - the mirror has taken the write and the ray write register has taken the ray
+       is behind, the count of ``{ray id, generation + 1}`` is zero, and the ray write
+       register is free after this edge
+   * - ray write register is free after this edge
+     - its tile takes its write at this edge or has taken it, and the mirror takes the
+       write at this edge or has taken it
+   * - tile takes the ray write
+     - ``ray_ready`` is high and the node that was in the column's dispatch register when
+       the load was applied, if it is of the load's slot, has left
+   * - mirror takes the write
+     - the re-test does not read the mirror in this cycle
 
 A load therefore holds only the younger nodes of its own slot, and a configuration packet
 holds every younger node on every channel. Nodes of other slots pass a waiting load, also
@@ -106,30 +123,36 @@ in its own column. The head of each node skid buffer is its oldest entry, so the
 condition means that every node of the column accepted before the load has already been
 stamped. A node that is held in a dispatch register behind a busy tile has already been
 stamped with the old generation, so it never blocks a later load of its ray through the
-counts. The ray write waits until that node has left the dispatch register.
+counts.
 
-The tile applies a ray write to every node accepted at the write's edge or later. Its
-``in_ready`` is high only when its ``ray_ready`` is, so a write waiting in the ray write
-register is taken no later than any node that reaches the tile after it. Order at the
-tile follows from the table:
+Order at the tile follows from the table. The tile applies a ray write to every node
+accepted at the write's edge or later, and its ``in_ready`` is high only when its
+``ray_ready`` is:
 
-* Every older node of the slot has left the dispatch register before the edge at which
-  the write enters its register, and the tile takes the write one edge later at the
-  earliest. The older nodes are therefore taken at earlier edges and keep the old ray.
-* A younger node of the slot is released in the cycle in which the load is applied, and
-  the write has entered its register by the end of that cycle. The node enters the
-  dispatch register at that edge at the earliest, so it reaches the tile at the write's
-  edge or later and sees the new ray.
+* An older node of the slot that is still in the dispatch register when the load is
+  applied keeps the write off the tile's ray port, so the tile takes that node at an
+  earlier edge than the write and the node keeps the old ray. An older node in the skid
+  buffer cannot exist, because the load waits for the column's skid buffer head.
+* A younger node of the slot is released in the cycle in which the load is applied. It
+  enters the dispatch register at that edge at the earliest, when the write enters its
+  register, or when the older node leaves. From then on the write and the node are
+  offered to the tile together, and the tile takes the write at the node's edge or
+  earlier, so the node sees the new ray.
 
 The generation and ``loaded`` flag that the dispatch registers read already include a
 load applied in the same cycle, so a node released by the load is stamped with the new
 generation. A node held by a configuration packet moves one cycle after the packet is
-applied, so it reads the new ``replay_enable``.
+applied, so it reads the new ``replay_enable``. A node of the load's slot that is in the
+dispatch register when the load is applied, and does not leave at that edge, is older than
+the write. A flag beside the dispatch register is set for it and cleared when it leaves,
+and while the flag is set the column holds ``ray_valid`` of the tile low and the ray input
+counts the write as not taken. Both read the flag, a register, so the tile's ``ray_valid``
+passes one gate after the ray write register.
 
-A started load raises ``mirror_wr_valid`` and offers its ray to the ray write register
-together. The two may complete in different cycles, and the load is applied, with the
-generation advanced and the skid buffer popped, when both have. A started load cannot be
-withdrawn, because no node can raise the count that it waits on.
+The mirror takes the write from the register in the cycle after the load at the
+earliest, or one cycle later when the re-test reads in that cycle. Re-test reads are six
+cycles apart, and a node of the new generation passes its tile before it can straddle, so
+the mirror always holds the ray before the re-test reads it.
 
 The count test uses one registered flag per slot that is set when the count of the
 slot's next generation is zero. When a load advances a slot, the flag is loaded from the
@@ -137,10 +160,12 @@ count of the generation after the new one, so it never describes a generation th
 slot no longer holds. Counts fall one cycle after the result transfer at the port. Both
 delays only make a load wait longer.
 
-A ray load costs no node slot. When the load can be applied in the cycle after its
-acceptance, a node of its slot accepted with it is dispatched as early as it would be
-without the load. A load that waits for its count, for older nodes of its column, for the
-mirror or for the ray write register holds only the nodes of its slot while it waits.
+A ray load costs no node slot. A load is applied in the cycle after its acceptance when
+the ray write register is free after that edge, which includes a register whose write the
+tile and the mirror take at that edge, so loads in consecutive cycles are applied in
+consecutive cycles. A node of the load's slot accepted with it is then dispatched as early
+as it would be without the load. A load that waits for its count, for older nodes of its
+column or for the ray write register holds only the nodes of its slot while it waits.
 
 In-flight counts
 ----------------
@@ -154,24 +179,55 @@ straddle path, the queue and the result merge together must hold fewer than 128 
 one slot.
 
 ``inflight_empty``, which the memory test waits for, is high when every count is zero and
-the ray skid buffer, the ray write register, every node skid buffer and every dispatch
-register are empty.
+the ray skid buffer, the ray write register (for the tiles and the mirror), every node
+skid buffer and every dispatch register are empty.
 
 Result merge
 ------------
 
-Each column has a two-entry result buffer for each of its two tiles. A tile's
-``res_ready`` is high when its buffer is not full, so it comes from the buffer's occupancy
-register alone. One result a cycle moves from the re-test, from tile k's buffer or from
-tile k+4's, in that order of priority, into the output stage. The output stage has a spare
-register, so the upstream side sees a registered ``space`` flag and ``resultK_data`` comes
-straight from flops. The in-flight count of the result's ray id and generation falls when
-``resultK_valid`` and ``resultK_ready`` are both high.
+Each column has a three-entry result buffer for each of its two tiles. A tile's
+``res_ready`` is high when its buffer is not full, so it comes from a register. One result
+a cycle moves into the output stage: the re-test's result first, and otherwise a result
+of tile k or tile k+4, the two tiles in turn when both buffers hold one. The output stage
+has a spare register, so the upstream side sees a registered ``space`` flag and
+``resultK_data`` comes straight from flops. The in-flight count of the result's ray id and
+generation falls when ``resultK_valid`` and ``resultK_ready`` are both high.
 
-The buffers hold the backlog that a re-test result leaves when it takes the output stage.
-A tile's store is full in steady traffic, so a backlog left in the tile would stop its
-input, and that node slot would be lost. Held in the top, the backlog fills the gap that
-the next straddling node leaves in the tile's results.
+A result channel carries exactly the rate of its two tiles, one result a cycle. A
+re-test result therefore takes a cycle that the tiles' results need, and the backlog it
+leaves is cleared only by a gap, the cycle in which a straddling node of the column sends
+its straddle entries instead of a result. That gap comes before its own re-test result,
+so the backlog of a column never exceeds the largest number of its straddling nodes that
+have left their tile at one time without their re-test result in the output stage. The
+buffers hold that backlog, so a re-test result never stops a tile's input.
+
+.. list-table:: Buffer size
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - gap to re-test result in the output stage, one straddling child, idle re-test
+     - 31 cycles (30 to ``rp_valid``, one to the output stage)
+   * - re-test ceiling
+     - one child every six cycles
+   * - straddling nodes of one column between gap and result, at the ceiling
+     - ceil(31 / 6) = 6
+   * - backlog of each tile, with the tiles taken in turn
+     - 3
+   * - entries per tile buffer
+     - 3: the backlog, with the result in transit held by the tile's spare store entry
+
+A tile's store holds every node from acceptance to its result, seven of its eight entries
+in steady traffic, and one spare entry absorbs one cycle of delay at its head. Taking the
+tiles in turn splits the backlog evenly, so the three entries and the spare entry hold a
+share of three. A fixed order would leave the whole backlog with tile k+4, which would
+then need six entries. The backlog is held in the top because an entry of 66 bits here
+costs far less than an entry of the tile's store, which holds a whole node, and the store
+keeps its eight entries.
+
+Above the ceiling, or when a node with several straddling children waits at the head of a
+tile's store for the straddle chain, which takes one entry every two cycles, a tile can
+still stop.
 
 Latency
 -------

@@ -50,7 +50,9 @@ Runs
      - Fails also when
    * - ``sustained``
      - realistic nodes on every channel, a ray load in about one cycle in sixteen;
-       prints ``FIGURE box_tests_per_cycle`` over 1,500 cycles
+       prints ``FIGURE box_tests_per_cycle`` over 1,500 cycles (``+window=N`` sets
+       another length), from the nodes accepted in the window, and for each channel the
+       nodes accepted and the stall cycles by cause
      - fewer than 4,000 children are checked, or 0.5% or more of them straddle
    * - ``latency``
      - one realistic node at a time on every slot; prints ``FIGURE node_latency_cycles``
@@ -98,6 +100,16 @@ Runs
      - the case file ``tests/cases/precision.hex``, with replay off and then on
      - a compared verdict or code differs from the reference model, or a tile and child
        position compares no miss, hit or straddle with replay off
+
+The sustained rate counts four box tests for each node accepted in the window, because
+every accepted node gets exactly one result. The results checked in the same window differ
+from it by the change in nodes in flight, mostly nodes under re-test at either end, which
+is a few nodes either way. The run judges each stall from the ports alone. A channel whose
+``ready`` is low holds two nodes, and the older one waits. The stall counts against a ray
+load when a load of that node's slot was accepted up to three cycles before the node,
+against the result channel when the column's channel carried a re-tested result or had
+``resultK_ready`` low in the last 40 cycles, against the tile's rate when the two nodes go
+to the same tile in consecutive cycles, and as other stalls otherwise.
 
 The tile's sign-off runs the first eleven and ``precision``. The top's runs the first
 eleven and ``resolution``, with the precision cases appended to ``special``

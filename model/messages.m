@@ -57,6 +57,8 @@ var
   version: version_t;
   count: array [slot_t] of array [gen_t] of count_t;
   mirror: array [gen_t] of version_t;
+  mirror_pending: boolean;
+  mirror_version: version_t;
   tile_version: version_t;
 
   tile_left: array [slot_t] of straddle_t;
@@ -191,19 +193,31 @@ begin
   release_waits();
 end;
 
+-- The ray write register also writes the mirror, in a later cycle without a re-test read,
+-- and the next load waits for it.
 rule "load applied"
   ray_channel.size > 0 & ray_channel.item[0].kind = load & !older_node_waits()
-  & count[0][(version + 1) % 4] = 0 & tile_channel[0].size < DEPTH
+  & count[0][(version + 1) % 4] = 0 & tile_channel[0].size < DEPTH & !mirror_pending
 ==>
 var m: message_t;
 begin
   m := ray_channel.item[0];
   version := (version + 1) % 8;
-  mirror[version % 4] := version;
+  mirror_pending := true;
+  mirror_version := version;
   m.kind := write;
   m.version := version;
   push(tile_channel[0], m);
   release_waits();
+end;
+
+rule "mirror takes write"
+  mirror_pending
+==>
+begin
+  mirror[mirror_version % 4] := mirror_version;
+  mirror_pending := false;
+  undefine mirror_version;
 end;
 
 -- tiles
@@ -271,8 +285,11 @@ end;
 
 -- re-test and result port
 
+-- A node needs many cycles from its tile to the re-test, and the pending mirror write waits
+-- one at most, so the re-test never reads the entry of a pending write.
 rule "re-test takes entry"
   queue.size > 0 & replay != done
+  & !(mirror_pending & queue.item[0].slot = 0 & queue.item[0].gen = mirror_version % 4)
 ==>
 var m: message_t;
 begin
@@ -354,6 +371,8 @@ begin
   undefine expect_version;
   undefine expect_enable;
   mirror[0] := 0;
+  mirror_pending := false;
+  undefine mirror_version;
   version := 0;
   tile_version := 0;
   port_version := 0;

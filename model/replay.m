@@ -78,8 +78,19 @@ var
   node_count: skid_t;
   dispatch_valid: boolean;
   dispatch: waiting_node_t;
+  dispatch_gen: gen_t;
+  dispatch_enable: boolean;
+
+  -- ray write register, which also writes the mirror
+  write_valid: boolean;
+  write_slot: slot_t;
+  write_gen: gen_t;
+  mirror_pending: boolean;
+  mirror_slot: slot_t;
+  mirror_gen: gen_t;
 
   -- tiles, one slot each
+  tile_ray: array [slot_t] of gen_t;
   tile_in_valid: array [slot_t] of boolean;
   tile_in: array [slot_t] of stamped_node_t;
   tile_second: array [slot_t] of boolean;
@@ -88,6 +99,7 @@ var
   tile_left: array [slot_t] of straddle_t;
   fifo_valid: array [slot_t] of boolean;
   fifo: array [slot_t] of result_t;
+  turn: slot_t;
 
   -- straddle path and replay
   grant_valid: boolean;
@@ -155,6 +167,7 @@ begin
   return false;
 end;
 
+-- a node in the dispatch register is stamped already, so only the skid buffer counts
 function older_node_waits(item: ray_item_t): boolean;
 begin
   for i: 0..SKID-1 do
@@ -162,7 +175,7 @@ begin
       return true;
     end;
   end;
-  return dispatch_valid & dispatch.wait = 0 & blocks(item, dispatch.slot);
+  return false;
 end;
 
 procedure release_waits();
@@ -218,6 +231,14 @@ begin
   port := r;
 end;
 
+procedure take_fifo(t: slot_t);
+begin
+  take_result(fifo[t]);
+  fifo_valid[t] := false;
+  undefine fifo[t];
+  turn := 1 - t;
+end;
+
 -- one gclk cycle, updated from the result port back so that a register emptied in a cycle
 -- can be filled in the same cycle
 procedure cycle(ray_action: ray_action_t; node_action: node_action_t; result_ready: boolean);
@@ -226,7 +247,6 @@ var
   node_ready: boolean;
   mirror_read: boolean;
   popped: boolean;
-  written: array [slot_t] of boolean;
   e: entry_t;
   r: result_t;
   n: waiting_node_t;
@@ -238,9 +258,6 @@ begin
   node_ready := node_count < SKID;
   mirror_read := false;
   popped := false;
-  for t: slot_t do
-    written[t] := false;
-  end;
 
   -- result port
   if port_valid & result_ready then
@@ -258,21 +275,17 @@ begin
     undefine port;
   end;
 
-  -- result merge, re-test ahead of the tiles
+  -- result merge, re-test ahead of the tiles, which take turns
   if !port_valid then
     if held_done then
       take_result(held);
       held_valid := false;
       held_done := false;
       undefine held;
-    else
-      for t: slot_t do
-        if !port_valid & fifo_valid[t] then
-          take_result(fifo[t]);
-          fifo_valid[t] := false;
-          undefine fifo[t];
-        end;
-      end;
+    elsif fifo_valid[turn] then
+      take_fifo(turn);
+    elsif fifo_valid[1 - turn] then
+      take_fifo(1 - turn);
     end;
   end;
 
@@ -283,6 +296,8 @@ begin
     popped := true;
     mirror_read := true;
     assert e.gen = expect_gen[e.id] "re-test reads another ray";
+    assert !(mirror_pending & mirror_slot = e.slot & mirror_gen = e.gen)
+      "re-test reads a mirror entry before its write";
     if held_valid then
       assert held.id = e.id "entry of another node while merging";
     else
@@ -295,6 +310,13 @@ begin
     if e.last then
       held_done := true;
     end;
+  end;
+
+  -- the mirror takes the pending write in a cycle without a re-test read
+  if mirror_pending & !mirror_read then
+    mirror_pending := false;
+    undefine mirror_slot;
+    undefine mirror_gen;
   end;
 
   -- queue push waits for a cycle without pop
@@ -357,29 +379,43 @@ begin
     end;
   end;
 
-  -- dispatch into a free tile, stamping generation and replay_enable
+  -- The ray write waits while an older node of its slot is in the dispatch register. A
+  -- node that enters the tile in the same cycle as the write sees the new ray.
+  if write_valid & !tile_in_valid[write_slot]
+     & !(dispatch_valid & dispatch.slot = write_slot & dispatch_gen != write_gen) then
+    tile_ray[write_slot] := write_gen;
+    write_valid := false;
+    undefine write_slot;
+    undefine write_gen;
+  end;
+
+  -- dispatch register into a free tile
   if dispatch_valid & !tile_in_valid[dispatch.slot] & !held_by_ray(dispatch) then
     s.id := dispatch.id;
     s.slot := dispatch.slot;
-    s.gen := gen[dispatch.slot];
-    s.enable := replay_enable;
+    s.gen := dispatch_gen;
+    s.enable := dispatch_enable;
     s.straddles := dispatch.straddles;
-    assert s.gen = expect_gen[s.id] "tile tests another ray";
-    if !COUNT_AT_ACCEPT then
-      raise_count(s.slot, s.gen);
-    end;
-    dispatched[s.id] := true;
+    assert tile_ray[s.slot] = expect_gen[s.id] "tile tests another ray";
     tile_in_valid[s.slot] := true;
     tile_in[s.slot] := s;
-    written[s.slot] := true;
     dispatch_valid := false;
     undefine dispatch;
+    undefine dispatch_gen;
+    undefine dispatch_enable;
   end;
 
-  -- node skid buffer to dispatch register
+  -- node skid buffer to dispatch register, stamping generation and replay_enable
   if node_count > 0 & !dispatch_valid & !held_by_ray(node_skid[0]) then
     dispatch_valid := true;
     dispatch := node_skid[0];
+    dispatch_gen := gen[dispatch.slot];
+    dispatch_enable := replay_enable;
+    assert dispatch_gen = expect_gen[dispatch.id] "node stamped with another generation";
+    if !COUNT_AT_ACCEPT then
+      raise_count(dispatch.slot, dispatch_gen);
+    end;
+    dispatched[dispatch.id] := true;
     pop_node();
   end;
 
@@ -391,13 +427,18 @@ begin
         replay_enable := item.value;
         pop_ray();
         release_waits();
-      elsif count[item.slot][next_gen(gen[item.slot])] = 0
-            & !mirror_read & !tile_in_valid[item.slot] & !written[item.slot] then
+      elsif count[item.slot][next_gen(gen[item.slot])] = 0 & !write_valid & !mirror_pending then
         gen[item.slot] := next_gen(gen[item.slot]);
         for i: id_t do
           assert !(in_flight[i] & dispatched[i] & node_slot[i] = item.slot & expect_gen[i] = gen[item.slot])
             "mirror entry rewritten while a node of its generation is in flight";
         end;
+        write_valid := true;
+        write_slot := item.slot;
+        write_gen := gen[item.slot];
+        mirror_pending := true;
+        mirror_slot := item.slot;
+        mirror_gen := gen[item.slot];
         pop_ray();
         release_waits();
       end;
@@ -449,6 +490,15 @@ begin
   undefine ray_skid;
   undefine node_skid;
   undefine dispatch;
+  undefine dispatch_gen;
+  undefine dispatch_enable;
+  undefine write_slot;
+  undefine write_gen;
+  undefine mirror_slot;
+  undefine mirror_gen;
+  write_valid := false;
+  mirror_pending := false;
+  turn := 0;
   undefine tile_in;
   undefine tile_out;
   undefine fifo;
@@ -473,6 +523,7 @@ begin
   for t: slot_t do
     gen[t] := 0;
     port_gen[t] := 0;
+    tile_ray[t] := 0;
     tile_in_valid[t] := false;
     tile_second[t] := false;
     tile_out_valid[t] := false;
@@ -541,6 +592,12 @@ cover "queue full while the chain waits"
 
 cover "complete re-test result waits for the port"
   held_done & port_valid;
+
+cover "ray write waits for an older node in the dispatch register"
+  write_valid & dispatch_valid & dispatch.slot = write_slot & dispatch_gen != write_gen;
+
+cover "load waits for the ray write register"
+  ray_count > 0 & !ray_skid[0].config & (write_valid | mirror_pending);
 
 liveness "every node and ray item can drain"
   ray_count = 0 & forall i: id_t do !in_flight[i] endforall;

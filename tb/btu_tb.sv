@@ -1291,6 +1291,81 @@ module btu_tb;
       if (node_valid[k] && node_ready[k] === 1'b1)
         channel_accepted[k]++;
 
+  // Stall causes, judged from the ports. A node channel whose ready is low holds two
+  // nodes, and the older one is the node that waits: it waits for a ray load of its own
+  // slot accepted at most three cycles before it, for a result channel held up by a
+  // re-test result or by result_ready in the last 40 cycles, or for its tile, which
+  // takes one node every two cycles.
+  typedef enum int {STALL_LOAD, STALL_RESULT, STALL_TILE, STALL_OTHER} stall_cause_t;
+
+  longint stall_count [4][4];
+  longint channel_offered [4];
+  longint node_history_cycle [4][2];
+  int node_history_slot [4][2];
+  longint retest_result_cycle [4];
+  longint result_held_cycle [4];
+
+  initial
+    for (int k = 0; k < 4; k++) begin
+      for (int cause = 0; cause < 4; cause++)
+        stall_count[k][cause] = 0;
+      channel_offered[k] = 0;
+      for (int i = 0; i < 2; i++) begin
+        node_history_cycle[k][i] = -100;
+        node_history_slot[k][i] = 0;
+      end
+      retest_result_cycle[k] = -100;
+      result_held_cycle[k] = -100;
+    end
+
+  function automatic stall_cause_t stall_cause(input int channel);
+    int slot;
+    longint accepted;
+    slot = node_history_slot[channel][1];
+    accepted = node_history_cycle[channel][1];
+    if (last_load_cycle[slot] <= accepted && last_load_cycle[slot] >= accepted - 3)
+      return STALL_LOAD;
+    if (retest_result_cycle[channel] >= cycle - 40 || result_held_cycle[channel] >= cycle - 40)
+      return STALL_RESULT;
+    if (node_history_slot[channel][0][1] == slot[1] && node_history_cycle[channel][0] == accepted + 1)
+      return STALL_TILE;
+    return STALL_OTHER;
+  endfunction
+
+  always @(posedge gclk)
+    if (domain_judged && rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        if (node_valid[k]) begin
+          channel_offered[k]++;
+          if (node_ready[k] !== 1'b1)
+            stall_count[k][stall_cause(k)]++;
+        end
+        if (result_valid[k] === 1'b1 && result_ready[k] !== 1'b1)
+          result_held_cycle[k] = cycle;
+        if (result_valid[k] === 1'b1 && result_ready[k] === 1'b1 && result_data[k][55:52] != 0 &&
+            flight_replay[int'(result_data[k][63:56])])
+          retest_result_cycle[k] = cycle;
+      end
+      for (int k = 0; k < 4; k++)
+        if (node_valid[k] && node_ready[k] === 1'b1) begin
+          node_history_cycle[k][1] = node_history_cycle[k][0];
+          node_history_slot[k][1] = node_history_slot[k][0];
+          node_history_cycle[k][0] = cycle;
+          node_history_slot[k][0] = int'(node_data[k][315:312]);
+        end
+    end
+
+  task automatic report_stalls(input longint start_cycle, input longint start_accepted [4],
+                               input longint start_offered [4], input longint start_stall_count [4][4]);
+    for (int k = 0; k < 4; k++)
+      $display("channel %0d: %0d nodes accepted in %0d cycles, %0d cycles with a node offered, stalls: ray load %0d, result channel %0d, tile rate %0d, other %0d",
+               k, channel_accepted[k] - start_accepted[k], cycle - start_cycle, channel_offered[k] - start_offered[k],
+               stall_count[k][STALL_LOAD] - start_stall_count[k][STALL_LOAD],
+               stall_count[k][STALL_RESULT] - start_stall_count[k][STALL_RESULT],
+               stall_count[k][STALL_TILE] - start_stall_count[k][STALL_TILE],
+               stall_count[k][STALL_OTHER] - start_stall_count[k][STALL_OTHER]);
+  endtask
+
   task automatic report_window(input longint start_cycle, input longint start_accepted [4],
                                input longint start_stalls);
     $display("window of %0d cycles: nodes accepted per cycle %0.2f %0.2f %0.2f %0.2f, ray channel stalled %0d cycles",
@@ -1311,6 +1386,10 @@ module btu_tb;
     longint start_straddled;
     longint start_accepted [4];
     longint start_stalls;
+    longint start_offered [4];
+    longint start_stall_count [4][4];
+    longint start_flight;
+    longint accepted;
     int window;
     load_all_slots(1'b0);
     set_streams(1, 100000);
@@ -1329,10 +1408,23 @@ module btu_tb;
     start_straddled = children_straddled;
     start_accepted = channel_accepted;
     start_stalls = ray_stall_cycles;
-    window = 1500;
+    start_offered = channel_offered;
+    start_stall_count = stall_count;
+    start_flight = flight_count;
+    if (!$value$plusargs("window=%d", window))
+      window = 1500;
     wait_cycles(window);
     report_window(start_cycle, start_accepted, start_stalls);
-    $display("FIGURE box_tests_per_cycle %0.3f", 4.0 * real'(results_checked - start_results) / real'(window));
+    report_stalls(start_cycle, start_accepted, start_offered, start_stall_count);
+    // The rate counts nodes at acceptance, four box tests each, because every accepted
+    // node gets exactly one result. Results counted in the same window differ from it by
+    // the change in nodes in flight, mostly nodes under re-test at either end.
+    accepted = 0;
+    for (int k = 0; k < 4; k++)
+      accepted += channel_accepted[k] - start_accepted[k];
+    $display("nodes accepted %0d, results checked %0d, nodes in flight %0d at the start and %0d at the end",
+             accepted, results_checked - start_results, start_flight, flight_count);
+    $display("FIGURE box_tests_per_cycle %0.3f", 4.0 * real'(accepted) / real'(window));
     $display("nodes in flight %0.1f", real'(flight_sum - start_flight_sum) / real'(cycle - start_cycle));
     $display("straddle rate %0.4f%% of %0d children", 100.0 * real'(children_straddled - start_straddled) /
              real'(children_checked - start_children + 1), children_checked - start_children);

@@ -15,12 +15,17 @@ module btu_node_input (
   input  logic [3:0][1:0] generation,
   input  logic [3:0]      loaded,
   input  logic            replay_enable,
-  output logic [3:0]      held_slots,
+  input  logic [3:0]      load_applied,
+  input  logic [1:0]      write_valid,
+  output logic [1:0]      write_held,
+  output logic [1:0]      tile_write_valid,
   output logic            dispatch_valid,
   output logic [1:0]      dispatch_slot,
   output logic [1:0]      dispatch_gen,
   output logic [1:0]      tile_valid,
   input  logic [1:0]      tile_ready,
+  input  logic [1:0]      tile_rst_n,
+  output logic [1:0]      tile_ray_ready,
   output logic [1:0]      tile_gen,
   output logic            tile_replay_enable,
   output logic [319:0]    tile_data,
@@ -38,6 +43,7 @@ module btu_node_input (
   logic         held_leave;
   logic         held_free;
   logic [1:0]   held_slot;
+  logic [3:0]   held_slots;
   logic         held_clk;
 
   btu_skid_buffer #(.WIDTH(322)) u_skid (
@@ -71,13 +77,18 @@ module btu_node_input (
   assign held_free = ~held_valid | held_leave;
   assign node_take = head_valid & ~head_waits & held_free;
 
+  // own valid registers keep logic off the tiles' in_valid pins
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       held_valid <= 1'b0;
-    else if (node_take)
+      tile_valid <= 2'b00;
+    end else if (node_take) begin
       held_valid <= 1'b1;
-    else if (held_leave)
+      tile_valid <= {head_slot[1], ~head_slot[1]};
+    end else if (held_leave) begin
       held_valid <= 1'b0;
+      tile_valid <= 2'b00;
+    end
   end
 
   btu_clock_gate u_gate (
@@ -95,13 +106,48 @@ module btu_node_input (
     tile_replay_enable <= replay_enable & loaded[head_slot];
   end
 
-  // a ray write waits while a node of its slot is held here
   for (genvar slot = 0; slot < 4; slot++) begin : g_held
     assign held_slots[slot] = held_valid & (held_slot == 2'(slot));
   end
 
-  assign tile_valid[0] = held_valid & ~held_slot[1];
-  assign tile_valid[1] = held_valid & held_slot[1];
+  // A node of the load's slot that is held here when the load is applied is
+  // older than the ray, so the ray write waits until that node has left.
+  for (genvar row = 0; row < 2; row++) begin : g_write
+    logic held_at_load;
+
+    assign held_at_load = |(load_applied[2*row+:2] & held_slots[2*row+:2]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        write_held[row] <= 1'b0;
+      else
+        write_held[row] <= (held_at_load | write_held[row]) & ~held_leave;
+    end
+
+    assign tile_write_valid[row] = write_valid[row] & ~write_held[row];
+  end
+
+  // Copy of each tile's ray_ready, low only in the cycle after the tile takes
+  // a node while the one before it is still in stage 0.
+  for (genvar row = 0; row < 2; row++) begin : g_copy
+    logic node_write;
+    logic stage_valid;
+    logic waiting;
+
+    assign node_write = tile_valid[row] & tile_ready[row];
+
+    always_ff @(posedge clk) begin
+      if (!tile_rst_n[row]) begin
+        stage_valid <= 1'b0;
+        waiting <= 1'b0;
+        tile_ray_ready[row] <= 1'b0;
+      end else begin
+        stage_valid <= (node_write & ~stage_valid) | waiting;
+        waiting <= node_write & stage_valid;
+        tile_ray_ready[row] <= ~(node_write & stage_valid);
+      end
+    end
+  end
 
   // in-flight count rises with the stamp
   assign dispatch_valid = node_take;

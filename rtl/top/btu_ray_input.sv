@@ -14,7 +14,8 @@ module btu_ray_input (
   output logic [15:0]      hold_second,
   input  logic [3:0]       node_head_older,
   input  logic [3:0]       node_head_behind,
-  input  logic [15:0]      node_held,
+  output logic [15:0]      load_applied,
+  input  logic [7:0]       ray_write_held,
   input  logic [63:0]      count_zero,
   output logic [15:0][1:0] generation,
   output logic [15:0]      loaded,
@@ -43,14 +44,13 @@ module btu_ray_input (
   logic [1:0]      head_generation;
   logic [1:0]      load_generation;
   logic            load_go;
-  logic            mirror_done;
-  logic            write_done;
+  logic            mirror_pending;
   logic            mirror_fire;
   logic            write_taken;
   logic            write_free;
-  logic            write_open;
   logic            write_launch;
   logic            write_clk;
+  logic [5:0]      write_address;
   logic            apply_load;
   logic            apply_config;
   logic            apply;
@@ -73,7 +73,7 @@ module btu_ray_input (
   );
 
   assign push = ray_valid & ray_ready;
-  assign empty = ~head_valid & ~|ray_write_valid;
+  assign empty = ~head_valid & ~|ray_write_valid & ~mirror_pending;
 
   // acceptance order against the node channels
   always_ff @(posedge clk) begin
@@ -122,33 +122,36 @@ module btu_ray_input (
   // A load starts when the older nodes of its column have been dispatched and
   // the count of the generation it takes is zero. It also waits while a node of
   // any column is already behind the applied count, so no stamp falls two items
-  // behind, where two bits would read it as two ahead. Once started it cannot
-  // be withdrawn, because nothing else is applied and the count only falls.
+  // behind, where two bits would read it as two ahead.
   assign load_go = head_valid & ~head_config & ~node_head_older[head_column] & ~|node_head_behind &
                    next_free[head_id];
 
-  assign mirror_wr_valid = load_go & ~mirror_done;
-  assign mirror_wr_addr = {head_id, load_generation};
-  assign mirror_wr_data = head[255:0];
-  assign mirror_fire = mirror_wr_valid & mirror_wr_ready;
-
-  // The ray write register serves every tile, with one valid per tile. A load
-  // enters it when it is empty and no node of the slot is in the column's
-  // dispatch register, so every older node of the slot reaches its tile at an
-  // earlier edge than the ray. Both tests read registers alone, to keep the
-  // tiles' ready outputs off the path that releases held nodes.
-  assign write_taken = |(ray_write_valid & ray_write_ready);
-  assign write_free = ~|ray_write_valid;
-  assign write_open = write_free & ~node_held[head_id];
-  assign write_launch = load_go & ~write_done & write_open;
+  // A load is applied as it enters the ray write register, which serves every
+  // tile and writes the mirror. The register is free after this edge when its
+  // tile and the mirror have taken the write. ray_write_ready is the node
+  // inputs' copy of each tile's ray_ready, because the tile's own register is
+  // too far from here to release nodes in the same cycle.
+  assign write_taken = |(ray_write_valid & ray_write_ready & ~ray_write_held);
+  assign mirror_fire = mirror_pending & mirror_wr_ready;
+  assign write_free = (~|ray_write_valid | write_taken) & (~mirror_pending | mirror_wr_ready);
+  assign apply_load = load_go & write_free;
+  assign apply_config = head_valid & head_config & ~|node_head_older;
+  assign apply = apply_load | apply_config;
+  assign write_launch = apply_load;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       ray_write_valid <= 8'd0;
-    else if (write_launch)
+      mirror_pending <= 1'b0;
+    end else if (write_launch) begin
       ray_write_valid <= 8'd1 << head_tile;
-    else if (write_taken)
-      ray_write_valid <= 8'd0;
+      mirror_pending <= 1'b1;
+    end else begin
+      if (write_taken)
+        ray_write_valid <= 8'd0;
+      if (mirror_fire)
+        mirror_pending <= 1'b0;
+    end
   end
 
   btu_clock_gate u_write_gate (
@@ -161,33 +164,21 @@ module btu_ray_input (
   always_ff @(posedge write_clk) begin
     ray_write_slot <= head_id[0];
     ray_write_data <= head[255:0];
+    write_address <= {head_id, load_generation};
   end
 
-  assign apply_load = load_go & (mirror_done | mirror_wr_ready) & (write_done | write_open);
-  assign apply_config = head_valid & head_config & ~|node_head_older;
-  assign apply = apply_load | apply_config;
-
-  // the mirror and the write register may take the ray in different cycles
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mirror_done <= 1'b0;
-      write_done <= 1'b0;
-    end else if (apply) begin
-      mirror_done <= 1'b0;
-      write_done <= 1'b0;
-    end else begin
-      if (mirror_fire)
-        mirror_done <= 1'b1;
-      if (write_launch)
-        write_done <= 1'b1;
-    end
-  end
+  // Re-test reads are six cycles apart, so the mirror has the ray long before
+  // a node of the new generation can straddle.
+  assign mirror_wr_valid = mirror_pending;
+  assign mirror_wr_addr = write_address;
+  assign mirror_wr_data = ray_write_data;
 
   // slot generations
   for (genvar id = 0; id < 16; id++) begin : g_slot
     logic applying;
 
     assign applying = apply_load & (head_id == 4'(id));
+    assign load_applied[id] = applying;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -22,6 +22,8 @@ module btu_result_merge (
   logic [1:0]       hold_valid;
   logic [1:0]       hold_take;
   logic [1:0][65:0] hold;
+  logic             turn;
+  logic             first_tile;
   logic             space;
   logic             merged_valid;
   logic [65:0]      merged;
@@ -38,12 +40,11 @@ module btu_result_merge (
   logic             spare_clk;
   logic [65:0]      spare;
 
-  // Two entries per tile let the backlog left by a re-test result sit in the
-  // top, not in the tile's store, so the tile keeps taking nodes and the gap
-  // left by the next straddling node is filled from it. tile_result_ready
-  // comes from the buffer's occupancy alone.
+  // The backlog that re-test results leave is held here, not in the tiles'
+  // stores, until the gap of a later straddling node clears it. Three entries
+  // a tile hold it at the re-test's ceiling.
   for (genvar tile = 0; tile < 2; tile++) begin : g_hold
-    btu_skid_buffer #(.WIDTH(66)) u_hold (
+    btu_skid_buffer #(.WIDTH(66), .DEPTH(3)) u_hold (
       .clk      (clk),
       .rst_n    (rst_n),
       .scan_en  (scan_en),
@@ -57,19 +58,29 @@ module btu_result_merge (
     );
   end
 
-  // re-test first, then tile k, then tile k+4
+  // re-test first, then the two tiles in turn, which shares the backlog
+  assign first_tile = hold_valid[1] & (turn | ~hold_valid[0]);
   assign replay_ready = space;
-  assign hold_take[0] = space & ~replay_valid & hold_valid[0];
-  assign hold_take[1] = space & ~replay_valid & ~hold_valid[0] & hold_valid[1];
+  assign hold_take[0] = space & ~replay_valid & hold_valid[0] & ~first_tile;
+  assign hold_take[1] = space & ~replay_valid & first_tile;
   assign merged_valid = replay_valid | hold_valid[0] | hold_valid[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      turn <= 1'b0;
+    else if (hold_take[0])
+      turn <= 1'b1;
+    else if (hold_take[1])
+      turn <= 1'b0;
+  end
 
   always_comb begin
     if (replay_valid)
       merged = {replay_gen, replay_data};
-    else if (hold_valid[0])
-      merged = hold[0];
-    else
+    else if (first_tile)
       merged = hold[1];
+    else
+      merged = hold[0];
   end
 
   // Output stage with a spare register, so result_ready reaches registers only

@@ -1,5 +1,6 @@
 module btu_skid_buffer #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter int DEPTH = 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,43 +14,54 @@ module btu_skid_buffer #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic                  write_pointer;
-  logic                  read_pointer;
-  logic [1:0]            occupancy;
-  logic                  push;
-  logic                  pop;
-  logic [1:0]            entry_write;
-  logic [1:0]            entry_clk;
-  logic [1:0][WIDTH-1:0] entry_data;
+  localparam int INDEX_BITS = DEPTH > 2 ? $clog2(DEPTH) : 1;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+
+  logic [INDEX_BITS-1:0]     write_pointer;
+  logic [INDEX_BITS-1:0]     read_pointer;
+  logic [COUNT_BITS-1:0]     occupancy;
+  logic [COUNT_BITS-1:0]     occupancy_next;
+  logic                      full;
+  logic                      push;
+  logic                      pop;
+  logic [DEPTH-1:0]          entry_write;
+  logic [DEPTH-1:0]          entry_clk;
+  logic [DEPTH-1:0][WIDTH-1:0] entry_data;
 
   // ready depends on registers alone
-  assign in_ready = in_enable & ~occupancy[1];
-  assign out_valid = occupancy != 2'd0;
+  assign in_ready = in_enable & ~full;
+  assign out_valid = occupancy != '0;
   assign push = in_valid & in_ready;
   assign pop = out_valid & out_ready;
 
+  always_comb begin
+    occupancy_next = occupancy;
+    if (push && !pop)
+      occupancy_next = occupancy + 1'b1;
+    else if (pop && !push)
+      occupancy_next = occupancy - 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-      occupancy <= 2'd0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      occupancy <= '0;
+      full <= 1'b0;
     end else begin
       if (push)
-        write_pointer <= ~write_pointer;
+        write_pointer <= write_pointer == INDEX_BITS'(DEPTH - 1) ? '0 : write_pointer + 1'b1;
       if (pop)
-        read_pointer <= ~read_pointer;
-      if (push && !pop)
-        occupancy <= occupancy + 2'd1;
-      else if (pop && !push)
-        occupancy <= occupancy - 2'd1;
+        read_pointer <= read_pointer == INDEX_BITS'(DEPTH - 1) ? '0 : read_pointer + 1'b1;
+      occupancy <= occupancy_next;
+      full <= occupancy_next == COUNT_BITS'(DEPTH);
     end
   end
 
   // entry storage
-  assign entry_write[0] = push & ~write_pointer;
-  assign entry_write[1] = push & write_pointer;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    assign entry_write[entry] = push & (write_pointer == INDEX_BITS'(entry));
 
-  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
     btu_clock_gate u_gate (
       .clk        (clk),
       .enable     (entry_write[entry]),
@@ -62,6 +74,11 @@ module btu_skid_buffer #(
     end
   end
 
-  assign out_data = read_pointer ? entry_data[1] : entry_data[0];
+  always_comb begin
+    out_data = entry_data[0];
+    for (int entry = 1; entry < DEPTH; entry++)
+      if (read_pointer == INDEX_BITS'(entry))
+        out_data = entry_data[entry];
+  end
 
 endmodule

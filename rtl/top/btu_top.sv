@@ -81,6 +81,7 @@ module btu_top (
   logic             replay_enable;
   logic [7:0]       ray_write_valid;
   logic [7:0]       ray_write_ready;
+  logic [7:0]       ray_ready_copy;
   logic             ray_write_slot;
   logic [255:0]     ray_write_data;
   logic             mirror_wr_valid;
@@ -94,7 +95,9 @@ module btu_top (
   logic [3:0][319:0]  node_data;
   logic [3:0]         node_head_older;
   logic [3:0]         node_head_behind;
-  logic [15:0]        node_held;
+  logic [15:0]        load_applied;
+  logic [7:0]         ray_write_held;
+  logic [7:0]         tile_ray_valid;
   logic [3:0]         node_empty;
   logic [3:0]         dispatch_valid;
   logic [3:0][1:0]    dispatch_slot;
@@ -167,13 +170,14 @@ module btu_top (
     .hold_second      (hold_second),
     .node_head_older  (node_head_older),
     .node_head_behind (node_head_behind),
-    .node_held        (node_held),
+    .load_applied     (load_applied),
+    .ray_write_held   (ray_write_held),
     .count_zero       (count_zero),
     .generation       (generation),
     .loaded           (loaded),
     .replay_enable    (replay_enable),
     .ray_write_valid  (ray_write_valid),
-    .ray_write_ready  (ray_write_ready),
+    .ray_write_ready  (ray_ready_copy),
     .ray_write_slot   (ray_write_slot),
     .ray_write_data   (ray_write_data),
     .mirror_wr_valid  (mirror_wr_valid),
@@ -209,12 +213,17 @@ module btu_top (
       .generation        (generation[4*column+3:4*column]),
       .loaded            (loaded[4*column+3:4*column]),
       .replay_enable     (replay_enable),
-      .held_slots        (node_held[4*column+3:4*column]),
+      .load_applied      (load_applied[4*column+3:4*column]),
+      .write_valid       ({ray_write_valid[column+4], ray_write_valid[column]}),
+      .write_held        ({ray_write_held[column+4], ray_write_held[column]}),
+      .tile_write_valid  ({tile_ray_valid[column+4], tile_ray_valid[column]}),
       .dispatch_valid    (dispatch_valid[column]),
       .dispatch_slot     (dispatch_slot[column]),
       .dispatch_gen      (dispatch_gen[column]),
       .tile_valid        ({tile_in_valid[column+4], tile_in_valid[column]}),
       .tile_ready        ({tile_in_ready[column+4], tile_in_ready[column]}),
+      .tile_rst_n        ({tile_rst_n[column+4], tile_rst_n[column]}),
+      .tile_ray_ready    ({ray_ready_copy[column+4], ray_ready_copy[column]}),
       .tile_gen          (column_gen[column]),
       .tile_replay_enable(column_replay_enable[column]),
       .tile_data         (column_data[column]),
@@ -244,6 +253,12 @@ module btu_top (
   end
 
   assign rp_ready = replay_ready[rp_column];
+
+  // the ray input decides loads from the copies, so they must follow the tiles
+  always_ff @(posedge gclk) begin
+    if (port_open)
+      assert (ray_ready_copy == ray_write_ready);
+  end
 
   // result ports
   assign result_ready = {result3_ready, result2_ready, result1_ready, result0_ready};
@@ -279,7 +294,7 @@ module btu_top (
     .scan_en         (scan_en),
     .scan_in         (scan_in[5:0]),
     .scan_out        (scan_out[5:0]),
-    .ray_valid       (ray_write_valid[0]),
+    .ray_valid       (tile_ray_valid[0]),
     .ray_ready       (ray_write_ready[0]),
     .ray_slot        (ray_write_slot),
     .ray_data        (ray_write_data),
@@ -303,7 +318,7 @@ module btu_top (
     .scan_en         (scan_en),
     .scan_in         (scan_in[11:6]),
     .scan_out        (scan_out[11:6]),
-    .ray_valid       (ray_write_valid[1]),
+    .ray_valid       (tile_ray_valid[1]),
     .ray_ready       (ray_write_ready[1]),
     .ray_slot        (ray_write_slot),
     .ray_data        (ray_write_data),
@@ -327,7 +342,7 @@ module btu_top (
     .scan_en         (scan_en),
     .scan_in         (scan_in[17:12]),
     .scan_out        (scan_out[17:12]),
-    .ray_valid       (ray_write_valid[2]),
+    .ray_valid       (tile_ray_valid[2]),
     .ray_ready       (ray_write_ready[2]),
     .ray_slot        (ray_write_slot),
     .ray_data        (ray_write_data),
@@ -351,7 +366,7 @@ module btu_top (
     .scan_en         (scan_en),
     .scan_in         (scan_in[23:18]),
     .scan_out        (scan_out[23:18]),
-    .ray_valid       (ray_write_valid[3]),
+    .ray_valid       (tile_ray_valid[3]),
     .ray_ready       (ray_write_ready[3]),
     .ray_slot        (ray_write_slot),
     .ray_data        (ray_write_data),
@@ -375,7 +390,7 @@ module btu_top (
     .scan_en         (scan_en),
     .scan_in         (scan_in[29:24]),
     .scan_out        (scan_out[29:24]),
-    .ray_valid       (ray_write_valid[4]),
+    .ray_valid       (tile_ray_valid[4]),
     .ray_ready       (ray_write_ready[4]),
     .ray_slot        (ray_write_slot),
     .ray_data        (ray_write_data),
@@ -399,7 +414,7 @@ module btu_top (
     .scan_en         (scan_en),
     .scan_in         (scan_in[35:30]),
     .scan_out        (scan_out[35:30]),
-    .ray_valid       (ray_write_valid[5]),
+    .ray_valid       (tile_ray_valid[5]),
     .ray_ready       (ray_write_ready[5]),
     .ray_slot        (ray_write_slot),
     .ray_data        (ray_write_data),
@@ -423,7 +438,7 @@ module btu_top (
     .scan_en         (scan_en),
     .scan_in         (scan_in[41:36]),
     .scan_out        (scan_out[41:36]),
-    .ray_valid       (ray_write_valid[6]),
+    .ray_valid       (tile_ray_valid[6]),
     .ray_ready       (ray_write_ready[6]),
     .ray_slot        (ray_write_slot),
     .ray_data        (ray_write_data),
@@ -447,7 +462,7 @@ module btu_top (
     .scan_en         (scan_en),
     .scan_in         (scan_in[47:42]),
     .scan_out        (scan_out[47:42]),
-    .ray_valid       (ray_write_valid[7]),
+    .ray_valid       (tile_ray_valid[7]),
     .ray_ready       (ray_write_ready[7]),
     .ray_slot        (ray_write_slot),
     .ray_data        (ray_write_data),
