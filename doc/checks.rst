@@ -123,13 +123,12 @@ Tile resolution
 
 ``tests/cases/precision_cases.py`` writes two case files. ``precision.hex`` holds the
 nodes on which the tiles must agree with the reference model's reduced-precision test, and
-runs in every bench run of sign-off. ``precision_misses.hex`` holds the two kinds of node
-that the tile is known to straddle against the interface's resolution rule: a nearly
-axis-parallel ray, whose ``t0`` lies 2^41 or more steps of its finest axis away and which
-the tile escapes, and a node whose ``|s * r|`` differs by 2^6 or more between axes, where
-each plane is rounded to its own axis's step. The target fails on both today and is listed
-in ``signoff/pending`` as ``tile_resolution``. Both cost rate only, because replay settles
-every straddling child.
+runs in every bench run of sign-off. Among them is a nearly axis-parallel ray whose ``t0``
+lies ``2^42`` units of its finest axis away, which the tile once escaped. ``precision_misses.hex``
+holds the kind of node that the tile is known to straddle against the interface's resolution
+rule: a node whose ``|s * r|`` differs by 2^6 or more between axes, where each plane is rounded
+to its own axis's step. The target fails on it and is listed in ``signoff/pending`` as
+``tile_resolution``. Such nodes cost rate only, because replay settles every straddling child.
 
 Failing inputs
 --------------

@@ -69,11 +69,19 @@ a frame grid of ``2^F`` and subtracting. Each truncation is short of its operand
 than one grid unit, so the difference is widened by one unit for each inexact operand,
 down for the lower value and up for the upper. ``F`` is the larger of the axis unit and
 ``e(t0) - 25``, so ``t0`` fits in 27 bits. The result is then shifted left by ``F`` minus
-the unit (at most 15) into units, and clamped at ``+-2^(PLANE_BITS+10)`` units:
+the unit into units, and clamped at ``+-2^(PLANE_BITS+10)`` units:
 
 * a lower value above the range becomes the top of the range, one below becomes minus
   infinity;
 * an upper value above the range becomes plus infinity, one below becomes the bottom.
+
+The shifter takes the low four bits of the shift. ``F`` is 16 or more units above the
+unit only for a ray nearly parallel to that axis, whose ``t0`` lies ``2^41`` or more of
+the axis's units away, and the shift then falls short. A lower value that is not negative
+and an upper value that is not positive are still bounds when shifted too little, so they
+are kept. A negative lower value becomes minus infinity and an upper value that is not
+negative becomes plus infinity. For a near ray such a ``t0`` lies far beyond ``t_max``, so
+``t_max`` keeps its bound below the range and every child misses.
 
 ``B`` in axis units is the top ``PLANE_BITS`` bits of the mantissa of ``r``, with a flag
 when the bits below are not zero, so the upper step is one unit larger.
@@ -208,8 +216,7 @@ Escape
 Every non-empty child of a node straddles (and its distance is ``t_min`` rounded down)
 when, on any axis, ``r`` is zero after flushing, ``|p|`` or ``|o|`` is ``2^124`` or more
 or ``e(s)`` is 117 or more, or, on an axis with products, ``e(A)`` is 123 or more or
-``e(B)`` is 116 or more, or when ``e(t0) - 25`` exceeds the exponent of the finest axis
-unit by 16 or more. With these bounds no reference value overflows. They contain the
+``e(B)`` is 116 or more. With these bounds no reference value overflows. They contain the
 design plan's escapes: ``|p| + 255 s`` of ``2^125`` or more needs ``|p|`` of at least
 ``2^124`` or ``e(s)`` of at least 117, and ``|A|`` or ``|t0|`` of ``2^125`` or more
 needs an exponent of 123 or more. ``t_min > t_max`` and empty children still miss.

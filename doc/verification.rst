@@ -145,7 +145,10 @@ directed case is placed in all four child positions.
      - ``t_min`` and ``t_max`` inside the node, and a few plane steps from a child's exit
        or entry
    * - error bound
-     - a scene moved far along one axis, so that its error bound spans a few hundred steps
+     - a scene moved far along y, and twice as many moved along x or z, so that the error
+       bound of that axis spans a few hundred steps
+   * - frame
+     - a nearly axis-parallel ray whose ``t0`` lies ``2^42`` units of its finest axis away
 
 The tile does not give the model's verdict near the edge of a decision. The design plan
 lets it take its own bound on ``E`` (any bound at least ``E``, taken from exponents and a
@@ -156,8 +159,7 @@ band) and a loose one (the model with four times its bound, two steps of each ax
 sixteenfold band and ``t_min`` and ``t_max`` moved out by two steps) agree with the model.
 A code is compared where both give the model's code. Where the whole entry bound lies at or
 below zero the expected code is that of ``t_min``, as the design plan states. The file of
-1,494 cases compares 10,318 verdicts (86% of the children of both passes) and 9,550 codes,
-and runs in 0.5 s.
+1,882 cases compares 13,234 verdicts and 12,470 codes.
 
 The tile and the model also differ where the plan is silent or where the tile leaves it.
 These parts are not compared:
@@ -173,15 +175,52 @@ These parts are not compared:
 Open misses
 -----------
 
-The tile straddles clear hits and misses of some near rays, against the resolution rule:
-it escapes a nearly axis-parallel ray whose ``t0`` is 2^41 or more units of its finest
-axis (Tile, section Escape), and it rounds each plane to its own axis step, which is wider
-than the rule's margin when one axis has ``|s * r|`` 2^6 or more times the smallest. Such nodes are
-kept out of the case file. ``tests/cases/precision_misses.hex`` holds two of them that
-fail, with the other near nodes of that kind and the directed cases, and
+The tile straddles clear hits and misses of some near rays, against the resolution rule.
+It rounds each plane to its own axis step, and takes ``|B|`` to ``PLANE_BITS`` bits of
+``r``, so where one axis has ``|s * r|`` 2^6 or more times the smallest its planes carry an
+error of up to two of its steps, wider than the rule's margin. Such nodes are kept out of
+the case file. ``tests/cases/precision_misses.hex`` holds one that fails, with the other
+near nodes of that kind and the directed cases, and
 ``+test=precision +precision_vectors=tests/cases/precision_misses.hex`` fails with
-``child 0 straddles although the reference decides it with margin -16060831.6706 w``.
+``child 3 straddles although the reference decides it with margin 0.1391 w``.
 ``make check-tile-resolution`` runs it, and it is listed in ``signoff/pending``.
+
+The design plan's own bound is also wider than the margin on some of these nodes. ``E`` of
+an axis grows with ``|p| |r|``, and on a near node whose coarse axis has a large ``|r|`` it
+reaches ``w / 16`` and more. On 3,000 nodes of camera rays 6 degrees across (below), the
+reference model (``tile_node``, which rounds every plane to the node step) straddles 2 of
+2,532 clear children, which have ``E`` of 0.13 ``w`` and 2 ``w`` on one axis, and so does
+the tile.
+
+A tile-level run measured what the axis steps cost in rate. Each node was sent alone with
+``replay_enable`` low, its ray aimed at a random point of a BVH node 10 to 1,000 node
+widths away, and its straddle mask compared with the model's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rays (3,000 nodes each)
+     - Children
+     - Tile straddles
+     - Model straddles
+   * - random directions
+     - 11,688
+     - 50 (0.43%)
+     - 50 (0.43%)
+   * - camera along an axis, 53 degrees across
+     - 11,707
+     - 41 (0.35%)
+     - 43 (0.37%)
+   * - camera along an axis, 6 degrees across
+     - 11,709
+     - 39 (0.33%)
+     - 37 (0.32%)
+   * - as above, children laid along the ray
+     - 9,340
+     - 308 (3.30%)
+     - 273 (2.92%)
+
+Every child that the tile decided had the binary32 verdict.
 
 Broken inputs
 -------------

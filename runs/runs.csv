@@ -48,3 +48,8 @@ top,top_backend_07a,e0bebb0-dirty,global_route,-142.4,-1130,-3.9,,,
 top,top_backend_07b,e0bebb0-dirty,global_route,-256.5,-4539,10.5,,,
 top,top_backend_07,e4653e4,eco,17.2,0,14.3,0,0,
 top,top_backend_07,e4653e4,final,17.2,0,14.3,0,0,129784
+tile,tile_backend_08,6d7bfc9-dirty,place,3.6,0,-3.0,,,8193
+tile,tile_backend_08,6d7bfc9-dirty,cts,13.5,0,10.0,,,8583
+tile,tile_backend_08,6d7bfc9-dirty,global_route,6.8,0,10.1,0,,
+tile,tile_backend_08,6d7bfc9-dirty,final,11.6,0,8.1,0,0,8651
+tile,tile_backend_08,6d7bfc9-dirty,signoff_timing,17.6,0,7.3,0,0,8651

@@ -40,8 +40,8 @@ check-reset-gates: $(CHECK_TOP_SYNTH) $(CHECK_TILE_SYNTH) $(SRAM_MODELS) tests/r
 
 # tile resolution on the known straddles
 # The bench's precision run on the nodes that the tile straddles against the interface's
-# resolution rule, a nearly axis-parallel ray and a wide spread of axis steps. It fails
-# until the tile resolves them, and stands in signoff/pending until then.
+# resolution rule, those with a wide spread of axis steps. It fails until the tile
+# resolves them, and stands in signoff/pending until then.
 check-tile-resolution: $(CHECK_DESIGN_FILES) $(SRAM_MODELS) tb/btu_ref_pkg.sv tb/btu_stimulus_pkg.sv tb/btu_tb.sv \
     tests/cases/precision_misses.hex $(CELL_MODELS)
 	@mkdir -p $(CHECKS)/resolution

@@ -6,6 +6,7 @@ module btu_tile_scale #(
   input  logic                          above,
   input  logic                          below,
   input  logic [3:0]                    shift,
+  input  logic                          coarse,
   output logic signed [PLANE_BITS+11:0] low_units,
   output logic                          low_minus_inf,
   output logic signed [PLANE_BITS+11:0] high_units,
@@ -22,9 +23,18 @@ module btu_tile_scale #(
   logic signed [WIDE_BITS-1:0]  low_wide;
   logic signed [WIDE_BITS-1:0]  high_wide;
 
+  // A frame 16 or more units coarse arrives with the shift cut to four bits, which is too
+  // small. A lower value that is not negative and an upper value that is not positive stay
+  // bounds when shifted too little, and the other side is clamped out of the range.
+  logic low_lost;
+  logic high_lost;
+
+  assign low_lost = coarse && low[30];
+  assign high_lost = coarse && !high[30];
+
   // clamp first so that the shift keeps the sign of an overflow
-  assign low_clamped = (low > CLAMP) ? CLAMP_BITS'(CLAMP) : (low < -CLAMP) ? CLAMP_BITS'(-CLAMP) : CLAMP_BITS'(low);
-  assign high_clamped = (high > CLAMP) ? CLAMP_BITS'(CLAMP) : (high < -CLAMP) ? CLAMP_BITS'(-CLAMP) : CLAMP_BITS'(high);
+  assign low_clamped = (low_lost || low < -CLAMP) ? CLAMP_BITS'(-CLAMP) : (low > CLAMP) ? CLAMP_BITS'(CLAMP) : CLAMP_BITS'(low);
+  assign high_clamped = (high_lost || high > CLAMP) ? CLAMP_BITS'(CLAMP) : (high < -CLAMP) ? CLAMP_BITS'(-CLAMP) : CLAMP_BITS'(high);
   assign low_wide = WIDE_BITS'(low_clamped) <<< shift;
   assign high_wide = WIDE_BITS'(high_clamped) <<< shift;
 

@@ -339,6 +339,7 @@ module btu_tile_setup #(
   logic [4:0]         error_shift [3];
   logic [4:0]         widen_shift [3];
   logic [2:0]         error_fixed_huge;
+  logic [3:0]         frame_coarse;
 
   // each axis counts in its own unit, 2^(PLANE_BITS - 1) to 2^PLANE_BITS units a step
   for (genvar a = 0; a < 3; a++) begin : g_fixed
@@ -355,6 +356,7 @@ module btu_tile_setup #(
     assign axis_frame[a] = (frame_exp > unit) ? frame_exp : unit;
     assign operand_frame[a] = axis_frame[a];
     assign axis_frame_shift[a] = 4'(axis_frame[a] - unit);
+    assign frame_coarse[a] = frame_exp - unit >= 12'sd16;
     assign step_units[a] = step_mant_5[a];
     assign step_units_inexact[a] = step_sticky_5[a];
 
@@ -378,6 +380,7 @@ module btu_tile_setup #(
   logic [3:0]         axis_frame_shift_6 [3];
   logic [4:0]         widen_shift_6 [3];
   logic [2:0]         error_huge_6;
+  logic [3:0]         frame_coarse_6;
   logic [2:0]         near_zero_6;
   logic [2:0]         near_sign_6;
   logic [25:0]        near_mant_6 [3];
@@ -393,7 +396,8 @@ module btu_tile_setup #(
   logic [31:0]        t_max_6;
   logic               reversed_6;
 
-  // a node this far from its rays has a frame too coarse for the window, so it straddles
+  assign frame_coarse[3] = frame_shift >= 12'sd16;
+
   always_ff @(posedge gated_clk[5]) begin
     t0_zero_6 <= t0_zero;
     t0_sign_6 <= t0_sign;
@@ -409,12 +413,13 @@ module btu_tile_setup #(
     axis_frame_shift_6 <= axis_frame_shift;
     widen_shift_6 <= widen_shift;
     error_huge_6 <= error_fixed_huge;
+    frame_coarse_6 <= frame_coarse;
     near_zero_6 <= near_zero_5;
     near_sign_6 <= near_sign_5;
     near_mant_6 <= near_mant_5;
     flat_6 <= flat_5;
     negative_6 <= negative_5;
-    escape_6 <= escape_5 || frame_shift >= 12'sd16;
+    escape_6 <= escape_5;
     has_products_6 <= has_products_5;
     below_6 <= below_5;
     below_frac_6 <= below_frac_5;
@@ -478,6 +483,7 @@ module btu_tile_setup #(
   logic [4:0]         diff_above_7;
   logic [4:0]         diff_below_7;
   logic [3:0]         operand_shift_7 [5];
+  logic [3:0]         frame_coarse_7;
   logic               t0_zero_7;
   logic               t0_sign_7;
   logic signed [11:0] t0_exp_7;
@@ -505,6 +511,7 @@ module btu_tile_setup #(
     diff_above_7 <= diff_above;
     diff_below_7 <= diff_below;
     operand_shift_7 <= '{axis_frame_shift_6[0], axis_frame_shift_6[1], axis_frame_shift_6[2], frame_shift_6, frame_shift_6};
+    frame_coarse_7 <= frame_coarse_6;
     t0_zero_7 <= t0_zero_6;
     t0_sign_7 <= t0_sign_6;
     t0_exp_7 <= t0_exp_6;
@@ -544,6 +551,7 @@ module btu_tile_setup #(
       .above        (diff_above_7[i]),
       .below        (diff_below_7[i]),
       .shift        (operand_shift_7[i]),
+      .coarse       (frame_coarse_7[(i < 3) ? i : 3]),
       .low_units    (units_low[i]),
       .low_minus_inf(units_minus_inf[i]),
       .high_units   (units_high[i]),

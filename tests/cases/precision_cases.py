@@ -151,17 +151,19 @@ def interval_cases(rng, count):
         yield ray, node if rng.random() < 0.5 else path_children(rng, ray, node)
 
 
-# the scene moved far along y, so that the y planes carry an error bound of a few hundred
-# plane steps, with p and r near the top of their binades, where the tile's bound on E is
-# closest to E, and children along the path
-def error_cases(rng, count):
+# the scene moved far along one axis (y unless told), so that its planes carry an error
+# bound of a few hundred plane steps, with p and r near the top of their binades, where the
+# tile's bound on E is closest to E, and children along the path
+def error_cases(rng, count, axes=(1,)):
     made = 0
     while made < count:
+        axis = axes[0] if len(axes) == 1 else int(rng.choice(axes))
+        others = [a for a in range(3) if a != axis]
         node, centre, extent = bvh_node(rng, radius=4)
         direction = rng.normal(size=3)
-        direction[1] = rng.choice([-1.0, 1.0]) * rng.uniform(0.5, 0.57) * np.linalg.norm(direction[[0, 2]])
+        direction[axis] = rng.choice([-1.0, 1.0]) * rng.uniform(0.5, 0.57) * np.linalg.norm(direction[others])
         ray = aimed_ray(rng, centre, extent, 10 ** rng.uniform(1, 3), direction=direction)
-        r = abs(float(ray.inv_dir[1]))
+        r = abs(float(ray.inv_dir[axis]))
         if not 1.75 <= r / 2.0 ** math.floor(math.log2(r)) < 2.0:
             continue
         step = path_step(ray, node) / 16
@@ -170,13 +172,18 @@ def error_cases(rng, count):
             exponent += 1
         shift = rng.choice([-1.0, 1.0]) * rng.uniform(1.8, 1.95) * 2.0 ** exponent
         parent = list(node.parent)
-        parent[1] = F32(parent[1] + shift)
+        parent[axis] = F32(parent[axis] + shift)
         origin = list(ray.origin)
-        origin[1] = F32(origin[1] + shift)
+        origin[axis] = F32(origin[axis] + shift)
         ray = Ray(tuple(origin), ray.inv_dir, ray.t_min, ray.t_max)
         node = Node(tuple(parent), node.exponent, node.offsets)
         made += 1
         yield ray, path_children(rng, ray, node)
+
+
+# the same on x and z, so that every axis's error bound is held near the plan's
+def side_error_cases(rng, count):
+    yield from error_cases(rng, count, axes=(0, 2))
 
 
 # t_min a few plane steps before a child's exit, or t_max a few steps after its entry. Equal
@@ -328,15 +335,10 @@ def tile_escapes(ray, node, axes):
             return True
         if flush(ray.inv_dir[axis]) == 0:
             return True
-    if not axes:
-        return False
-    finest = min(log2_floor(x["b"]) for x in axes)
     for x in axes:
         if x["near"] != 0 and log2_floor(x["near"]) >= 123 or log2_floor(x["b"]) >= 116:
             return True
-    # the frame limit is taken one binade early, since t0 is not yet rounded here
-    latest = max(x["near"] for x in axes)
-    return latest != 0 and log2_floor(latest) - 25 - (finest + 1 - PLANE_BITS) >= 15
+    return False
 
 
 # near in the sense of the interface specification's resolution rule
@@ -512,27 +514,32 @@ def expected(ray, node):
     return mask, off, on
 
 
-# near nodes whose clear hits and misses the tile straddles: a nearly axis-parallel ray
-# whose t0 lies far beyond the finest axis unit (the tile escapes), and a ray whose |s * r|
-# on z is 2^8 times that on x (the tile rounds z planes to 2^8 plane steps)
-RESOLUTION_MISSES = (
+# a near node with a nearly axis-parallel ray, whose t0 lies 2^42 units of its finest axis
+# away, so that the frame of t0 is 17 units coarser than that axis; every child is a
+# clear miss
+FRAME_CASES = (
     (0x438506AD000000004C56378ABF80000047188335C44EA928C3BCF2C543F67C29,
      0x0B515F10A8054CE29E126492ADC06D5032413E020DE380E00777778C44E9EEFC415344043F650D9),
+)
+
+# a near node whose clear hit the tile straddles: |s * r| on z is 2^8 times that on x, and
+# the tile rounds z planes to 2^8 plane steps
+RESOLUTION_MISSES = (
     (0x41D5FBA40000000043CC5B6C3FFC9037BF947B5C433B5C5A43D1451B423CE1A0,
      0x09B9A8375512A9C9C938229009A997A774D459D9C80765739777877433ACFAC43D68F6A41DAAA82),
 )
 
 
-def resolution_misses():
+def rotated(words):
     cases = []
-    for ray, node in RESOLUTION_MISSES:
+    for ray, node in words:
         for shift in range(4):
             cases.append((unpack_ray(ray), rotate(unpack_node(node), shift)))
     return cases
 
 
-# near nodes open to the same two faults, with an axis |s * r| 64 times the smallest or
-# more; they are kept out of the passing case file
+# near nodes open to the same fault, with an axis |s * r| 64 times the smallest or more;
+# they are kept out of the passing case file
 def at_risk(ray, node):
     axes = product_axes(ray, node)
     if not axes or not near(ray, node) or tile_node(ray, node, PLANE_BITS).escaped:
@@ -542,7 +549,7 @@ def at_risk(ray, node):
 
 
 FAMILIES = ((near_cases, 10), (far_cases, 10), (straddle_cases, 6), (parallel_cases, 6), (flat_cases, 6),
-            (interval_cases, 10), (error_cases, 12), (edge_cases, 20))
+            (interval_cases, 10), (error_cases, 12), (edge_cases, 20), (side_error_cases, 24))
 
 
 def write(path, cases, command):
@@ -573,10 +580,10 @@ def main():
     for family, per_slot in FAMILIES:
         cases += list(family(rng, per_slot * SLOTS))
     misses = [case for case in cases if at_risk(*case)]
-    cases = [case for case in cases if not at_risk(*case)]
+    cases = [case for case in cases if not at_risk(*case)] + rotated(FRAME_CASES)
 
     # the directed cases give the misses file every verdict in every tile and child position
-    misses = resolution_misses() + misses + directed_cases()
+    misses = rotated(RESOLUTION_MISSES) + misses + directed_cases()
 
     command = f"tests/cases/precision_cases.py --seed {args.seed}"
     write(args.out, cases, command)

@@ -47,7 +47,7 @@ builds, with its clock and hold ECO stage).
 | slew, top | at most 0.32 ns | 0.399 ns at SS on 29 pins of ray and node input nets; TT and FF pass | sign-off `btu_top` | open |
 | DRC and LVS | clean | 0 violations, LVS passed, both levels | both sign-off runs | met |
 | scan shift | every chain | tile 6 chains, top 48 and the fill chain | `make check-scan-tile`, `check-scan-top` | met |
-| tile resolution | no clear hit or miss of a near ray straddles | two kinds of node straddle: nearly axis-parallel rays and a wide spread of axis steps | `make check-tile-resolution` | open |
+| tile resolution | no clear hit or miss of a near ray straddles | nodes with a wide spread of axis steps straddle; nearly axis-parallel rays are resolved | `make check-tile-resolution` | open |
 | four-state reset | no control output unknown | 390 checks, RTL and netlists | `make check-reset`, `check-reset-gates` | met |
 
 All figures come from commit 8d00de7 and the layouts named above. The tile's size, die 120.528 x 120.960 um
