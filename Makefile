@@ -131,7 +131,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# full sign-off, from a clean checkout to GDS at both levels
+# full sign-off, from a clean checkout to GDS at both levels, with the hand-off package
 # The tile runs first, because the top's levels check reads the tile's verdict.
 SIGNOFF_CHECKS ?= check-reset check-reset-gates check-scan-tile check-scan-top check-slvt \
   check-floorplan check-virus-ratio check-ir-sum check-flat-timing check-tile-resolution
@@ -144,7 +144,7 @@ signoff-top: signoff-tile finish-top gds-top
 
 signoff:
 	@passed=0; failed=0; \
-	for step in signoff-tile signoff-top $(SIGNOFF_CHECKS); do \
+	for step in signoff-tile signoff-top handoff $(SIGNOFF_CHECKS); do \
 	  echo "== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \

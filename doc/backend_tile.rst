@@ -1,10 +1,11 @@
 Tile back end
 =============
 
-The back end takes the placed tile through the clock tree, routing and fill to its GDS,
-and writes the routed views that the top reads. Every stage is one script and one make
-target, reads the database of the stage before it and writes its own database with a DEF
-of the same state. The make targets are defined in ``flow/tile_backend.mk``.
+The back end takes the placed tile through the clock tree, routing, an ECO stage and fill
+to its GDS, and writes the routed views that the top reads. Every stage is one script and
+one make target, reads the database of the stage before it and writes its own database
+with a DEF of the same state. The ECO stage is described in Implementation flow, section
+ECO stages. The make targets are defined in ``flow/tile_backend.mk``.
 
 .. list-table::
    :header-rows: 1
@@ -24,10 +25,15 @@ of the same state. The make targets are defined in ``flow/tile_backend.mk``.
      - ``flow/tile/route.tcl``
      - ``layout/cts.odb``
      - ``layout/route.odb``, ``.def``, congestion and router reports
+   * - sizing, buffering and hold ECO
+     - ``eco-tile``
+     - ``flow/tile/eco.tcl``
+     - ``layout/route.odb``, ``layout/route.spef``
+     - ``layout/eco.odb``, ``.def``, ``.spef``, router and timing reports
    * - fill, netlists, parasitics, GDS and picture
      - ``finish-tile``
      - ``flow/tile/finish.tcl``, ``flow/tile/stream.py``
-     - ``layout/route.odb``
+     - ``layout/eco.odb``
      - ``layout/final.odb``, ``.def``, ``.v``, ``_pg.v``, ``.spef``, ``.gds``, ``.png``
    * - routed views
      - ``views-tile``

@@ -97,9 +97,9 @@ and east sides and 1.08 um on the north and south sides.
    * - Figure
      - Value
    * - synthesized cells
-     - 50,963, of which 8,787 flops
+     - 50,870, of which 8,787 flops
    * - synthesized cell area
-     - 7,053.6 um\ :sup:`2`
+     - 7,055.4 um\ :sup:`2`
    * - core
      - 118.800 x 118.800 um
    * - die
@@ -108,8 +108,7 @@ and east sides and 1.08 um on the north and south sides.
      - 58.0%
 
 These figures follow each synthesis, because the floorplan script measures the netlist it
-reads. The plan's tile of about 80 x 80 um holds about 27,000 cells, so the tile above is
-larger than the top's floorplan assumes until its cell count comes down.
+reads.
 
 Pins
 ~~~~
@@ -290,6 +289,62 @@ The constraints are in picoseconds and femtofarads, as the ASAP7 libraries are.
        the port budgets, read by every mode
    * - ``constraints/btu_tile_views.sdc``
      - the functional clock and the port parts without driving cells, for the views
+
+ECO stages
+----------
+
+Each level has a scripted ECO stage on its routed database, between routing and finish.
+Both are part of the chain that ``make signoff`` and ``make handoff`` build, because the
+finish stage of each level reads the ECO's database. Each stage times the routed wires as
+extracted, locks every cell that it has not changed for the detailed placement, removes
+the wires of each net whose pins changed or moved, and routes only those nets again. Its
+report is timed on a new extraction, and it fails on any router violation left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Make target
+     - Script
+     - Takes
+     - Changes
+   * - tile ECO
+     - ``eco-tile``
+     - ``flow/tile/eco.tcl``
+     - ``layout/route.odb`` with the route stage's ``route.spef``, the SS and FF
+       libraries, the functional constraints with ``scan_en`` free
+     - sizing and buffering for slew, load and setup at SS, hold repair at FF
+   * - top ECO
+     - ``eco-top``
+     - ``flow/top/eco.tcl``
+     - ``layout/route.odb``, the SS and FF libraries with the tile's and SRAM's views, the
+       flow constraints
+     - one size step up on the slowest clock buffer above each late port register, hold
+       repair at FF
+
+The tile's stage repairs slew, load and fanout first, then setup at SS to 10 ps without
+moving cells, and then hold at FF to 5 ps on the endpoints that miss it
+(``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN``, in ps, set other margins). These lie below
+what the routed tile meets (setup +19.4 ps, hold +6.0 ps on the flow's extraction), so on
+the present tile the stage passes the routed database on unchanged, and the views that the
+top is built on stay as they were. Wider margins padded hundreds of hold endpoints, and the
+changed views moved the top's repaired global route past its floor, as the run record Tile
+back end 09 shows. The top's stage is described in Top back end, section Clock and hold
+ECO.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+Neither level's flow places spare cells, so a metal-only change to the released layout can
+only connect existing cells differently. A change that needs a new gate needs spare cells
+in the base layers, which a new layout would have to place after global placement, with
+their inputs tied and marked dont_touch (combinational gates only, since a dont_touch flop
+stops the clock tree builder). On such a layout the change is made on the final database:
+fillers removed, the edits or the reconnected spares, the wires of every touched net
+removed, an incremental global route and a detailed route of those nets, fill again, and
+the GDS and views written again. The router may also move wires of untouched nets next to the changed ones.
+To keep whole masks unchanged, the other nets must be held as special wires in a separate
+session from the DEF, and the new wiring spliced into the released DEF.
 
 Continuous integration
 ----------------------

@@ -28,6 +28,56 @@ Levels
      -
      - ``signoff/btu_top.toml``, ``design.json``
 
+Size
+----
+
+The first synthesis ran well over the estimates of 27,000 cells a tile and 18,000 at the
+top, and the outlines were derived from its result at the tile utilization of 58%. Both
+outlines are frozen.
+
+.. list-table:: Planned size
+   :header-rows: 1
+
+   * - Level
+     - Cells at synthesis
+     - Flops
+     - Outline
+   * - tile
+     - about 51,000
+     - 8,787
+     - 120.528 x 120.960 um
+   * - top, tiles and SRAMs as black boxes
+     - about 34,000
+     - 12,264
+     - die 503.712 x 316.440 um
+
+The reduced mantissa width ``PLANE_BITS`` is 12. It sets the tile's size and, through the
+straddle rate, the sustained rate. Synthesized at the SS corner with the project's script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``PLANE_BITS``
+     - Cells
+     - Flops
+     - Cell area (um\ :sup:`2`)
+     - Worst straddle rate, rays 10 to 1,000 node widths away
+   * - 11
+     - 49,809
+     - 8,726
+     - 6,927.8
+     - 0.46%
+   * - 12
+     - 50,870
+     - 8,787
+     - 7,055.4
+     - 0.44%
+
+Ten bits exceeds the straddle limit of 0.5% (0.54%). Eleven and twelve bits both stay
+below it, each within the sweep's uncertainty of about 0.1%. Eleven bits would save 1,061
+cells (2.1%), which leaves the tile near 50,000 cells either way, so twelve bits is kept
+for its larger margin on the straddle rate.
+
 Reduced-precision test
 ----------------------
 

@@ -208,51 +208,6 @@ earliest register, with late and early derates, so it bounds the skew of every p
 The latency from node to result (17 cycles) is a property of the RTL, which the bench's
 ``+test=latency`` measures. The flat run reports the insertion spread in its place.
 
-.. list-table:: Flat timing, routed top on the placed tile's abstract, with the routed tile
-   :header-rows: 1
-
-   * - Mode
-     - Corner
-     - Setup (ps)
-     - Hold (ps)
-     - Insertion spread (ps)
-   * - ``func``
-     - SS
-     - -138.2
-     - -43.5
-     - 270.1 (305.7 to 575.8)
-   * - ``func``
-     - FF
-     - 155.0
-     - -61.3
-     - 176.8
-   * - ``shift``
-     - SS
-     - 369.4
-     - -58.4
-     - 287.8
-   * - ``shift``
-     - FF
-     - 646.8
-     - -61.3
-     - 176.7
-   * - ``mbist``
-     - SS
-     - -153.1
-     - -58.4
-     - 288.2
-   * - ``mbist``
-     - FF
-     - 155.0
-     - -61.3
-     - 176.8
-
-Every run fails. The top was balanced to the placed tile's view, whose clock pin has no
-insertion delay, so the routed tile's own tree (about 250 ps at SS) adds to the top's tree
-behind it. The latest registers are inside the tiles (``u_tile_5/node_parent[22]`` at
-575.2 ps) and the earliest in the top's in-flight counts (315.7 ps). Setup fails on the
-enables of the skid buffers' clock gates, whose gates sit early on the top's tree, and hold
-fails inside the tiles, on scan inputs of the result store (``u_tile_1/u_store``, -61.3 ps
-at FF). These are findings for the back end, not faults of the check. A run on the placed
-top, which has no clock tree, gave a spread of 5,380.8 ps and setup and hold misses of
-several nanoseconds, and failed as it must.
+The figures of the present layout stand in the README's table of targets and in the open
+list. A run on the placed top, which has no clock tree, gave a spread of 5,380.8 ps and
+setup and hold misses of several nanoseconds, and failed as it must.

@@ -7,10 +7,11 @@ CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.
 KLAYOUT ?= klayout
 OPENROAD ?= openroad
 
-.PHONY: cts-tile route-tile finish-tile views-tile
+.PHONY: cts-tile route-tile eco-tile finish-tile views-tile
 
 cts-tile: $(TILE)/layout/cts.odb
 route-tile: $(TILE)/layout/route.odb
+eco-tile: $(TILE)/layout/eco.odb
 finish-tile: $(TILE)/layout/final.gds $(TILE)/layout/final.png
 views-tile: $(TILE_ROUTED_VIEWS)
 
@@ -30,11 +31,19 @@ $(TILE)/layout/route.odb: $(TILE)/layout/cts.odb $(TILE)/layout/route.sha
 	BUILD=$(@D) PREVIOUS=$< SDC=constraints/btu_tile_func.sdc $(TILE_CORNERS) \
 	  $(PNR) flow/tile/route.tcl 2>&1 | tee $(@D)/route.log
 
+# sizing, buffering and hold repair on the routed tile
+$(TILE)/layout/eco.sha: flow/tile/eco.tcl flow/tile/corners.tcl $(FLOW_COMMON) $(TILE_BACKEND_SDC) FORCE
+	$(stamp)
+
+$(TILE)/layout/eco.odb: $(TILE)/layout/route.odb $(TILE)/layout/eco.sha
+	BUILD=$(@D) PREVIOUS=$< SPEF=$(@D)/route.spef SDC=constraints/btu_tile_func.sdc $(TILE_CORNERS) \
+	  $(PNR) flow/tile/eco.tcl 2>&1 | tee $(@D)/eco.log
+
 # fill, netlists and parasitics
 $(TILE)/layout/final.sha: flow/tile/finish.tcl flow/tile/corners.tcl $(FLOW_COMMON) $(TILE_BACKEND_SDC) FORCE
 	$(stamp)
 
-$(TILE)/layout/final.odb: $(TILE)/layout/route.odb $(TILE)/layout/final.sha
+$(TILE)/layout/final.odb: $(TILE)/layout/eco.odb $(TILE)/layout/final.sha
 	BUILD=$(@D) PREVIOUS=$< SDC=constraints/btu_tile_func.sdc $(TILE_CORNERS) \
 	  $(PNR) flow/tile/finish.tcl 2>&1 | tee $(@D)/finish.log
 
@@ -54,7 +63,7 @@ $(TILE)/layout/final.png: $(TILE)/layout/final.odb scripts/picture.tcl
 # routed views for the top, one corner a session
 # They go to a folder of their own, beside the placed views that the top can read
 # before the tile is routed.
-$(TILE_ROUTED)/inputs.sha: flow/tile/views.tcl $(FLOW_COMMON) $(TILE_VIEWS_SDC) FORCE
+$(TILE_ROUTED)/inputs.sha: flow/tile/views.tcl flow/common/generated.tcl $(FLOW_COMMON) $(TILE_VIEWS_SDC) FORCE
 	$(stamp)
 
 $(TILE_ROUTED)/btu_tile_%.lib: $(TILE)/layout/final.odb $(TILE_ROUTED)/inputs.sha

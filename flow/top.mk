@@ -169,7 +169,7 @@ TOP_CORNER_LIBS_FF = $(LIB_FF) $(SRAM_LIB) $(TILE_VIEW_DIR)/btu_tile_FF.lib
 .PHONY: views-top handoff
 views-top: $(foreach corner,SS TT FF,$(TOP_VIEWS)/btu_top_$(corner).lib) $(TOP_VIEWS)/btu_top.lef
 
-$(TOP_VIEWS)/inputs.sha: flow/top/views.tcl $(FLOW_COMMON) constraints/btu_top_views.sdc constraints/btu_top_io.sdc FORCE
+$(TOP_VIEWS)/inputs.sha: flow/top/views.tcl flow/common/generated.tcl $(FLOW_COMMON) constraints/btu_top_views.sdc constraints/btu_top_io.sdc FORCE
 	$(stamp)
 
 $(TOP_VIEWS)/btu_top_%.lib: $(TOP)/layout/final.def $(TOP_VIEWS)/inputs.sha $(TILE_VIEW_FILES)
@@ -179,11 +179,60 @@ $(TOP_VIEWS)/btu_top_%.lib: $(TOP)/layout/final.def $(TOP_VIEWS)/inputs.sha $(TI
 
 $(TOP_VIEWS)/btu_top.lef: $(TOP_VIEWS)/btu_top_SS.lib
 
+# committed LEF and Liberty of both levels, which integration reads first
+# Sign-off's rebuilt check holds each copy equal to the view just built.
+VIEW_FILES := $(TILE_ROUTED_VIEWS) $(TOP_VIEWS)/btu_top.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/btu_top_$(corner).lib)
+.PHONY: views
+views: $(VIEW_FILES)
+	@mkdir -p views
+	cp $(VIEW_FILES) views/
+
+# hand-off package of both levels
+# Each file is copied under the name that integration reads. targets.txt records the make
+# target that builds each one, for the table of doc/handoff.rst. The kit has one set of
+# extraction rules, so the SPEF of every corner is the same extraction.
 HANDOFF := build/handoff
-handoff: finish-tile views-tile gds-top views-top
-	@mkdir -p $(HANDOFF)/btu_tile $(HANDOFF)/btu_top
-	cp $(TILE)/layout/final.gds $(TILE)/layout/final.v $(TILE)/layout/final.spef $(HANDOFF)/btu_tile/
-	cp $(TILE_ROUTED)/btu_tile.lef $(TILE_ROUTED)/btu_tile_*.lib constraints/btu_tile_*.sdc $(HANDOFF)/btu_tile/
-	cp $(TOP)/layout/final.gds $(TOP)/layout/final.v $(TOP)/layout/final.spef $(HANDOFF)/btu_top/
-	cp $(TOP_VIEWS)/btu_top.lef $(TOP_VIEWS)/btu_top_*.lib constraints/btu_top_*.sdc $(HANDOFF)/btu_top/
-	ls -l $(HANDOFF)/*
+TILE_HANDOFF_SDC := $(foreach name,func shift drive ports,constraints/btu_tile_$(name).sdc)
+TOP_HANDOFF_SDC := $(foreach name,func shift mbist io drive,constraints/btu_top_$(name).sdc)
+HANDOFF_FILES := \
+  $(TILE)/layout/final.odb:btu_tile/btu_tile.odb:finish-tile \
+  $(TILE)/layout/final.def:btu_tile/btu_tile.def:finish-tile \
+  $(TILE)/layout/final.gds:btu_tile/btu_tile.gds:finish-tile \
+  $(TILE_ROUTED)/btu_tile.lef:btu_tile/btu_tile.lef:views-tile \
+  $(foreach corner,SS TT FF,$(TILE_ROUTED)/btu_tile_$(corner).lib:btu_tile/btu_tile_$(corner).lib:views-tile) \
+  $(TILE)/layout/final.v:btu_tile/btu_tile.v:finish-tile \
+  $(TILE)/layout/final_pg.v:btu_tile/btu_tile_pg.v:finish-tile \
+  $(foreach corner,SS TT FF,$(TILE)/layout/final.spef:btu_tile/btu_tile_$(corner).spef:finish-tile) \
+  $(foreach sdc,$(TILE_HANDOFF_SDC),$(sdc):btu_tile/$(sdc):source) \
+  $(TOP)/layout/final.odb:btu_top/btu_top.odb:finish-top \
+  $(TOP)/layout/final.def:btu_top/btu_top.def:finish-top \
+  $(TOP)/layout/final.gds:btu_top/btu_top.gds:gds-top \
+  $(TOP_VIEWS)/btu_top.lef:btu_top/btu_top.lef:views-top \
+  $(foreach corner,SS TT FF,$(TOP_VIEWS)/btu_top_$(corner).lib:btu_top/btu_top_$(corner).lib:views-top) \
+  $(TOP)/layout/final.v:btu_top/btu_top.v:finish-top \
+  $(foreach corner,SS TT FF,$(TOP)/layout/final.spef:btu_top/btu_top_$(corner).spef:finish-top) \
+  $(foreach sdc,$(TOP_HANDOFF_SDC),$(sdc):btu_top/$(sdc):source)
+
+.PHONY: handoff handoff-table
+handoff: finish-tile views-tile finish-top gds-top views-top
+	rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	@for entry in $(HANDOFF_FILES); do \
+	  IFS=: read -r source file target <<< "$$entry"; \
+	  mkdir -p $(HANDOFF)/$$(dirname $$file); \
+	  cp $$source $(HANDOFF)/$$file; \
+	  echo "$$file $$target" >> $(HANDOFF)/targets.txt; \
+	done
+	python3 scripts/handoff_table.py $(HANDOFF) > $(HANDOFF)/table.rst
+	cat $(HANDOFF)/table.rst
+
+# the table of doc/handoff.rst, from the release run's package
+handoff-table: handoff
+	cp $(HANDOFF)/table.rst doc/handoff_table.rst
+
+# pins of both routed levels by edge and layer, for the integration notes
+.PHONY: pin-map
+pin-map: $(TOP)/layout/final.def $(TILE)/layout/final.odb scripts/pin_map.tcl
+	@mkdir -p build/pins
+	DB=$(TOP)/layout/final.odb OUT=build/pins/btu_top.rst $(PNR) scripts/pin_map.tcl
+	DB=$(TILE)/layout/final.odb OUT=build/pins/btu_tile.rst $(PNR) scripts/pin_map.tcl

@@ -53,3 +53,6 @@ tile,tile_backend_08,6d7bfc9-dirty,cts,13.5,0,10.0,,,8583
 tile,tile_backend_08,6d7bfc9-dirty,global_route,6.8,0,10.1,0,,
 tile,tile_backend_08,6d7bfc9-dirty,final,11.6,0,8.1,0,0,8651
 tile,tile_backend_08,6d7bfc9-dirty,signoff_timing,17.6,0,7.3,0,0,8651
+tile,tile_backend_09,6d7bfc9-dirty,eco,20.9,0,12.0,,0,
+top,tile_backend_09,6d7bfc9-dirty,global_route,-113.2,-3631.5,-2.1,,,
+tile,tile_backend_09,6d7bfc9-dirty,eco,19.4,0,6.0,,0,8675

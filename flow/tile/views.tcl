@@ -1,6 +1,7 @@
 # One corner a session: with several corners loaded, every view would get the slow
 # corner's clock-to-output and hide hold misses at the top.
 source flow/common/libraries.tcl
+source flow/common/generated.tcl
 read_db $env(PREVIOUS)
 read_spef $env(SPEF)
 
@@ -14,6 +15,8 @@ read_spef $env(SPEF)
 set corner $env(CORNER)
 report_clock_latency
 write_timing_model -library_name btu_tile_$corner -cell_name btu_tile $env(BUILD)/btu_tile_$corner.lib
+mark_generated $env(BUILD)/btu_tile_$corner.lib flow/tile/views.tcl
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $env(BUILD)/btu_tile.lef
+    mark_generated $env(BUILD)/btu_tile.lef flow/tile/views.tcl
 }

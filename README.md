@@ -74,7 +74,7 @@ something under `runs/`; excerpts of the sign-off reports are in
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `tests/` | the project's own checks and the inputs it writes (`tests/cases/`) |
 | `scripts/` | floorplan check, pictures, feed points, power, IR and flat-timing scripts |
-| `doc/` | specification (`plan.rst`, `interface.rst`), review table, unit and flow manuals |
+| `doc/` | specification (`plan.rst`, `interface.rst`), review table, unit and flow manuals, hand-off list and integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
 
 ## Tools
@@ -96,7 +96,10 @@ equivalence proof of the placed tile netlist against the RTL, early sign-off of 
 on the placed databases and the floorplan check, and prints a closing `N passed, N failed`
 line. Coverage runs in the tile's function step and in the top's mutant step.
 
-`make signoff` rebuilds every level from a clean checkout to GDS and runs the sign-off
-command on both levels with the project's own checks. `make handoff` collects the hand-off
-views of both levels (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) under
-`build/handoff/`. `make model` runs the replay protocol models, outside CI.
+`make signoff` rebuilds every level from a clean checkout to GDS, the ECO stages of both
+included, and runs the sign-off command on both levels with the project's own checks.
+`make handoff` builds and collects the hand-off package of both levels (database, GDS,
+LEF, Liberty for SS, TT and FF, netlist, SPEF for each corner and SDC for each mode) under
+`build/handoff/`, as doc/handoff.rst lists; doc/integration.rst gives what chip
+integration needs beyond it. `make views` copies the LEF and Liberty views of both levels
+into `views/`. `make model` runs the replay protocol models, outside CI.
