@@ -49,7 +49,7 @@
     "files": ["sim/btu_sram_fault_pkg.sv", "sim/fakeram7_64x256.sv",
               "tb/btu_ref_pkg.sv", "tb/btu_stimulus_pkg.sv", "tb/btu_tb.sv"],
     "inc": [],
-    "data": ["tests/cases/precision.hex"],
+    "data": ["tests/cases/precision.hex", "tests/cases/virus_nodes.hex", "tests/cases/virus_rays.hex"],
     "timescale": "1ns/1ps",
     "plusargs": ["+test=sustained", "+test=latency", "+test=virus", "+test=order", "+test=straddle",
                  "+test=special +also=precision", "+test=reuse", "+test=mbist", "+test=resets",

@@ -23,7 +23,7 @@
     "plusargs": ["+test=sustained", "+test=latency", "+test=virus", "+test=order", "+test=straddle",
                  "+test=special", "+test=reuse", "+test=mbist", "+test=resets", "+test=backpressure",
                  "+test=config", "+test=precision"],
-    "data": ["tests/cases/precision.hex"]
+    "data": ["tests/cases/precision.hex", "tests/cases/virus_nodes.hex", "tests/cases/virus_rays.hex"]
   },
   "spec": "doc/plan.rst",
   "model": "model/btu_ref.py",

@@ -2,12 +2,13 @@ Power checks
 ============
 
 Denbigh-BTU is signed off under a power virus, the testbench run ``+test=virus``. It keeps
-every tile busy, holds replay at its ceiling of one re-test every six cycles, toggles the
-fill bus in every ``fill_clk`` cycle and accesses both SRAMs in every cycle. Its nodes are
-read from ``tests/cases/virus_nodes.hex`` (``+node_vectors=``), and its rays are the bench's
-rays that are flat in y. Four project scripts judge what sign-off does not: the vectors'
-weighted switching, the virus's power against the sustained workload's, the drop of each
-tile instance summed over both levels, and timing of both levels as one design.
+every tile busy, holds replay at its ceiling of one re-test every six cycles, toggles all
+288 bits of the fill bus in every ``fill_clk`` cycle and reloads rays while it runs. Its
+nodes are read from ``tests/cases/virus_nodes.hex`` (``+node_vectors=``) and its rays from
+``tests/cases/virus_rays.hex`` (``+ray_vectors=``). Four project scripts judge what sign-off
+does not: the vectors' weighted switching, the virus's power against the sustained
+workload's, the drop of each tile instance summed over both levels, and timing of both
+levels as one design.
 
 .. list-table::
    :header-rows: 1
@@ -17,11 +18,15 @@ tile instance summed over both levels, and timing of both levels as one design.
      - Passes when
    * - ``virus-vectors``
      - ``tests/cases/virus_candidates.py``, ``scripts/virus_wsa.py``
-     - every candidate passes the bench on the netlists and has a worst window; writes
-       ``tests/cases/virus_nodes.hex``
+     - every candidate passes the bench on the routed netlists and has a worst window;
+       writes ``tests/cases/virus_nodes.hex`` and ``tests/cases/virus_rays.hex``
    * - ``check-virus-ratio``
      - ``scripts/power_ratio.py``, ``scripts/power_ratio.tcl``
-     - the virus draws at least 1.3 times the sustained workload's power at SS
+     - every cell output of the routed netlists takes its activity from the simulation,
+       and the virus draws at least 1.3 times the sustained workload's power at SS
+   * - ``virus-activity``
+     - ``scripts/virus_activity.py``
+     - writes the virus's activity over its window for the top and for each tile instance
    * - ``check-ir-sum``
      - ``scripts/ir_sum.py``
      - the top's drop at each tile instance's pins plus the tile's own drop, at 1.25 times
@@ -33,146 +38,291 @@ tile instance summed over both levels, and timing of both levels as one design.
 
 The targets are defined in ``tests/power.mk``. Each fails when an input is missing, when a
 simulation does not end with ``BENCH PASS``, or when its last step does not print its PASS
-line.
+line. The power targets take the routed netlists and parasitics of both levels
+(``final.v`` and ``final.spef``), and simulate the top's netlist without its filler and tap
+cells.
 
 Virus vectors
 -------------
 
-The file holds 4,096 nodes, one 320-bit node a line, in the order in which the bench takes
-them: channel 0 to 3 in turn, the row bit alternating so that the two tiles of a column
-alternate, and the slot bit alternating every second node of a tile. Tags are given by the
-bench. Two kinds of node are written.
+The node file holds 4,096 nodes, one 320-bit node a line, in the order in which the bench
+takes them: channel 0 to 3 in turn, the row bit alternating so that the two tiles of a
+column alternate, and the slot bit alternating every second node of a tile. Each tile
+therefore tests the rays of its two slots in turn. Tags are given by the bench. The ray
+file holds eight rounds of 16 rays, slot 0 to 15. The first round is loaded at the start,
+and the reloads of a slot take that slot's rays from rounds 2 to 8 in turn. The header of the chosen node file names the candidate, its worst window and its
+plusargs (``+ray_percent=``, the share of cycles in which the ray channel offers a load).
 
-* Regular nodes use the x and z axes for products. Consecutive nodes of one tile change
-  sign, exponent (121 and 130) and magnitude (up to 2 and up to 1,024) of the parent origin,
-  and flip the lower seven bits of every offset, so most input bits of the plane products
-  toggle at every node. The y planes sit on odd multiples of 1/32, so they never meet a
-  flat ray's origin (a multiple of 1/16) and never straddle.
-* Escape nodes have a y scale of 2^117, which makes the tile give up on every non-empty
-  child (Tile, section Escape), while the y slab from -2^117 to 2^117 still contains the
-  ray, so the binary32 re-test decides the child from x and z. They set the straddle rate
-  without any knowledge of the rays.
+All three axes take products in every node. The two slots of a tile hold rays of opposite
+phases, whose operands differ in every bit class:
+
+.. list-table:: Operands of the two phases
+   :header-rows: 1
+
+   * - Field
+     - Phase 0 (even slot)
+     - Phase 1 (odd slot)
+   * - inverse direction
+     - ``1.0101... * 2^-2``, signs + - + on x, y, z
+     - ``1.1010... * 2^3``, signs - + - on x, y, z
+   * - ray origin
+     - ``1.0101... * 2^-4``, signs opposite to the inverse
+     - ``1.1010... * 2^1``, signs opposite to the inverse
+   * - parent origin (``complement`` nodes)
+     - ``1.0101... * 2^-5`` with six random low bits, signs as the inverse
+     - ``1.1010... * 2^6`` with six random low bits, signs as the inverse
+   * - scale exponent field
+     - 121 (``0111_1001``)
+     - 134 (``1000_0110``)
+   * - offsets (``complement`` nodes)
+     - ``0xFF`` on an axis with a positive inverse, ``0x00`` on a negative one
+     - the same rule, so every offset field flips
+
+The plane of offset ``q`` multiplies ``|B|``, which carries the mantissa of the inverse
+direction, by ``q'`` (``q`` or its complement, Tile, section Setup). With the offsets above,
+``q'`` is ``0xFF`` on every plane of every child, and ``|B|`` changes from ``1.0101...`` to
+``1.1010...`` from one node of a tile to the next, so every partial product of the twelve
+plane products flips its bits at every node, while the product ``A = d * r`` sees new signs,
+exponents and mantissas on all three axes. Reloads flip the low twelve mantissa bits of
+every origin and inverse direction in alternate rounds, so the ray registers and the ray
+mirror are written with changed data. ``aimed`` nodes keep the phases' rays and scale
+exponents, but place the parent on the ray's path and split it into children as a BVH
+builder would, so their parent origins and offsets follow that geometry.
+
+Replay is filled by escape nodes. A y scale exponent field of 244 (``e(s)`` of 117) makes the
+tile give up on every non-empty child (Tile, section Escape), and the other three children
+are emptied, so each escape node sends exactly one child to the binary32 re-test. At four
+nodes a cycle, one escape node in 23 (or 19) gives about 0.17 straddles a cycle, at or
+above the ceiling of 1/6, so the queue stays filled.
 
 .. list-table:: Candidates
    :header-rows: 1
 
    * - Candidate
+     - Rays
      - Regular nodes
      - Escape nodes
+     - Ray loads offered
    * - ``random``
-     - every field drawn at random within the same ranges
-     - one in 23, one child straddling
-   * - ``alternating``
-     - alternating as above
-     - one in 23, one child straddling
-   * - ``alternating_burst``
-     - alternating
-     - one in 93, four children straddling
-   * - ``alternating_dense``
-     - alternating
-     - one in 19, one child straddling
+     - random directions and origins
+     - every field drawn at random
+     - one in 23
+     - 6%
+   * - ``complement``
+     - two phases
+     - complement offsets
+     - one in 23
+     - 6%
+   * - ``complement_reload``
+     - two phases
+     - complement offsets
+     - one in 23
+     - 25%
+   * - ``complement_dense``
+     - two phases
+     - complement offsets
+     - one in 19
+     - 25%
+   * - ``aimed``
+     - two phases
+     - a node of the phase's scale on the ray's path, 20 to 200 widths away, so
+       children hit and the distance stage works
+     - one in 23
+     - 6%
+   * - ``aimed_reload``
+     - two phases
+     - as ``aimed``
+     - one in 23
+     - 25%
 
-At four nodes a cycle, one straddling child in 24 nodes fills the re-test, so every
-candidate but the burst holds replay at its ceiling.
+Each candidate runs the virus on the routed netlists of top and tile, with the PDK's cell
+models and no delays, and the bench module ``tests/cases/virus_dump.sv`` dumps every net of
+the top and of each tile instance. ``scripts/virus_wsa.py`` takes the weighted switching
+activity of each cycle as defined in section 5 of "On High-Quality, Low Energy BIST
+Preparation at RT-Level": the sum over all nets of the net's toggles in the cycle, each
+weighted by its fanout (the cell and macro input pins it drives, inside the tile for a net
+that enters one). A cycle runs from one rising edge of ``gclk`` to the next, and the bench
+counts cycles the same way. The candidate with the highest worst 200-cycle window is kept,
+and its window is named in the file's header.
 
-Each candidate runs the virus on the synthesized netlists of top and tile, with the PDK's
-cell models and no delays, and the bench module ``tests/cases/virus_dump.sv`` dumps every
-net of the top and of each tile instance. ``scripts/virus_wsa.py`` takes the weighted
-switching activity of each cycle as defined in section 5 of "On High-Quality, Low Energy
-BIST Preparation at RT-Level": the sum over all nets of the net's toggles in the cycle,
-each weighted by its fanout (the cell and macro input pins it drives, inside the tile for a
-net that enters one). A cycle runs from one rising edge of ``gclk`` to the next, and the
-bench counts cycles the same way. The candidate with the highest worst 200-cycle window is
-kept, and its window is named in the file's header.
-
-.. list-table:: Weighted switching, synthesized netlists
+.. list-table:: Weighted switching, routed netlists of both levels, ``make virus-vectors``
    :header-rows: 1
 
    * - Candidate
      - Mean per cycle
      - Worst 200-cycle window, per cycle
      - Window (bench cycles)
-   * - the bench's own stream, no vector file
-     - 202,510
-     - 237,197
-     - 256 to 455
+     - Nodes accepted per cycle and channel
+     - Ray loads
+     - Children hit
    * - ``random``
-     - 235,625
-     - 259,306
-     - 1337 to 1536
-   * - ``alternating``
-     - 246,849
-     - 274,637
-     - 372 to 571
-   * - ``alternating_burst``
-     - 243,028
-     - 259,895
-     - 234 to 433
-   * - ``alternating_dense``
-     - 205,955
-     - 274,830
-     - 1126 to 1325
+     - 295,506
+     - 325,762
+     - 1043 to 1242
+     - 1.00
+     - 108
+     - 111
+   * - ``complement``
+     - 302,155
+     - 332,774
+     - 1041 to 1240
+     - 1.00
+     - 108
+     - 0
+   * - ``complement_reload``
+     - 304,273
+     - 333,133
+     - 549 to 748
+     - 0.99
+     - 390
+     - 0
+   * - ``complement_dense``
+     - 258,304
+     - 332,957
+     - 536 to 735
+     - 0.86 to 0.95
+     - 333
+     - 0
+   * - ``aimed``
+     - 272,139
+     - 346,890
+     - 323 to 522
+     - 1.00
+     - 101
+     - 15,041
+   * - ``aimed_reload``
+     - 271,698
+     - 348,106
+     - 228 to 427
+     - 0.93 to 0.98
+     - 315
+     - 14,423
 
-The netlists were those of the first synthesis with the tile's present ports, and every run
-ended with ``BENCH PASS`` and replay at 0.167 a cycle, but for the burst candidate
-(0.163), whose bursts of four entries stall the tiles. ``alternating_dense`` was kept,
-although ``alternating`` lies within 0.1%. Its window runs from 1062.472 to 1251.272 ns
-(cycles 1126 to 1325), where the clock edges of the simulation fall every 944 ps because
-its half period rounds to 1 ps. On the RTL the same vectors accept 0.98 to 0.99 nodes a
-cycle on every channel (15.8 box tests a cycle) with replay at its ceiling.
+Every run ended with ``BENCH PASS`` and replay at 0.167 a cycle, its ceiling, over the
+bench's window of 1,200 cycles (cycles 300 to 1500), in which the acceptance above is
+measured. ``aimed_reload`` was kept, with ``aimed`` 0.3% below it. Its window runs from
+214.760 to 403.560 ns (cycles 228 to 427). Its frequent reloads make dispatch hold nodes of
+the slot being loaded, so it accepts 0.93 to 0.98 nodes a cycle on each channel over the
+long window, against 1.00 for ``aimed``. Nodes on the ray's path, whose children hit,
+switch 4% more than the bit patterns, whose children all miss. The bit patterns
+(``complement``) add only 2.2% over random fields (``random``).
 
 Power ratio
 -----------
 
-Both runs are simulated again on the netlists with a dump of every cell pin, from the
-start of the window on (``+power_vcd``, ``+power_from_ns``, ``+power_to_ns``), because
-OpenSTA annotates activity by pin and not by net. The virus is judged over the window in
-the header of its vectors, and the sustained workload from cycle 400 to 1800, inside the
-bench's own measurement of the sustained rate. ``scripts/power_ratio.py`` cuts each dump
-to its window and keeps only the top's ports and the cells' outputs, from which the timer
-carries activity to the loads. ``scripts/power_ratio.tcl`` then reads the SS libraries, the
-netlists and the functional constraints, annotates each cut with ``read_vcd`` and reports
-total power. It runs in the layout tool, where both workloads took under two minutes.
-Standalone OpenSTA had not finished after 15 minutes. Parasitics are read when given (the
-tile's once for each instance), so both workloads are judged on the same netlist and
-parasitics.
-The SRAMs count with their Liberty power in both. Their 3 mW of the drop budget is left
-out, as it does not depend on the workload.
+All three workloads are simulated again on the routed netlists with a dump of every cell
+pin, from the start of the window on (``+power_vcd``, ``+power_from_ns``,
+``+power_to_ns``), because the timer annotates activity by pin and not by net. The virus is
+judged over the window in the header of its vectors, and ``sustained`` and ``stress`` from
+cycle 400 to 1800, inside the bench's own measurement of the rate. ``scripts/power_ratio.py``
+cuts each dump to its window and keeps only the top's ports and the cells' outputs, from
+which the timer carries activity to the loads. ``scripts/power_ratio.tcl`` then runs in the
+layout tool on the same design for all three: the SS libraries, the routed netlists of both
+levels linked as one hierarchy, the top's parasitics and the tile's once for each instance
+(``read_spef -path``), and the functional constraints with propagated clocks. Behind the
+clock tree every clock net takes its activity from the dump, so the output of each clock
+gate, and the registers behind it, switch as simulated. The timer reports power by group,
+and each cell's power is summed by level (the top's own cells and each tile instance) and by
+the same groups.
 
-.. list-table:: Power at SS, synthesized netlists, no wire parasitics
+The names match by construction, because the simulation runs the same netlists that the
+timer reads. The check still counts the output pins of every leaf cell (574,622) and fails
+when more than 0.1% of them have no activity of their own from the dump. A dump whose cells
+are named differently (a hand-made dump with one cell under ``btu_tb/dut``) failed with
+``power_ratio: FAIL, 574557 cell outputs of the virus run have no activity from its dump``.
+The summed cells must also come within 0.5% of the timer's total.
+
+Each SRAM counts as the specification's 3 mW in every workload, in place of the power that
+its Liberty view gives (about 6 mW for both, nearly all internal power, which depends little
+on the workload). The Liberty figure is printed beside it.
+
+.. list-table:: Power at SS, routed netlists with parasitics and clock trees, ``make check-virus-ratio`` (mW)
    :header-rows: 1
 
    * - Workload
      - Window
-     - Total (mW)
+     - Clock
      - Sequential
      - Combinational
-     - Clock
-     - Macro
+     - SRAMs
+     - Total
    * - virus
-     - 1062.472 to 1251.272 ns
-     - 123.30
-     - 50.90
-     - 60.84
-     - 5.58
-     - 5.99
+     - 214.760 to 403.560 ns
+     - 25.22
+     - 59.08
+     - 123.46
+     - 6.00
+     - 213.77
    * - sustained
      - 377.36 to 1698.12 ns
-     - 117.10
-     - 46.86
-     - 58.88
-     - 5.40
-     - 5.97
+     - 24.68
+     - 49.58
+     - 96.79
+     - 6.00
+     - 177.05
+   * - stress
+     - 377.36 to 1698.12 ns
+     - 24.72
+     - 50.56
+     - 99.13
+     - 6.00
+     - 180.42
 
-The virus draws 1.053 times the sustained power, and the check fails. Both runs annotate
-the same 464,569 driver pins. The sustained workload already keeps every tile at its full
-rate of two children a cycle with random node data, so the virus adds only the replay
-datapath, the fill bus and the toggling of its data, whose worst window switches 6% more
-than random data (table above). The output of each clock gate is not in the dump, so the timer takes every
-gated clock as running in both workloads, which hides whatever gating the sustained
-workload has. Clock power at the registers will also rise once the clock tree and wire
-parasitics are read. The figure is therefore an estimate on the synthesized netlists, and
-the check has to be repeated on the routed netlists with their parasitics.
+.. list-table:: Power by level at SS (mW)
+   :header-rows: 1
+
+   * - Level
+     - Virus
+     - Sustained
+     - Stress
+   * - top's own cells, SRAMs included
+     - 48.40
+     - 36.21
+     - 36.65
+   * - each tile instance, lowest to highest
+     - 20.50 (``u_tile_6``) to 20.84 (``u_tile_1``)
+     - 17.47 (``u_tile_5``) to 17.76 (``u_tile_4``)
+     - 17.91 (``u_tile_7``) to 18.06 (``u_tile_3``)
+   * - one tile, clock / sequential / combinational
+     - 2.63 / 6.05 / 11.92 (``u_tile_0``)
+     - 2.63 / 5.15 / 9.80 (``u_tile_0``)
+     - 2.63 / 5.25 / 10.07 (``u_tile_0``)
+   * - top, clock / sequential / combinational
+     - 4.22 / 10.56 / 27.62
+     - 3.67 / 8.41 / 18.13
+     - 3.71 / 8.48 / 18.47
+
+Every cell output took its activity from the dump in all three runs (574,622 of 574,622),
+and the cells summed to the timer's total. The SRAMs' Liberty power was 6.10 mW in the
+virus and 5.98 mW in the other two. ``runs/power_01.rst`` holds lines of the reports.
+
+The virus draws 1.207 times the sustained power and 1.185 times the stress power, and the
+check fails. The clock group (24.7 to 25.2 mW), the SRAMs (6.0 mW) and the leakage of the
+other cells (8.8 mW) do not follow the data and make up 39.5 mW of the sustained 177.0 mW.
+The clock group differs by only 0.5 mW between the runs, as all three keep every tile at
+full rate. A ratio of 1.3 needs 230.2 mW, so the power that follows the data would have to
+rise from 137.6 to 190.1 mW, 1.38 times. The virus raises it 1.26 times (173.7 mW). In the
+tiles, where most of it lies, the virus adds 22% to the combinational power of traversal
+traffic (11.9 against 9.8 mW a tile), as the plane products, setup and slab stages already
+work on two children in every cycle under traversal traffic. The top's combinational power rises 52% (27.6 against 18.1 mW) with
+replay at its ceiling, the fill bus and the SRAM traffic.
+
+The SRAMs cannot be accessed in every cycle at replay's ceiling. The queue is pushed once
+for each straddling child and popped once for each re-test, and the mirror is read once for
+each re-test and written once for each ray load. Over the virus's window (205 clock edges
+in the dump) the mirror took 47 writes and 34 reads and the queue 40 pushes and 34 pops.
+
+``make virus-activity`` cuts the virus's dump to its window once more and writes one file
+for the top with its tiles (``build/power/activity/btu_top.vcd``) and one for each tile
+instance (``btu_tile_u_tile_0.vcd`` and so on), each rooted at its own instance. Read by the
+timer on the tile alone with the tile's parasitics and constraints
+(``read_vcd -scope u_tile_0``), the file of ``u_tile_0`` annotated every pin and gave
+20.64 mW (clock 2.63, sequential 6.05, combinational 11.97), against 20.59 mW for that
+instance in the run of both levels.
+
+On the synthesized netlists without parasitics or clock tree, and with every gated clock
+taken as running, the previous virus (rays flat in y) drew 122.8 mW against 116.2 mW for the
+random-field stream, then the sustained workload, a ratio of 1.056.
 
 Drop sum
 --------

@@ -49,17 +49,21 @@ Runs
      - Stimulus
      - Fails also when
    * - ``sustained``
-     - realistic nodes on every channel, a ray load in about one cycle in sixteen;
-       prints ``FIGURE box_tests_per_cycle`` over 1,500 cycles (``+window=N`` sets
-       another length), from the nodes accepted in the window, and for each channel the
-       nodes accepted and the stall cycles by cause
+     - traversal traffic (see Workloads) on every channel, a ray load in about one cycle
+       in sixteen; prints ``FIGURE box_tests_per_cycle`` over 1,500 cycles (``+window=N``
+       sets another length), from the nodes accepted in the window, and for each channel
+       the nodes accepted and the stall cycles by cause
      - fewer than 4,000 children are checked, or 0.5% or more of them straddle
+   * - ``stress``
+     - random-field nodes (see Workloads), otherwise as ``sustained``; prints its rate
+       without the figure
+     - fewer than 4,000 children are checked
    * - ``latency``
      - one realistic node at a time on every slot; prints ``FIGURE node_latency_cycles``
      - a node without a straddle takes more than 17 cycles
    * - ``virus``
-     - the power workload: every tile busy, replay near its ceiling, the fill bus
-       toggling, reloads that keep each slot's flat plane
+     - the power workload (see Workloads): every tile busy, replay at its ceiling, the
+       fill bus toggling, rays reloaded from the virus's vectors
      -
    * - ``order``
      - loads and nodes of one slot in the same and adjacent cycles with the tile busy,
@@ -111,9 +115,60 @@ against the result channel when the column's channel carried a re-tested result 
 ``resultK_ready`` low in the last 40 cycles, against the tile's rate when the two nodes go
 to the same tile in consecutive cycles, and as other stalls otherwise.
 
-The tile's sign-off runs the first eleven and ``precision``. The top's runs the first
-eleven and ``resolution``, with the precision cases appended to ``special``
+Sign-off runs every run of the table but ``stress``, which runs only in the power check
+(Power checks, section Power ratio). The tile's sign-off leaves out ``resolution``, and the
+top's leaves out ``precision`` and appends its cases to ``special``
 (``+test=special +also=precision``), because sign-off takes at most twelve runs.
+
+Workloads
+---------
+
+Three runs keep every tile at its full rate, with every node channel offering a node in
+every cycle and result ready held high. They differ in their nodes.
+
+Traversal traffic (``sustained``) follows the node and ray statistics of the straddle-rate
+model (Denbigh-BTU models, section Straddle rate), with nodes placed on the rays rather
+than rays aimed at the nodes. Rays have a direction whose components are drawn from -1 to 1
+and normalized, an origin within 100 of zero on each axis, ``t_min`` 0 and ``t_max``
+10^30. A ray id is
+drawn for each node as in every stream. Each slot keeps a traversal of its ray: a newly
+loaded ray draws a node size of ``255 * 2^(e-127)`` with ``e`` from 120 to 128 and starts
+at a position ``u`` from 0 to 0.1, and every node of that slot is built at
+``10 * 100^u`` node widths along the ray, after which ``u`` grows by a random step of at
+most 1/32 and starts again from 0 beyond 1. A ray is therefore reused over the nodes of its
+slot until it is reloaded (about 64 nodes at one load in sixteen cycles), and its nodes come
+in traversal order, nearest first. Each node is built as the model builds it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Traversal traffic
+   * - extent
+     - node width times a factor from 0.25 to 1 on each axis, one axis at the full width
+   * - scale exponent
+     - ``ceil(log2(extent / 255)) + 127`` on each axis
+   * - parent origin
+     - centre within 0.75 of the extent of the ray's point at the node's distance, less
+       half the extent, rounded to binary32
+   * - children
+     - two splits at 0.3 to 0.7 across the two longest axes (70% of nodes), else three
+       cuts along the longest; each child shrinks by up to a quarter of its size on each
+       side and is quantized outward
+   * - empty children
+     - child 3 of one node in ten
+
+The random-field stream (``stress``) draws every node on its own: a scale exponent from
+120 to 128 for the node, with up to one more or less on each axis, a parent placed 10 to
+1,000 of its widths along a random slot's ray, children split at random on x and y and
+nearly full on z, and 3% of children empty on a random axis. It is the stream that the
+sustained run used before traversal traffic was defined, and it is kept as a stress case
+for power.
+
+The virus (``virus``) reads its nodes and rays from ``tests/cases/virus_nodes.hex`` and
+``tests/cases/virus_rays.hex`` (Power checks, section Virus vectors), or from the files
+that ``+node_vectors=`` and ``+ray_vectors=`` name, and offers a ray load in the share of
+cycles that the node file's ``plusargs`` line gives, unless ``+ray_percent=`` is set.
 
 Precision cases
 ---------------

@@ -114,6 +114,109 @@ package btu_stimulus_pkg;
     return node;
   endfunction
 
+  // traversal traffic: a node of the straddle-rate model's BVH, about one node width wide,
+  // whose centre lies within 0.75 of its extent of the point at distance widths along the
+  // ray. Its four children come from two splits across the longest axes, or three cuts
+  // along one, and shrink towards their contents.
+  function automatic logic [319:0] traversal_node(input logic [255:0] ray, input real widths,
+                                                  input int exponent);
+    logic [319:0] node;
+    real width;
+    real extent [3];
+    real parent [3];
+    real scale [3];
+    real low [4][3];
+    real high [4][3];
+    int order [3];
+    node = '0;
+    width = 255.0 * power2(exponent - 127);
+    for (int axis = 0; axis < 3; axis++)
+      extent[axis] = width * random_real(0.25, 1.0);
+    extent[random_below(3)] = width;
+    for (int axis = 0; axis < 3; axis++) begin
+      real centre;
+      int axis_exponent;
+      centre = ray_origin(ray, axis) + widths * width * ray_direction(ray, axis) -
+               random_real(-0.75, 0.75) * extent[axis];
+      axis_exponent = int'($ceil($ln(extent[axis] / 255.0) / $ln(2.0) - 1.0e-9)) + 127;
+      scale[axis] = power2(axis_exponent - 127);
+      node = set_parent(node, axis, centre - extent[axis] / 2.0, axis_exponent);
+      parent[axis] = from32(node[32 * axis +: 32]);
+    end
+
+    // axes by extent, longest first
+    order = '{0, 1, 2};
+    for (int i = 0; i < 2; i++)
+      for (int j = 0; j < 2 - i; j++)
+        if (extent[order[j + 1]] > extent[order[j]]) begin
+          int swap;
+          swap = order[j];
+          order[j] = order[j + 1];
+          order[j + 1] = swap;
+        end
+
+    // children
+    for (int child = 0; child < 4; child++)
+      for (int axis = 0; axis < 3; axis++) begin
+        low[child][axis] = parent[axis];
+        high[child][axis] = parent[axis] + extent[axis];
+      end
+    if (random_chance(70)) begin
+      for (int split = 0; split < 2; split++) begin
+        int axis;
+        real fraction [2];
+        axis = order[split];
+        fraction[0] = random_real(0.3, 0.7);
+        fraction[1] = random_real(0.3, 0.7);
+        for (int child = 0; child < 4; child++) begin
+          int half;
+          real cut;
+          half = split == 0 ? child / 2 : child % 2;
+          cut = parent[axis] + extent[axis] * fraction[split == 0 ? 0 : child / 2];
+          if (half == 0)
+            high[child][axis] = cut;
+          else
+            low[child][axis] = cut;
+        end
+      end
+    end else begin
+      real edges [5];
+      edges[0] = 0.0;
+      edges[4] = 1.0;
+      for (int i = 1; i < 4; i++) begin
+        real cut;
+        int place;
+        cut = random_real(0.0, 1.0);
+        place = i;
+        while (place > 1 && edges[place - 1] > cut) begin
+          edges[place] = edges[place - 1];
+          place--;
+        end
+        edges[place] = cut;
+      end
+      for (int child = 0; child < 4; child++) begin
+        low[child][order[0]] = parent[order[0]] + extent[order[0]] * edges[child];
+        high[child][order[0]] = parent[order[0]] + extent[order[0]] * edges[child + 1];
+      end
+    end
+    for (int child = 0; child < 4; child++)
+      for (int axis = 0; axis < 3; axis++) begin
+        real size;
+        real q_low;
+        real q_high;
+        size = high[child][axis] - low[child][axis];
+        q_low = (low[child][axis] + size * random_real(0.0, 0.25) - parent[axis]) / scale[axis];
+        q_high = (high[child][axis] - size * random_real(0.0, 0.25) - parent[axis]) / scale[axis];
+        q_low = $floor(q_low);
+        q_high = $ceil(q_high);
+        node = set_child(node, child, axis, q_low < 0.0 ? 0 : q_low > 255.0 ? 255 : int'(q_low),
+                         q_high < 0.0 ? 0 : q_high > 255.0 ? 255 : int'(q_high));
+      end
+    if (random_chance(10))
+      node = set_child(node, 3, 0, 255, 0);
+    return node;
+  endfunction
+
   // for a flat ray: children whose y plane passes exactly through the origin straddle,
   // the others are decided. the parent covers the ray's path in x and z.
   function automatic logic [319:0] straddle_node(input logic [255:0] ray, input logic [3:0] mask);

@@ -620,7 +620,7 @@ module btu_tb;
   endfunction
 
   // drivers
-  typedef enum int {ITEM_DATA, ITEM_REALISTIC, ITEM_STRADDLE} item_kind_t;
+  typedef enum int {ITEM_DATA, ITEM_REALISTIC, ITEM_STRADDLE, ITEM_TRAVERSAL} item_kind_t;
 
   typedef struct {
     item_kind_t kind;
@@ -656,16 +656,23 @@ module btu_tb;
   logic [63:0] offered_expected [4];
   logic [7:0] offered_compared [4];
 
-  // node streams: 0 off, 1 realistic, 2 mixed with straddles, 3 straddle every node
+  // node streams: 0 off, 1 traversal, 2 mixed with straddles, 3 straddle every node,
+  // 4 random fields
   int stream_mode [4];
   int stream_left [4];
   int stream_straddle_percent = 0;
   int stream_rows [4];
 
-  // ray stream: 1 random rays, 2 reloads that keep each slot's flat y plane
+  // ray stream: 1 random rays, 2 rays from the virus's ray vectors
   int ray_stream_left = 0;
   int ray_stream_mode = 0;
   int ray_stream_slot = 0;
+
+  // traversal of each slot's ray: node width exponent and position along the path, from
+  // 10 (position 0) to 1,000 (position 1) node widths on a log scale
+  logic [255:0] traversal_ray [16];
+  int traversal_exponent [16];
+  real traversal_position [16];
 
   initial
     for (int k = 0; k < 4; k++) begin
@@ -714,6 +721,9 @@ module btu_tb;
       last_node_cycle[slot] = -10;
       last_load_cycle[slot] = -10;
       tag_pointer[slot] = 0;
+      traversal_ray[slot] = '0;
+      traversal_exponent[slot] = 124;
+      traversal_position[slot] = 0.0;
     end
 
   function automatic int free_tag(input int ray);
@@ -756,6 +766,45 @@ module btu_tb;
       fail($sformatf("no node vectors in %s", path));
   endtask
 
+  // ray vectors for the virus: 16 rays a round, slot 0 to 15 in turn. The first round is
+  // loaded at the start, and the reloads of each slot take the later rounds in a cycle.
+  logic [255:0] ray_vectors [0:1023];
+  int ray_vector_rounds = 0;
+  int ray_vector_reloads [16];
+
+  task automatic read_ray_vectors(input string path);
+    int count;
+    for (int i = 0; i < 1024; i++)
+      ray_vectors[i] = '0;
+    $readmemh(path, ray_vectors);
+    count = 0;
+    while (count < 1024 && !$isunknown(ray_vectors[count]) && ray_vectors[count] != 0)
+      count++;
+    ray_vector_rounds = count / 16;
+    for (int slot = 0; slot < 16; slot++)
+      ray_vector_reloads[slot] = 0;
+    $display("%0d ray vectors read from %s", count, path);
+    if (ray_vector_rounds < 2)
+      fail($sformatf("fewer than two rounds of 16 ray vectors in %s", path));
+  endtask
+
+  // the share of cycles with a ray load offered, from the header of the chosen node vectors
+  function automatic int vector_ray_percent(input string path);
+    int file;
+    int value;
+    string line;
+    file = $fopen(path, "r");
+    if (file == 0)
+      return -1;
+    while ($fgets(line, file) != 0)
+      if ($sscanf(line, "// plusargs +ray_percent=%d", value) == 1) begin
+        $fclose(file);
+        return value;
+      end
+    $fclose(file);
+    return -1;
+  endfunction
+
   function automatic node_item_t next_stream_item(input int channel);
     node_item_t item;
     item.fixed_tag = 1'b0;
@@ -778,7 +827,7 @@ module btu_tb;
       end
     end
     item.ray_id = stream_ray_id(channel);
-    item.kind = ITEM_REALISTIC;
+    item.kind = stream_mode[channel] == 1 ? ITEM_TRAVERSAL : ITEM_REALISTIC;
     if (stream_mode[channel] == 3 ||
         (stream_mode[channel] == 2 && random_chance(stream_straddle_percent))) begin
       item.kind = ITEM_STRADDLE;
@@ -793,8 +842,25 @@ module btu_tb;
     case (item.kind)
       ITEM_REALISTIC: return realistic_node(ray);
       ITEM_STRADDLE: return straddle_node(ray, item.mask);
+      ITEM_TRAVERSAL: return next_traversal_node(item.ray_id, ray);
       default: return item.data;
     endcase
+  endfunction
+
+  // A newly loaded ray starts near its origin with a node size of its own. Every node moves
+  // the slot further along its path, and a traversal that passes 1,000 widths starts over.
+  function automatic logic [319:0] next_traversal_node(input logic [3:0] slot, input logic [255:0] ray);
+    real widths;
+    if (ray != traversal_ray[slot]) begin
+      traversal_ray[slot] = ray;
+      traversal_exponent[slot] = 120 + int'(random_below(9));
+      traversal_position[slot] = random_real(0.0, 0.1);
+    end
+    widths = 10.0 * $pow(100.0, traversal_position[slot]);
+    traversal_position[slot] += random_real(0.0, 1.0 / 32.0);
+    if (traversal_position[slot] >= 1.0)
+      traversal_position[slot] -= 1.0;
+    return traversal_node(ray, widths, traversal_exponent[slot]);
   endfunction
 
   function automatic ray_item_t next_stream_ray();
@@ -803,10 +869,13 @@ module btu_tb;
     item.trigger = 0;
     item.ray_id = 4'(ray_stream_slot);
     ray_stream_slot = (ray_stream_slot + 5) & 15;
-    if (ray_stream_mode == 2)
-      item.data = same_flat_ray(item.ray_id);
-    else
+    if (ray_stream_mode == 2) begin
+      ray_vector_reloads[item.ray_id]++;
+      item.data = ray_vectors[16 * (1 + (ray_vector_reloads[item.ray_id] - 1) % (ray_vector_rounds - 1)) +
+                              int'(item.ray_id)];
+    end else begin
       item.data = random_ray(100.0);
+    end
     return item;
   endfunction
 
@@ -1278,9 +1347,8 @@ module btu_tb;
              configs_accepted);
   endtask
 
-  // rates of the ray channel and of straddling nodes can be set from the command line
+  // the rate of the ray channel can be set from the command line
   int ray_percent_override = -1;
-  int straddle_percent_override = -1;
 
   function automatic int pick(input int default_value, input int override_value);
     return override_value >= 0 ? override_value : default_value;
@@ -1433,6 +1501,39 @@ module btu_tb;
     if (200 * (children_straddled - start_straddled) >= children_checked - start_children)
       fail($sformatf("straddle rate of the sustained workload %0d of %0d children, limit below 0.5%%",
                      children_straddled - start_straddled, children_checked - start_children));
+    stop_streams();
+    drain(2000);
+  endtask
+
+  // the random-field stream: nodes placed independently along random slots' rays
+  task automatic run_stress();
+    longint start_cycle;
+    longint start_results;
+    longint start_children;
+    longint start_straddled;
+    longint start_accepted [4];
+    longint start_stalls;
+    load_all_slots(1'b0);
+    set_streams(4, 100000);
+    ray_percent = pick(6, ray_percent_override);
+    ray_stream_mode = 1;
+    ray_stream_left = 100000;
+    wait_cycles(300);
+
+    start_cycle = cycle;
+    start_results = results_checked;
+    start_children = children_checked;
+    start_straddled = children_straddled;
+    start_accepted = channel_accepted;
+    start_stalls = ray_stall_cycles;
+    wait_cycles(1500);
+    report_window(start_cycle, start_accepted, start_stalls);
+    $display("stress: %0.3f box tests per cycle, straddle rate %0.4f%% of %0d children",
+             4.0 * real'(results_checked - start_results) / 1500.0,
+             100.0 * real'(children_straddled - start_straddled) / real'(children_checked - start_children + 1),
+             children_checked - start_children);
+    if (children_checked - start_children < 4000)
+      fail($sformatf("only %0d children checked in the window", children_checked - start_children));
     stop_streams();
     drain(2000);
   endtask
@@ -2111,13 +2212,20 @@ module btu_tb;
     longint start_stalls;
     longint start_straddled;
     string path;
-    if ($value$plusargs("node_vectors=%s", path))
-      read_node_vectors(path);
-    load_all_slots(1'b1);
+    int header_percent;
+    if (!$value$plusargs("node_vectors=%s", path))
+      path = "tests/cases/virus_nodes.hex";
+    read_node_vectors(path);
+    header_percent = vector_ray_percent(path);
+    if (!$value$plusargs("ray_vectors=%s", path))
+      path = "tests/cases/virus_rays.hex";
+    read_ray_vectors(path);
+    for (int slot = 0; slot < 16; slot++)
+      send_ray(4'(slot), ray_vectors[slot]);
+    wait_rays_loaded();
     fill_toggle = 1'b1;
-    stream_straddle_percent = pick(5, straddle_percent_override);
     set_streams(2, 100000);
-    ray_percent = pick(6, ray_percent_override);
+    ray_percent = pick(header_percent >= 0 ? header_percent : 6, ray_percent_override);
     ray_stream_mode = 2;
     ray_stream_left = 100000;
     wait_cycles(300);
@@ -2351,8 +2459,6 @@ module btu_tb;
       seed = 1;
     if (!$value$plusargs("ray_percent=%d", ray_percent_override))
       ray_percent_override = -1;
-    if (!$value$plusargs("straddle_percent=%d", straddle_percent_override))
-      straddle_percent_override = -1;
     random_seed(seed ^ test_name.len() * 7919);
     if (test_name == "mbist")
       watchdog_cycles = 200000;
@@ -2373,6 +2479,7 @@ module btu_tb;
 
     case (test_name)
       "sustained": run_sustained();
+      "stress": run_stress();
       "latency": run_latency();
       "virus": run_virus();
       "order": run_order();

@@ -1,16 +1,24 @@
 POWER := build/power
-POWER_TOP_NETLIST ?= build/btu_top/synth/btu_top.v
-POWER_TILE_NETLIST ?= build/btu_tile/synth/btu_tile.v
+POWER_TOP_LAYOUT ?= $(TOP)/layout/final
+POWER_TILE_LAYOUT ?= $(TILE)/layout/final
+POWER_TOP_NETLIST ?= $(POWER)/netlists/btu_top.v
+POWER_TILE_NETLIST ?= $(POWER_TILE_LAYOUT).v
 POWER_NETLISTS = $(POWER_TOP_NETLIST) $(POWER_TILE_NETLIST)
-POWER_TOP_SPEF ?=
-POWER_TILE_SPEF ?=
+POWER_TOP_SPEF ?= $(POWER_TOP_LAYOUT).spef
+POWER_TILE_SPEF ?= $(POWER_TILE_LAYOUT).spef
 POWER_LIBS = $(LIB_SS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 POWER_BENCH = tb/btu_ref_pkg.sv tb/btu_stimulus_pkg.sv tb/btu_tb.sv tests/cases/virus_dump.sv
 POWER_CANDIDATES := $(shell python3 tests/cases/virus_candidates.py --list)
 GCLK_PERIOD_NS := 0.9434
 TILE_INSTANCES := u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
 
-.PHONY: virus-vectors check-virus-ratio check-ir-sum check-flat-timing
+.PHONY: virus-vectors virus-activity check-virus-ratio check-ir-sum check-flat-timing
+
+# routed netlists for simulation, without the filler and tap cells that the top places
+# over its whole outline
+$(POWER)/netlists/btu_top.v: $(POWER_TOP_LAYOUT).v
+	@mkdir -p $(@D)
+	grep -Ev '^ (FILLER|TAPCELL)[A-Za-z0-9_]* [A-Za-z0-9_]+ \(\);$$' $< > $@
 
 # gate-level run of one bench test with a dump
 # $(1) test, $(2) plusargs, $(3) output stem, $(4) kind of dump (wsa_vcd or power_vcd)
@@ -30,45 +38,65 @@ define weighted_switching
 endef
 
 # virus vectors
-# Every candidate runs the bench's virus on the synthesized netlists, and the one whose
-# worst 200-cycle window of weighted switching is highest is written to tests/cases.
-$(POWER)/candidates/%.hex: tests/cases/virus_candidates.py
-	@mkdir -p $(@D)
-	python3 $< $* --out $@
+candidate_plusargs = +node_vectors=$(POWER)/candidates/$(1).hex +ray_vectors=$(POWER)/candidates/$(1).rays.hex \
+  $(shell python3 tests/cases/virus_candidates.py --plusargs $(1))
 
-$(POWER)/candidates/%.wsa.log: $(POWER)/candidates/%.hex $(POWER_NETLISTS) $(SRAM_MODELS) $(POWER_BENCH) \
-    scripts/virus_wsa.py $(CELL_MODELS)
-	$(call power_run,virus,+node_vectors=$<,$(POWER)/candidates/$*,wsa_vcd)
+# Every candidate runs the bench's virus on the routed netlists, and the one whose worst
+# 200-cycle window of weighted switching is highest is written to tests/cases.
+$(POWER)/candidates/%.hex $(POWER)/candidates/%.rays.hex: tests/cases/virus_candidates.py
+	@mkdir -p $(@D)
+	python3 $< $* --out $(POWER)/candidates/$*.hex
+
+$(POWER)/candidates/%.wsa.log: $(POWER)/candidates/%.hex $(POWER)/candidates/%.rays.hex $(POWER_NETLISTS) \
+    $(SRAM_MODELS) $(POWER_BENCH) scripts/virus_wsa.py $(CELL_MODELS)
+	$(call power_run,virus,$(call candidate_plusargs,$*),$(POWER)/candidates/$*,wsa_vcd)
 	$(call weighted_switching,$(POWER)/candidates/$*)
 	rm -f $(POWER)/candidates/$*.vcd
 
 virus-vectors: $(foreach candidate,$(POWER_CANDIDATES),$(POWER)/candidates/$(candidate).wsa.log)
 	python3 tests/cases/virus_candidates.py --pick $^ --out tests/cases/virus_nodes.hex
+	test -s tests/cases/virus_rays.hex
 
-# virus against sustained power
-# The virus is judged over the window named in the header of its vectors, and the
-# sustained run from cycle 400 to 1800, inside the bench's own measurement. The dumps hold
-# every cell pin and start at the window, because they are large.
+# virus against sustained and stress power
+# The virus is judged over the window named in the header of its vectors, and both other
+# runs from cycle 400 to 1800, inside the bench's own measurement. The dumps hold every
+# cell pin and start at the window, because they are large.
 VIRUS_WINDOW = $(shell sed -n 's|^// cycles .*, \([0-9.]*\) to \([0-9.]*\) ns of the virus run$$|\1 \2|p' tests/cases/virus_nodes.hex)
+VIRUS_PLUSARGS = +node_vectors=tests/cases/virus_nodes.hex +ray_vectors=tests/cases/virus_rays.hex \
+  $(shell sed -n 's|^// plusargs ||p' tests/cases/virus_nodes.hex)
 SUSTAINED_WINDOW = $(shell echo "400 * $(GCLK_PERIOD_NS); 1800 * $(GCLK_PERIOD_NS)" | bc)
+POWER_WORKLOADS := virus sustained stress
 
-$(POWER)/ratio/virus.sim.log: tests/cases/virus_nodes.hex $(POWER_NETLISTS) $(SRAM_MODELS) $(POWER_BENCH) $(CELL_MODELS)
+$(POWER)/ratio/virus.sim.log: tests/cases/virus_nodes.hex tests/cases/virus_rays.hex $(POWER_NETLISTS) $(SRAM_MODELS) \
+    $(POWER_BENCH) $(CELL_MODELS)
 	test -n "$(VIRUS_WINDOW)"
-	$(call power_run,virus,+node_vectors=$< +power_from_ns=$(word 1,$(VIRUS_WINDOW)) +power_to_ns=$(word 2,$(VIRUS_WINDOW)),$(POWER)/ratio/virus,power_vcd)
+	$(call power_run,virus,$(VIRUS_PLUSARGS) +power_from_ns=$(word 1,$(VIRUS_WINDOW)) +power_to_ns=$(word 2,$(VIRUS_WINDOW)),$(POWER)/ratio/virus,power_vcd)
 
-$(POWER)/ratio/sustained.sim.log: $(POWER_NETLISTS) $(SRAM_MODELS) $(POWER_BENCH) $(CELL_MODELS)
-	$(call power_run,sustained,+power_from_ns=$(word 1,$(SUSTAINED_WINDOW)) +power_to_ns=$(word 2,$(SUSTAINED_WINDOW)),$(POWER)/ratio/sustained,power_vcd)
+$(POWER)/ratio/sustained.sim.log $(POWER)/ratio/stress.sim.log: $(POWER)/ratio/%.sim.log: $(POWER_NETLISTS) $(SRAM_MODELS) \
+    $(POWER_BENCH) $(CELL_MODELS)
+	$(call power_run,$*,+power_from_ns=$(word 1,$(SUSTAINED_WINDOW)) +power_to_ns=$(word 2,$(SUSTAINED_WINDOW)),$(POWER)/ratio/$*,power_vcd)
 
-check-virus-ratio: $(POWER)/ratio/virus.sim.log $(POWER)/ratio/sustained.sim.log scripts/power_ratio.py scripts/power_ratio.tcl
-	python3 scripts/power_ratio.py --virus $(POWER)/ratio/virus.vcd $(VIRUS_WINDOW) \
-	  --sustained $(POWER)/ratio/sustained.vcd $(SUSTAINED_WINDOW) \
-	  $(foreach netlist,$(POWER_NETLISTS),--netlist $(netlist)) \
+# Power is taken on the routed netlists with their parasitics and clock trees. Each SRAM
+# counts as the specification's 3 mW in every workload, in place of its Liberty power.
+check-virus-ratio: $(foreach workload,$(POWER_WORKLOADS),$(POWER)/ratio/$(workload).sim.log) scripts/power_ratio.py \
+    scripts/power_ratio.tcl
+	python3 scripts/power_ratio.py --workload virus $(POWER)/ratio/virus.vcd $(VIRUS_WINDOW) \
+	  --workload sustained $(POWER)/ratio/sustained.vcd $(SUSTAINED_WINDOW) \
+	  --workload stress $(POWER)/ratio/stress.vcd $(SUSTAINED_WINDOW) \
+	  --netlist $(POWER_TOP_LAYOUT).v --netlist $(POWER_TILE_LAYOUT).v \
 	  $(foreach library,$(POWER_LIBS),--liberty $(library)) \
-	  --top btu_top --sdc constraints/btu_top_func.sdc --scope btu_tb/dut \
-	  --spef-top "$(POWER_TOP_SPEF)" --spef-tile "$(POWER_TILE_SPEF)" \
+	  --top btu_top --tile-instances $(TILE_INSTANCES) --sdc constraints/btu_top_func.sdc --scope btu_tb/dut \
+	  --spef-top $(POWER_TOP_SPEF) --spef-tile $(POWER_TILE_SPEF) \
 	  $(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef,--lef $(lef)) \
-	  --timer "$(PNR)" --ratio 1.3 --work $(POWER)/ratio | tee $(POWER)/ratio/ratio.log
+	  --timer "$(PNR)" --macro fakeram7_64x256 --macro-mw 3 --min-annotated 0.999 --ratio 1.3 --work $(POWER)/ratio | tee $(POWER)/ratio/ratio.log
 	grep -q '^power_ratio: PASS' $(POWER)/ratio/ratio.log
+
+# the virus's activity over its window for each level: the top with its tiles, and each
+# tile instance on its own
+virus-activity: $(POWER)/ratio/virus.sim.log scripts/virus_activity.py
+	@mkdir -p $(POWER)/activity
+	python3 scripts/virus_activity.py $(POWER)/ratio/virus.vcd $(VIRUS_WINDOW) --scope btu_tb/dut \
+	  --instances $(TILE_INSTANCES) --out $(POWER)/activity
 
 # drop of each tile instance, top and tile added
 # Both sign-off runs take the virus as their workload, so each drop is scaled by 1.25.

@@ -9,29 +9,49 @@ import numpy as np
 
 VECTORS = 4096
 CHANNELS = 4
+SLOTS = 16
+RAY_ROUNDS = 8
 
 # Replay is filled by escape nodes, one straddling child in about 24 nodes at four nodes
-# a cycle. Odd periods spread them over all eight tiles.
+# a cycle. Odd periods spread them over all eight tiles. A ray percentage above the
+# bench's 6 reloads every slot about once in 64 cycles.
 CANDIDATES = {
-    "random": {"style": "random", "escape_period": 23, "escape_children": 1, "seed": 11},
-    "alternating": {"style": "alternating", "escape_period": 23, "escape_children": 1, "seed": 12},
-    "alternating_burst": {"style": "alternating", "escape_period": 93, "escape_children": 4, "seed": 13},
-    "alternating_dense": {"style": "alternating", "escape_period": 19, "escape_children": 1, "seed": 14},
+    "random": {"rays": "random", "nodes": "random", "escape_period": 23, "ray_percent": 6, "seed": 21},
+    "complement": {"rays": "complement", "nodes": "complement", "escape_period": 23, "ray_percent": 6,
+                   "seed": 22},
+    "complement_reload": {"rays": "complement", "nodes": "complement", "escape_period": 23, "ray_percent": 25,
+                          "seed": 23},
+    "complement_dense": {"rays": "complement", "nodes": "complement", "escape_period": 19, "ray_percent": 25,
+                         "seed": 24},
+    "aimed": {"rays": "complement", "nodes": "aimed", "escape_period": 23, "ray_percent": 6, "seed": 25},
+    "aimed_reload": {"rays": "complement", "nodes": "aimed", "escape_period": 23, "ray_percent": 25,
+                     "seed": 26},
 }
+
+# operand patterns of the two phases: mantissas 1.0101... and 1.1010..., biased exponents
+# whose bits are complements (125 and 130, 121 and 134), and opposite signs
+MANTISSA = (0x2AAAAA, 0x555555)
+RAY_EXPONENT = (125, 130)
+SCALE_EXPONENT = (121, 134)
+PARENT_EXPONENT = (122, 133)
+AXIS_SIGN = ((0, 1, 0), (1, 0, 1))
 
 
 def float_bits(value):
     return struct.unpack(">I", struct.pack(">f", value))[0]
 
 
-def set_field(node, low, width, value):
+def bits_float(word):
+    return struct.unpack(">f", struct.pack(">I", word & 0xFFFFFFFF))[0]
+
+
+def pattern(sign, exponent, mantissa):
+    return (sign << 31) | (exponent << 23) | (mantissa & 0x7FFFFF)
+
+
+def set_field(word, low, width, value):
     mask = (1 << width) - 1
-    return (node & ~(mask << low)) | ((int(value) & mask) << low)
-
-
-def set_parent(node, axis, origin, exponent):
-    node = set_field(node, 32 * axis, 32, float_bits(origin))
-    return set_field(node, 96 + 8 * axis, 8, exponent)
+    return (word & ~(mask << low)) | ((int(value) & mask) << low)
 
 
 def set_child(node, child, axis, low, high):
@@ -39,89 +59,155 @@ def set_child(node, child, axis, low, high):
     return set_field(node, 120 + 48 * child + 16 * axis + 8, 8, high)
 
 
-# product axes (x, z)
-def product_axis(random, phase, style):
-    if style == "random":
-        exponent = int(random.integers(119, 132))
-        magnitude = float(random.uniform(0.25, 1024.0))
-        sign = -1.0 if random.integers(2) else 1.0
-        return sign * magnitude, exponent
-    # the two phases mirror exponent and sign, so most bits of both fields flip
-    exponent = 121 if phase == 0 else 130
-    magnitude = float(random.uniform(0.25, 2.0)) * (1.0 if phase == 0 else 512.0)
-    return (magnitude if phase == 0 else -magnitude), exponent
+# rays
+# Slots 2t and 2t+1 of tile t take the two phases, so the tile's operands change in every
+# bit class from one node to the next. A reload flips the low twelve bits of every origin
+# and inverse direction in alternate rounds, so the ray registers and the mirror toggle.
+def complement_ray(random, phase, round_index):
+    ray = 0
+    flip = 0xFFF if round_index % 2 else 0
+    for axis in range(3):
+        sign = AXIS_SIGN[phase][axis]
+        ray = set_field(ray, 32 * axis, 32, pattern(sign ^ 1, RAY_EXPONENT[phase] - 2, MANTISSA[phase] ^ flip))
+        ray = set_field(ray, 96 + 32 * axis, 32, pattern(sign, RAY_EXPONENT[phase], MANTISSA[phase] ^ flip))
+    ray = set_field(ray, 192, 32, float_bits(0.0))
+    ray = set_field(ray, 224, 32, float_bits(float(random.uniform(1.0e29, 1.0e30))))
+    return ray
 
 
-# flat axis (y): the bench's virus rays have an infinite y inverse and an origin on a
-# multiple of 1/16, so every plane is kept on an odd multiple of 1/32 to avoid a tie
-def flat_axis(random, phase, style):
-    whole = int(random.integers(0, 1000))
-    origin = whole + 1.0 / 32.0
-    if style == "random":
-        exponent = int(random.integers(123, 131))
-        return (origin if random.integers(2) else -origin), exponent
-    exponent = 123 if phase == 0 else 130
-    return (origin if phase == 0 else -origin), exponent
+def random_ray(random):
+    ray = 0
+    direction = random.normal(size=3)
+    direction /= np.linalg.norm(direction)
+    for axis in range(3):
+        ray = set_field(ray, 32 * axis, 32, float_bits(float(random.uniform(-100.0, 100.0))))
+        ray = set_field(ray, 96 + 32 * axis, 32, float_bits(1.0 / float(direction[axis])))
+    ray = set_field(ray, 224, 32, float_bits(1.0e30))
+    return ray
 
 
-def offsets(random, phase, style):
-    low = int(random.integers(0, 128))
-    high = int(random.integers(128, 256))
-    if style == "alternating" and phase == 1:
-        low ^= 0x7F
-        high ^= 0x7F
-    return low, high
+def build_rays(parameters, random):
+    rays = []
+    for round_index in range(RAY_ROUNDS):
+        for slot in range(SLOTS):
+            if parameters["rays"] == "random":
+                rays.append(random_ray(random))
+            else:
+                rays.append(complement_ray(random, slot & 1, round_index))
+    return rays
 
 
-def regular_node(random, phase, style):
+def ray_origin(ray, axis):
+    return bits_float(ray >> (32 * axis))
+
+
+def ray_direction(ray, axis):
+    return 1.0 / bits_float(ray >> (96 + 32 * axis))
+
+
+# nodes
+# complement: the parent origin, scale and offsets of one phase are the bit complements of
+# the other's. Offsets are all ones on an axis with a positive inverse direction and all
+# zeros on a negative one, so every plane product takes 255 |B| while |B| itself changes
+# from 1.0101... to 1.1010... between consecutive nodes of a tile.
+def complement_node(random, phase):
     node = 0
-    for axis in (0, 2):
-        origin, exponent = product_axis(random, phase, style)
-        node = set_parent(node, axis, origin, exponent)
-    origin, exponent = flat_axis(random, phase, style)
-    node = set_parent(node, 1, origin, exponent)
+    for axis in range(3):
+        mantissa = MANTISSA[phase] ^ int(random.integers(0, 1 << 6))
+        node = set_field(node, 32 * axis, 32, pattern(AXIS_SIGN[phase][axis], PARENT_EXPONENT[phase], mantissa))
+        node = set_field(node, 96 + 8 * axis, 8, SCALE_EXPONENT[phase])
     for child in range(4):
         for axis in range(3):
-            node = set_child(node, child, axis, *offsets(random, phase, style))
+            offset = 0x00 if AXIS_SIGN[phase][axis] else 0xFF
+            node = set_child(node, child, axis, offset, offset)
     return node
 
 
-# A y scale of 2^117 makes the tile give up on every non-empty child, while the y slab
-# from -2^117 to 2^117 still holds the ray, so the re-test decides it from x and z.
-def escape_node(random, phase, style, children):
-    node = regular_node(random, phase, style)
-    node = set_parent(node, 1, -(2.0 ** 117), 244)
+# aimed: a BVH node on the ray's path, so children hit and the distance stage works,
+# with the phase's scale exponent on every axis
+def aimed_node(random, phase, ray):
+    node = 0
+    exponent = SCALE_EXPONENT[phase]
+    scale = 2.0 ** (exponent - 127)
+    distance = float(random.uniform(20.0, 200.0)) * 255.0 * scale
+    largest = max(abs(ray_direction(ray, axis)) for axis in range(3))
+    for axis in range(3):
+        target = ray_origin(ray, axis) + distance / largest * ray_direction(ray, axis)
+        parent = target - float(random.uniform(60.0, 195.0)) * scale
+        node = set_field(node, 32 * axis, 32, float_bits(parent))
+        node = set_field(node, 96 + 8 * axis, 8, exponent)
+    splits = [int(random.integers(64, 192)) for _ in range(3)]
     for child in range(4):
-        node = set_child(node, child, 1, 0, 2)
-        if child >= children:
-            node = set_child(node, child, 0, 200, 100)
+        for axis in range(3):
+            if axis < 2 and (child >> axis) & 1:
+                low, high = splits[axis], 255
+            elif axis < 2:
+                low, high = 0, splits[axis]
+            else:
+                low, high = 0, 255
+            low += int(random.integers(0, 12))
+            high -= int(random.integers(0, 12))
+            node = set_child(node, child, axis, low, high)
+    return node
+
+
+def random_node(random):
+    node = 0
+    for axis in range(3):
+        node = set_field(node, 32 * axis, 32, float_bits(float(random.uniform(-1024.0, 1024.0))))
+        node = set_field(node, 96 + 8 * axis, 8, int(random.integers(119, 132)))
+    for child in range(4):
+        for axis in range(3):
+            node = set_child(node, child, axis, int(random.integers(0, 128)), int(random.integers(128, 256)))
+    return node
+
+
+# A y scale of 2^117 makes the tile give up on every non-empty child (Tile, section
+# Escape), so one child goes to the binary32 re-test whatever the ray.
+def escape_node(node):
+    node = set_field(node, 96 + 8, 8, 244)
+    for child in range(1, 4):
+        node = set_child(node, child, 0, 200, 100)
     return node
 
 
 def build(parameters):
     random = np.random.default_rng(parameters["seed"])
+    rays = build_rays(parameters, random)
     nodes = []
     for index in range(VECTORS):
         channel = index % CHANNELS
         turn = index // CHANNELS
         row = turn & 1
         slot = (turn >> 1) & 1
-        phase = (turn >> 1) & 1
-        if index % parameters["escape_period"] == parameters["escape_period"] - 1:
-            node = escape_node(random, phase, parameters["style"], parameters["escape_children"])
+        ray_id = (channel << 2) | (row << 1) | slot
+        if parameters["nodes"] == "random":
+            node = random_node(random)
+        elif parameters["nodes"] == "aimed":
+            node = aimed_node(random, slot, rays[ray_id])
         else:
-            node = regular_node(random, phase, parameters["style"])
-        node = set_field(node, 312, 4, (channel << 2) | (row << 1) | slot)
-        nodes.append(node)
-    return nodes
+            node = complement_node(random, slot)
+        if index % parameters["escape_period"] == parameters["escape_period"] - 1:
+            node = escape_node(node)
+        nodes.append(set_field(node, 312, 4, ray_id))
+    return nodes, rays
 
 
-def write(path, nodes, header):
+def write(path, words, digits, header):
     with open(path, "w") as output:
         for line in header:
             output.write(f"// {line}\n")
-        for node in nodes:
-            output.write(f"{node:080x}\n")
+        for word in words:
+            output.write(f"{word:0{digits}x}\n")
+
+
+def ray_path(node_path):
+    return re.sub(r"(_nodes)?\.hex$", "", node_path) + ("_rays.hex" if node_path.endswith("_nodes.hex")
+                                                         else ".rays.hex")
+
+
+def plusargs(name):
+    return f"+ray_percent={CANDIDATES[name]['ray_percent']}"
 
 
 # the candidate whose worst window of weighted switching is highest
@@ -147,25 +233,35 @@ def main():
     parser.add_argument("candidate", nargs="?")
     parser.add_argument("--out")
     parser.add_argument("--list", action="store_true")
+    parser.add_argument("--plusargs", metavar="CANDIDATE")
     parser.add_argument("--pick", nargs="+", metavar="LOG")
     args = parser.parse_args()
     if args.list:
         print(" ".join(CANDIDATES))
         return 0
+    if args.plusargs:
+        print(plusargs(args.plusargs))
+        return 0
     if args.pick and args.out:
         best, figures = pick(args.pick)
-        write(args.out, build(CANDIDATES[best]), [
-            f"generated by tests/cases/virus_candidates.py, candidate {best}, do not edit",
-            f"worst 200-cycle window of weighted switching {figures['wsa_window_per_cycle']} per cycle,",
-            f"cycles {figures['wsa_window_start_cycle']} to {figures['wsa_window_end_cycle']}, "
-            f"{figures['wsa_window_start_ns']} to {figures['wsa_window_end_ns']} ns of the virus run"])
-        print(f"candidate {best} written to {args.out}")
+        nodes, rays = build(CANDIDATES[best])
+        header = [f"generated by tests/cases/virus_candidates.py, candidate {best}, do not edit",
+                  f"worst 200-cycle window of weighted switching {figures['wsa_window_per_cycle']} per cycle,",
+                  f"cycles {figures['wsa_window_start_cycle']} to {figures['wsa_window_end_cycle']}, "
+                  f"{figures['wsa_window_start_ns']} to {figures['wsa_window_end_ns']} ns of the virus run",
+                  f"plusargs {plusargs(best)}"]
+        write(args.out, nodes, 80, header)
+        write(ray_path(args.out), rays, 64, header[:1])
+        print(f"candidate {best} written to {args.out} and {ray_path(args.out)}")
         return 0
     if args.candidate not in CANDIDATES or not args.out:
         parser.error(f"give one of {', '.join(CANDIDATES)} and --out, or --pick and --out")
-    write(args.out, build(CANDIDATES[args.candidate]),
-          [f"generated by tests/cases/virus_candidates.py {args.candidate}, do not edit"])
-    print(f"{VECTORS} nodes of candidate {args.candidate} written to {args.out}")
+    nodes, rays = build(CANDIDATES[args.candidate])
+    header = [f"generated by tests/cases/virus_candidates.py {args.candidate}, do not edit"]
+    write(args.out, nodes, 80, header)
+    write(ray_path(args.out), rays, 64, header)
+    print(f"{VECTORS} nodes and {len(rays)} rays of candidate {args.candidate} written to {args.out} "
+          f"and {ray_path(args.out)}")
     return 0
 
 

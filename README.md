@@ -37,7 +37,7 @@ builds, with its clock and hold ECO stage).
 | static IR drop, each tile instance | at most 3% at 1.25 x virus power | worst 2.50% (`u_tile_2`, VDD), north tiles 2.5%, south 1.8 to 2.1% | `make check-ir-sum` on both sign-off runs | met |
 | IR drop, top's share | 1.8% at virus power | 1.65% (10.4 mV) with 156 mW | sign-off `btu_top` | met |
 | IR drop, tile's share | 0.6% at virus power | 0.35% (2.2 mV) | sign-off `btu_tile` | met |
-| virus power | at least 1.3 x sustained | 1.056 (122.8 against 116.2 mW, estimate) | `make check-virus-ratio` | open |
+| virus power | at least 1.3 x sustained | 1.207 (213.8 against 177.0 mW, routed) | `make check-virus-ratio` | open |
 | cells, tile | 27,000 estimated | 50,870 after synthesis | synthesis | over the estimate |
 | cells, top | 18,000 estimated | 33,738 after synthesis, 439,207 logic cells over both levels after layout | synthesis; sign-off `btu_top` | over the estimate |
 | coverage | 90% of lines and branches | tile 99.2% / 98.9%, top 99.3% / 99.2% | sign-off coverage, and CI | met |
@@ -54,8 +54,9 @@ All figures come from commit 8d00de7 and the layouts named above. The tile's siz
 inside a top of 503.712 x 316.440 um, follows from its cell count at the specification's
 58%; the tile grew past the estimate at the first synthesis, and the outline was derived
 from it. The whole block holds about 439,000 logic cells after layout, against the
-requirements' 234,000. The virus ratio rests on synthesized netlists without parasitics or clock tree
-and the SRAM's typical view with derates, so it is an estimate. Figures of the layout
+requirements' 234,000. The virus ratio is taken on the routed netlists with their parasitics and
+clock trees, and each SRAM counts as the specification's 3 mW. The SRAM's timing rests on
+its typical view with derates, so those figures are estimates. Figures of the layout
 tool's own reports are in `runs/runs.csv`, with a record of each run that decided
 something under `runs/`; excerpts of the sign-off reports are in
 `runs/signoff_excerpts.rst`.
