@@ -167,12 +167,12 @@ Power grid
    * - M8
      - horizontal straps
      - 1.6
-     - 10.8
+     - 5.4
      - whole core
    * - M9
      - vertical straps
      - 1.6
-     - 10.8
+     - 5.4
      - whole core
 
 VDD and VSS straps alternate at half the pitch on every layer. The tile is fed only where
@@ -182,13 +182,19 @@ via. The gaps between M6 straps (2.41 um, about 37 M6 tracks) and between M7 str
 (4.86 um, about 75 M7 tracks) are the signal sub-bands in which the node, result and fill
 buses cross the tiles. The SRAMs' M4 supply pins are joined to the M5 straps above them.
 
+Each tile row has one more M6 strap, of the net whose regular strap lies farthest from the
+row through the tiles' centre, 0.27 um from that row (VDD at 251.91 um over the north row,
+VSS at 64.53 um over the south row). The grid script places it from the tiles' placement.
+It takes about seven M6 tracks from one sub-band in the middle of each tile. The reason is
+given in Power checks, section Drop maps.
+
 Bumps lie on a 50 um grid starting 25 um from the die's lower left corner, VDD where the
 sum of column and row is even and VSS where it is odd, so the nets alternate in both
 directions. A bump is taken as a 16 um pad. It feeds its net at four points, 4 um apart,
 on every M9 strap of that net that runs under the pad. ``scripts/bump_sources.tcl`` writes
 these points from the grid as built into ``signoff/btu_top.power.toml``, which the sign-off
-configuration includes. With an M9 pitch of 10.8 um per net, every pad covers at least one
-strap of its own net.
+configuration includes. With an M9 pitch of 5.4 um per net, every pad covers three straps
+of its own net.
 
 The drop limit is 3% of the supply per rail at 1.25 times the virus's power. The drops of
 the two levels add, so the top is given 2.25% and the tile 0.75%. Static drop scales with

@@ -337,11 +337,119 @@ adds them. Static drop is linear in current, so the factor is 1.25 when both run
 virus as their workload. Where a dump names no instances, the pins are found on M5 and M6
 inside the instance's outline, read from the top's DEF and the tile's LEF.
 
-No sign-off run of either level had written its dumps when the script was written, so
-the check has not yet run on the design. It was run on hand-made dumps in the sign-off
-format: it passed with a worst instance at 2.44%, and failed with one instance raised to
-3.53% (``ir_sum: FAIL, 2 instance rails above 3.0% of the supply``), with one instance
-deleted from the top's dump, with a missing tile dump and with a line that cannot be read.
+The script was first run on hand-made dumps in the sign-off format: it passed with a worst
+instance at 2.44%, and failed with one instance raised to 3.53% (``ir_sum: FAIL, 2
+instance rails above 3.0% of the supply``), with one instance deleted from the top's dump,
+with a missing tile dump and with a line that cannot be read.
+
+The virus is expected to draw about 1.4 times its present power once every plane multiplier
+switches on all three axes in every cycle. Until that virus has been simulated, the grid is
+planned at 1.4 times the present sign-off power, with the SRAMs' 3 mW scaled too, which errs
+high. Both factors then become 1.75 (``IR_TOP_FACTOR`` and ``IR_TILE_FACTOR``). The top's
+and the tile's own drops are scaled by 1.4 against their limits of 1.8% and 0.6%.
+
+.. list-table:: Drop at SS, tile sign-off run 13.7 mW, top run 156 mW before and 158 mW after
+   :header-rows: 1
+
+   * - Figure
+     - Grid without centre-row straps
+     - With centre-row straps
+     - Limit
+   * - top, VDD (worst point)
+     - 10.37 mV, 1.65% (``u_tile_2``)
+     - 7.07 mV, 1.12% (``u_tile_5``)
+     - 1.8%
+   * - top, VSS (worst point)
+     - 9.42 mV, 1.50% (``u_tile_4``)
+     - 7.37 mV, 1.17% (``u_tile_0``)
+     - 1.8%
+   * - top at 1.4 times the power
+     - 2.30%
+     - 1.64%
+     - 1.8%
+   * - tile, own run (VDD, VSS)
+     - 2.23 mV, 1.13 mV (0.35%)
+     - unchanged
+     - 0.6%
+   * - tile at 1.4 times the power
+     - 0.49%
+     - 0.49%
+     - 0.6%
+   * - sum, worst instance at 1.25 times the power
+     - 2.50% (``u_tile_2``, VDD)
+     - 1.84% (``u_tile_2`` and ``u_tile_5``, VDD)
+     - 3%
+   * - sum, worst instance at 1.75 times the power
+     - 3.50%, four north VDD rails fail
+     - 2.58%, every rail passes
+     - 3%
+
+At 1.75 times the power the north tiles' VDD rails read 3.47% to 3.50% before the change
+and 2.55% to 2.58% after it. The south tiles' VSS rails fell from between 2.83% and 2.93%
+to between 1.77% and 1.92%. The first column is the landed sign-off run. The second is the
+sign-off's ``ir`` check on a top built from the same netlist and scripts with the new grid,
+routed, and finished without its clock ECO, whose routing figures are in the run record
+"Top grid 01". The tile was not rebuilt.
+
+Drop maps
+---------
+
+``make ir-pictures`` runs ``scripts/ir_map.py`` on the dumps of the two sign-off runs
+(``IR_TOP_RUN`` and ``IR_TILE_RUN``) and the top's final DEF. It writes four pictures into
+``build/pictures/`` and copies them to ``doc/images/``. Each colour scale runs from the
+least to the largest drop in its own picture.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture
+     - Content
+   * - ``ir_top_VDD.png``, ``ir_top_VSS.png``
+     - the top's drop, the worst pin in each 1.08 um square; each tile and SRAM is filled
+       with the drop at its own supply node
+   * - ``ir_tile_VDD.png``, ``ir_tile_VSS.png``
+     - the instance with the largest sum, as placed: the tile's own drop in each square plus
+       the top's drop at that instance
+
+Drops are scaled by the factors of the drop sum (1.25 unless given), so the tile's
+pictures show the figures that ``check-ir-sum`` judges.
+
+.. image:: images/ir_top_VDD.png
+.. image:: images/ir_top_VSS.png
+.. image:: images/ir_tile_VDD.png
+.. image:: images/ir_tile_VSS.png
+
+The top's worst points are the tiles' supply nodes. Sign-off's analysis draws each tile's
+whole current (21.8 mA at 13.7 mW) at one node on each of the tile's M5 straps, on the row
+through the tile's centre (251.64 um for the north tiles, 64.80 um for the south). From
+there the current runs along the 0.12 um M5 strap to the nearest M6 landing of its net,
+through the landing's two V5 cuts, and along the 0.288 um M6 strap to an M7 strap. With
+M6 straps of each net every 5.4 um from the core's edge, the north row's centre lay 0.27 um
+from a VSS strap but 2.43 um and 2.97 um from the VDD straps on either side, and the south
+row's the other way round. That length of M5 made the whole difference between the rows:
+10.3 to 10.4 mV against 6.9 to 7.1 mV on VDD, and 9.1 to 9.4 mV against 6.4 to 7.4 mV on
+VSS. Each tile row now has one strap more, of the net that lacked one (VDD at 251.91 um in
+the north, VSS at 64.53 um in the south), 0.27 um from the centre row, and the drop of
+those rails fell by 3.3 to 3.8 mV. Both rows then read 6.9 to 7.1 mV on VDD. On VSS the north
+row reads 6.4 to 7.4 mV and the south row 5.3 to 5.8 mV. What is left varies by up to
+1.1 mV from column to column within a row, as the bumps meet each tile at its own offset.
+
+A tile node's remaining drop is spent in two parts. The mesh of M7, M8 and M9 between the
+bumps and the grid over the tile takes what the spine's cells next to the tiles read, 0.5
+to 3.4 mV. The landing path takes the other 4 to 5 mV: the M5 strap from the centre node
+to the strap 0.27 um away, the single row of V5 landings that carries most of the tile's
+current, and that M6 strap up to its M7 vias, as the currents in the dump show. In the spine the drop stays below 6.1 mV. Its worst VDD point
+lies between the two SRAMs (5.9 mV at 243.8 um, 170.9 um), and its worst VSS point at the
+spine's west end below the north row (6.1 mV).
+
+The tile's own worst point is its pin edge, which faces the spine. The tile's run feeds
+VDD at landings from 1.35 um to 114.75 um above its lower edge, so the port and hold
+buffers in the last 6.2 um take up to 2.23 mV, against 1.36 mV at most below the last
+landing row. In the core, where the plane multipliers lie, 99% of the VDD pins see less
+than 0.57 mV, and no hot spot stands out. VSS has no such edge (1.13 mV at most, 1.08 mV
+in the core), since its last landing lies 3.5 um from the edge. The tile meets its 0.6%
+with the planning factor, so its grid is left as it is. The first step, if the final virus
+needs one, is a VDD landing nearer the pin edge rather than more straps over the core.
 
 Flat timing
 -----------

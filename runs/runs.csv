@@ -56,3 +56,10 @@ tile,tile_backend_08,6d7bfc9-dirty,signoff_timing,17.6,0,7.3,0,0,8651
 tile,tile_backend_09,6d7bfc9-dirty,eco,20.9,0,12.0,,0,
 top,tile_backend_09,6d7bfc9-dirty,global_route,-113.2,-3631.5,-2.1,,,
 tile,tile_backend_09,6d7bfc9-dirty,eco,19.4,0,6.0,,0,8675
+top,top_grid_01_landed,6d7bfc9,global_route,-25.1,-51.3,14.4,0,,
+top,top_grid_01_landed,6d7bfc9,route,,,,,0,
+top,top_grid_01a,6d7bfc9-dirty,global_route,-85.9,-1415.5,-15.9,0,,
+top,top_grid_01a,6d7bfc9-dirty,route,,,,,0,
+top,top_grid_01,6d7bfc9-dirty,global_route,-117.7,-737.7,-7.9,0,,
+top,top_grid_01,6d7bfc9-dirty,route,,,,,0,
+top,top_grid_01,6d7bfc9-dirty,final,-18.6,-23.5,-26.6,0,0,130110

@@ -12,7 +12,7 @@ POWER_CANDIDATES := $(shell python3 tests/cases/virus_candidates.py --list)
 GCLK_PERIOD_NS := 0.9434
 TILE_INSTANCES := u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
 
-.PHONY: virus-vectors virus-activity check-virus-ratio check-ir-sum check-flat-timing
+.PHONY: virus-vectors virus-activity check-virus-ratio check-ir-sum check-flat-timing ir-pictures
 
 # routed netlists for simulation, without the filler and tap cells that the top places
 # over its whole outline
@@ -111,6 +111,15 @@ check-ir-sum: scripts/ir_sum.py
 	  --supply 0.63 --limit-pct 3 --factor-top $(IR_TOP_FACTOR) --factor-tile $(IR_TILE_FACTOR) \
 	  --def $(TOP)/layout/final.def --lef $(TILE)/views/btu_tile.lef | tee $(POWER)/ir_sum.log
 	grep -q '^ir_sum: PASS' $(POWER)/ir_sum.log
+
+# drop maps of the top and of the worst tile instance, at the same power as the sum above
+IR_PICTURES := $(foreach net,VDD VSS,ir_top_$(net).png ir_tile_$(net).png)
+
+ir-pictures: scripts/ir_map.py
+	python3 scripts/ir_map.py --top $(IR_TOP_RUN)/ir --tile $(IR_TILE_RUN)/ir --def $(TOP)/layout/final.def \
+	  --lef $(TILE)/views/btu_tile.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --instances $(TILE_INSTANCES) \
+	  --supply 0.63 --factor-top $(IR_TOP_FACTOR) --factor-tile $(IR_TILE_FACTOR) --out build/pictures
+	cp $(addprefix build/pictures/,$(IR_PICTURES)) doc/images/
 
 # flat timing of both levels, every mode at SS and FF
 FLAT_TOP_NETLIST ?= $(TOP)/layout/final.v
