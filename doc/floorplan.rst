@@ -6,8 +6,9 @@ The spine holds every standard cell of the top and both SRAMs. Column k is forme
 ``u_tile_k`` in the north row and ``u_tile_(k+4)`` in the south row. The north row is
 mirrored about the x axis (MX) and the south row is not rotated (R0), so the pins of every
 tile, which all lie on the tile's own north edge, face the spine. Rows of standard cells
-exist only in the spine. The channels beside the tiles carry wires alone, because rows
-there would be too short for taps.
+exist in the spine and in the north band between the die's north edge and the north
+tiles, which holds one buffer for each ray and node input. The channels beside the tiles
+carry wires alone, because rows there would be too short for taps.
 
 Outline
 -------
@@ -105,11 +106,11 @@ Pins
      - at the centre, on M7
    * - north
      - ``ray_*``
-     - 24 um centred on the die
+     - 60 um centred on the die, on M7, with 2 um left free at the centre for ``gclk``
+       and ``rst_n``
    * - north
      - ``nodeK_*``
-     - over column k, 36 um (at most the tile width less 4 um), on the outer side for
-       columns 1 and 2
+     - over the whole width of column k less 1 um at each side, on M5
    * - south
      - ``resultK_*``
      - under column k, 24 um
@@ -132,6 +133,24 @@ Pins
 
 Pins on the north and south edges use M5 and M7, those on the west and east edges M4
 and M6. Signals of the top route on M2 to M7. The tiles route on M2 to M5.
+
+Each north bus lies in the order of the tile pins that its registers drive (``nodeK_data[i]``
+in the order of the tile's ``in_data[i]``, ``ray_data[i]`` in that of ``ray_data[i]``),
+spread evenly over its span. Every input net then runs straight down to the spine on M7
+across the north tile, and the node skid registers of column k stay below column k.
+
+North band
+----------
+
+The core reaches 3.24 um (12 rows) above the north tiles and stops 1.08 um short of the
+north edge. Its rows carry taps at the usual 25 um pitch and a ``BUFx4`` below each of the
+1,546 ray and node input pins, placed by the floorplan script on the nearest free sites
+and locked. The port's net keeps the port's name and is about 1 um long, so the
+specification's ``BUFx2`` drives only that stub, and the band buffer drives the 130 um to
+the spine. Without it the ``BUFx2`` drove the whole wire, and coupling to neighbouring
+input nets broke the slew limit. The rest of each band row is covered by placement
+blockages, so that placement keeps the input registers in the spine rather than anywhere
+along their straight nets.
 
 Power grid
 ----------

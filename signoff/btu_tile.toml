@@ -32,3 +32,12 @@ reason = "the layout swaps every flop for its scan twin and stitches six chains 
 what = "constant_output"
 names = ["str_data[237]", "str_data[238]", "str_data[239]", "str_data[240]", "str_data[241]", "str_data[242]", "str_data[243]", "str_data[244]", "str_data[245]", "str_data[246]", "str_data[247]", "str_data[248]", "str_data[249]", "str_data[250]", "str_data[251]", "str_data[252]", "str_data[253]", "str_data[254]", "str_data[255]"]
 reason = "the straddle entry fills 237 bits of the 256-bit straddle bus, and the rest are driven with zero"
+
+# views that integration reads from the repository, copied by make views
+[[rebuilt]]
+committed = "views/btu_tile.lef"
+built = "build/btu_tile/views/btu_tile.lef"
+
+[[rebuilt]]
+committed = "views/btu_tile_*.lib"
+built = "build/btu_tile/views/btu_tile_*.lib"
