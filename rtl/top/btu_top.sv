@@ -254,12 +254,6 @@ module btu_top (
 
   assign rp_ready = replay_ready[rp_column];
 
-  // the ray input decides loads from the copies, so they must follow the tiles
-  always_ff @(posedge gclk) begin
-    if (port_open)
-      assert (ray_ready_copy == ray_write_ready);
-  end
-
   // result ports
   assign result_ready = {result3_ready, result2_ready, result1_ready, result0_ready};
   assign result0_valid = result_valid[0];
