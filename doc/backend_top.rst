@@ -75,6 +75,15 @@ on which the tree routes, and the clock routes on M4 to M7.
        pin, on a net that keeps the port's name, marked dont_touch.
      - Sign-off wants every input to meet only buffers or inverters and every output to be
        driven by one, and the setup repair would remove buffers that do nothing for timing.
+   * - Before the tree, a clock gate whose registers lie far apart gets a copy for each
+       group of them, at the group's centre. A group starts where the next register lies
+       more than 50 um east of the group's first. The copies share the gate's enable.
+     - Each column's node skid registers spread over its column, a few of them (the ray
+       identifier and generation fields) sit at the centre, and the ray write, straddle
+       chain and replay registers span 100 to 230 um. Below one gate the tree builder
+       cannot balance such a branch against the rest: the routed leaf nets came out up to
+       57 ps late, and the column 0 skid gate's registers were clocked 200 ps after their
+       enable's source. About 40 copies are made.
    * - The constraints are read again after the tree, with ``::clock_tree_built`` set.
      - The port budgets count from the mean clock arrival at the registers, which exists
        only once the tree stands.
@@ -108,9 +117,20 @@ to 130 um below their clock gates, came out up to 57 ps later than the mean of t
 registers at SS, where sign-off allows 47 ps. The stage extracts the routed wires, reads
 the constraints again on them, and in up to six rounds sizes up, one step, the slowest
 buffer below the clock gate of each register that lies more than 35 ps after the mean. It
-then repairs hold to 5 ps at FF, the worst before the change, locks every other cell for
-the detailed placement, removes the wires of each net on a changed cell and routes those
-nets again. Its report is timed on a second extraction.
+then balances the tile clock pins (below), repairs hold to 8 ps at FF, locks every other
+cell for the detailed placement, removes the wires of each net on a changed cell and routes those nets again.
+Its report is timed on a second extraction.
+
+The tile clock pins are balanced for the flat spread over both levels, which sign-off does
+not see, since it times each tile by its view. The tree builder balances each tile pin as
+one sink among thousands of registers, and the eight pins came in up to 45 ps apart. Each
+tile pin hangs alone on a leaf buffer. With nominal delays, each pin's target is the mean
+arrival of the top's registers less the tile's own mean insertion delay (the mean of the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its slow view). An early pin
+gets a smaller leaf buffer and a late one a larger, one step a round, until it lies within
+6 ps of the target or crosses it. A late pin whose leaf is already the largest gets the
+buffer above it sized up, where that buffer feeds tile leaves alone, and otherwise moves
+to the tree net within 60 um whose arrival brings it nearest the target.
 
 Finish
 ------

@@ -65,6 +65,69 @@ set_wire_rc -clock -layer M5
 set insertion [tile_insertion_delay [lindex [lsearch -all -inline -glob $env(LIB_FILES) *btu_tile_SS.lib] 0]]
 puts [format "tile insertion delay at SS: %.1f ps" $insertion]
 
+# clock gate copies
+# A gate whose registers lie far apart gets one copy for each group of them, placed at
+# the group's centre, so that every gated branch stays local and the tree builder can
+# balance it. The groups follow the registers' x, since the spine is 62 um high: a new
+# group starts where the next register lies over 50 um east of the group's first. The
+# copies share the gate's enable, whose paths the repairs below time.
+set group_span [expr {50.0 * $dbu}]
+set copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set sinks [lsort -integer -index 0 [lmap iterm [$gated_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        list [lindex [[$iterm getInst] getLocation] 0] $iterm
+    }]]
+    set groups {}
+    set group {}
+    set group_start 0
+    foreach sink $sinks {
+        if {[llength $group] && [lindex $sink 0] - $group_start > $group_span} {
+            lappend groups $group
+            set group {}
+        }
+        if {![llength $group]} { set group_start [lindex $sink 0] }
+        lappend group [lindex $sink 1]
+    }
+    if {[llength $group]} { lappend groups $group }
+    if {[llength $groups] < 2} continue
+
+    set index 0
+    foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set centre_x [expr {$sum_x / [llength $group]}]
+        set centre_y [expr {$sum_y / [llength $group]}]
+        if {$index == 0} {
+            $gate setLocation $centre_x $centre_y
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$index"]
+            foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy_$index"]
+            [$copy findITerm GCLK] connect $copy_net
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation $centre_x $centre_y
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+        incr index
+    }
+    puts [format "%s: %d groups of %s registers" [$gate getName] [llength $groups] [join [lmap group $groups { llength $group }] /]]
+}
+puts "clock gates: $copies copies"
+global_connect
+detailed_placement
+
 # srams off the tree
 # The tree builder would put both SRAMs on one macro tree with the tiles and clock them
 # well before the registers around them. Their clock pins are cut here and joined to the

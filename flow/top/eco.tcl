@@ -21,6 +21,10 @@ read_spef -corner FF $env(BUILD)/eco.spef
 source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
 
+puts [format "eco before: setup %.1f ps (tns %.1f) at SS, hold %.1f ps (tns %.1f) at FF" \
+    [worst_slack -max -corner SS] [total_negative_slack -max -corner SS] \
+    [worst_slack -min -corner FF] [total_negative_slack -min -corner FF]]
+
 # port registers of gclk
 # Sign-off holds every register on a port path within 5% of the period of their mean clock
 # arrival. The tree is balanced on estimated wires, and the routed leaf nets of the node
@@ -138,6 +142,114 @@ puts [format "eco: %d clock buffers sized up; port registers %+.1f to %+.1f ps a
     [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $average}] \
     [expr {[tcl::mathfunc::min {*}[dict values $others]] - $average}] \
     [expr {[tcl::mathfunc::max {*}[dict values $others]] - $average}]]
+
+# tile clock pins
+# Sign-off times each tile by its view, but the spread over both levels takes in the
+# tiles' own trees. The top's tree brought the eight tile clock pins in 45 ps apart,
+# since it balances them as single sinks against thousands of registers. Each tile pin
+# hangs alone on a leaf buffer. An early pin gets a smaller leaf buffer, a late one a
+# larger, one step a round, until it lies within 6 ps of the top registers' mean less
+# the tile's own mean insertion delay. A late pin whose buffer is already the largest
+# is moved to the tree net nearby whose arrival brings it closest to that target. The
+# arrivals are nominal, as the spread is judged.
+set tile_liberty [lindex [lsearch -all -inline -glob $env(LIB_FILES) *btu_tile_SS.lib] 0]
+set tile_latency [expr {([tile_insertion_delay $tile_liberty max_clock_tree_path] + \
+    [tile_insertion_delay $tile_liberty min_clock_tree_path]) / 2}]
+set leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == btu_tile" *] -filter "name == clk"]
+set dbu [$block getDbUnitsPerMicron]
+set_timing_derate -cell_delay -net_delay -early 1.0
+set_timing_derate -cell_delay -net_delay -late 1.0
+
+proc leaf_of {pin} {
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+        error "eco: [get_full_name $pin] does not hang alone on its clock buffer"
+    }
+    get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]
+}
+
+# the ungated tree net within 60 um whose arrival, plus the leaf's own delay, comes closest
+proc earlier_net {leaf wanted} {
+    set input [get_pins [get_name $leaf]/A]
+    set own [get_nets -of_objects $input]
+    lassign [[$::block findInst [get_name $leaf]] getLocation] x y
+    set best ""
+    set best_error 1e9
+    foreach net [get_nets -quiet clknet_*_gclk] {
+        if {[get_name $net] eq [get_name $own]} continue
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {$driver eq ""} continue
+        set db_driver [$::block findInst [get_name [get_cells -of_objects $driver]]]
+        lassign [$db_driver getLocation] dx dy
+        if {abs($dx - $x) + abs($dy - $y) > 60.0 * $::dbu} continue
+        set error [expr {abs([get_property $driver arrival_max_rise] - $wanted)}]
+        if {$error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    return $best
+}
+
+# the buffer above a tile leaf, if it can grow and drives only tile leaves
+proc tile_parent {leaf} {
+    set net [get_nets -of_objects [get_pins [get_name $leaf]/A]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} { return "" }
+    set parent [get_cells -of_objects $driver]
+    set index [lsearch $::leaf_sizes [get_property $parent ref_name]]
+    if {$index < 0 || $index == [llength $::leaf_sizes] - 1} { return "" }
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set output [get_pins -quiet [get_name [get_cells -of_objects $load]]/Y]
+        if {$output eq ""} { return "" }
+        set next [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+        if {[llength $next] != 1 || [get_property [get_cells -of_objects $next] ref_name] ne "btu_tile"} { return "" }
+    }
+    return $parent
+}
+
+set moves {}
+for {set round 0} {$round < 8} {incr round} {
+    set target [expr {[mean [port_arrivals [dict merge $port_clock_pins $other_clock_pins]]] - $tile_latency}]
+    set steps 0
+    set report {}
+    foreach pin $tile_pins {
+        set tile [get_name [get_cells -of_objects $pin]]
+        set late [expr {[get_property $pin arrival_max_rise] - $target}]
+        lappend report [format "%s %+.1f" $tile $late]
+        if {abs($late) <= 6.0} continue
+        set direction [expr {$late > 0 ? 1 : -1}]
+        # a pin that has crossed its target stops where it is
+        if {[dict exists $moves $tile] && [dict get $moves $tile] == -$direction} continue
+        dict set moves $tile $direction
+        set leaf [leaf_of $pin]
+        set index [lsearch $leaf_sizes [get_property $leaf ref_name]]
+        if {$index < 0} continue
+        set index [expr {$index + $direction}]
+        if {$index >= 0 && $index < [llength $leaf_sizes]} {
+            replace_cell $leaf [lindex $leaf_sizes $index]
+        } elseif {$direction > 0 && [set parent [tile_parent $leaf]] ne ""} {
+            # a buffer that feeds only tile leaves moves those tiles alone
+            set index [lsearch $leaf_sizes [get_property $parent ref_name]]
+            replace_cell $parent [lindex $leaf_sizes [expr {$index + 1}]]
+            set leaf $parent
+        } elseif {$direction > 0} {
+            set input [get_pins [get_name $leaf]/A]
+            set wanted [expr {[get_property $input arrival_max_rise] - $late}]
+            set net [earlier_net $leaf $wanted]
+            if {$net eq "" || abs([get_property [get_pins -of_objects $net -filter "direction == output"] arrival_max_rise] - $wanted) > $late} continue
+            disconnect_pin [get_nets -of_objects $input] $input
+            connect_pin $net $input
+            dict set moves $tile 0
+        } else continue
+        dict set resized [get_name $leaf] [get_property $leaf ref_name]
+        incr steps
+    }
+    puts [format "eco tile round %d: target %.1f ps (tile tree %.1f ps), %s, %d leaf buffers changed" \
+        $round $target $tile_latency [join $report {, }] $steps]
+    if {!$steps} break
+}
 
 # hold
 source flow/common/constraints.tcl
