@@ -134,3 +134,12 @@ hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*", "scan_fill_in", "scan_fill_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement, which also joins the tiles' scan inputs to the top's chains"
+
+# views that integration reads from the repository, copied by make views
+[[rebuilt]]
+committed = "views/btu_top.lef"
+built = "$top/views/btu_top.lef"
+
+[[rebuilt]]
+committed = "views/btu_top_*.lib"
+built = "$top/views/btu_top_*.lib"
