@@ -24,8 +24,8 @@ stay on rows and tracks.
      - Value
      - Derivation
    * - tile ``w`` x ``h``
-     - 60.912 x 61.560 um (current abstract)
-     - tile flow, 58% utilization of its synthesized and scan cells
+     - 120.528 x 120.960 um (frozen outline)
+     - first synthesis at 58% utilization of its synthesized and scan cells
    * - edge margin ``e``
      - 4.32 um
      - room for the port wires to rise to M6 and M7
@@ -43,13 +43,12 @@ stay on rows and tracks.
      - 65.88 um
      - ``r`` plus both channels
    * - die width
-     - 265.248 um
+     - 503.712 um
      - ``2e + 4w + 3c``
    * - die height
-     - 197.640 um
+     - 316.440 um
      - ``2e + 2h + s``
 
-At the plan's tile of about 80 x 80 um the same rules give a die of about 342 x 234 um.
 
 Spine
 -----

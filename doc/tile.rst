@@ -325,7 +325,7 @@ random points of the node from 10 to 1,000 node widths away in random directions
    :header-rows: 1
 
    * - ``PLANE_BITS``
-     - Straddling children
+     - Straddling children, mean over all distances
    * - 8
      - 1.00%
    * - 9
@@ -341,7 +341,8 @@ random points of the node from 10 to 1,000 node widths away in random directions
    * - 16
      - 0.11%
 
-Ten bits is the smallest width below the 0.5% limit. At the default of twelve bits the
+On average ten bits already stays below the 0.5% limit. The choice is made on the worst
+band of distances, where ten bits exceeds it (Plan, section Size). At twelve bits the
 tile measures as follows, by synthesis at the SS corner and by placement with scan
 flops, the 5% derates and the 28 ps setup uncertainty, with an ideal clock.
 
@@ -351,11 +352,11 @@ flops, the 5% derates and the 28 ps setup uncertainty, with an ideal clock.
    * - Figure
      - Value
    * - synthesized cells
-     - 51,310
+     - 50,661
    * - flip-flops
-     - 8,786
+     - 8,795
    * - placed worst setup slack
-     - +8.0 ps (stage 0 aligner of ``d``)
+     - +3.6 ps (plane stage; Tile back end 08)
    * - placed total negative slack
      - 0
 

@@ -255,8 +255,8 @@ accepted (edge 0), with no other traffic in the column.
 
 ``resultK_valid`` is high from edge 16, and the earliest transfer is at edge 17. The
 merge uses two of the three cycles that the latency budget allows it. A node accepted in
-the same cycle as a load of its slot is stamped one edge later, because the load is
-applied first.
+the same cycle as a load of its slot leaves dispatch at the edge that applies the load,
+so it keeps the same latency.
 
 Resets
 ------
@@ -314,6 +314,6 @@ connection to ``gclk`` logic. ``fill_rst_n`` has no load in the block, because a
 synchronized reset would hold the stages two more ``fill_clk`` edges and lose the first
 word after the load-store unit's reset.
 
-``scan_in[4t+j]`` drives chain j of tile t and ``scan_out[4t+j]`` comes from it. The top's
+``scan_in[6t+j]`` drives chain j of tile t and ``scan_out[6t+j]`` comes from it. The top's
 own flops and the fill stages are joined to these chains and to ``scan_fill_in`` and
 ``scan_fill_out`` in the layout. In the RTL ``scan_fill_out`` is held low.
