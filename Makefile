@@ -134,7 +134,8 @@ ci:
 # full sign-off, from a clean checkout to GDS at both levels, with the hand-off package
 # The tile runs first, because the top's levels check reads the tile's verdict.
 SIGNOFF_CHECKS ?= check-reset check-reset-gates check-scan-tile check-scan-top check-slvt \
-  check-floorplan check-virus-ratio check-ir-sum check-flat-timing check-tile-resolution
+  check-floorplan check-virus-ratio check-ir-sum check-flat-timing check-tile-resolution \
+  check-result-ceiling
 .PHONY: signoff signoff-tile signoff-top
 signoff-tile: finish-tile views-tile signoff/btu_tile.power.toml
 	signoff run signoff/btu_tile.toml -j $(THREADS) --out build/signoff/btu_tile

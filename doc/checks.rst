@@ -1,10 +1,11 @@
 Design checks
 =============
 
-Besides sign-off, Denbigh-BTU is held to four checks of its own: a four-state reset
+Besides sign-off, Denbigh-BTU is held to five checks of its own: a four-state reset
 simulation of the block, a scan shift simulation through every chain of the placed
-netlists, a count of SLVT cells against the specification's limit of 35%, and a bench run
-on the nodes that the tile is known to straddle against the interface's resolution rule. Each is a
+netlists, a count of SLVT cells against the specification's limit of 35%, a bench run
+on the nodes that the tile is known to straddle against the interface's resolution rule,
+and a run of one column at full node rate with re-test results at their ceiling. Each is a
 make target in ``tests/checks.mk``. A target passes only when its last step finds the
 closing PASS line that it expects, so a simulation that stops early, a missing netlist or
 a line that cannot be read fails it.
@@ -37,6 +38,10 @@ a line that cannot be read fails it.
      - the bench's ``precision`` run on ``tests/cases/precision_misses.hex`` passes, so no
        tile straddles a child that the Resolution section of Denbigh-BTU interface has it
        decide
+   * - ``check-result-ceiling``
+     - RTL of ``btu_top`` with the SRAM model and the PDK's clock gate model
+     - ``node0_ready`` stays high at full node rate while the column's re-test results run
+       at one every six cycles, and the run shows that rate at the ports
 
 Netlists run with the PDK's cell models and without timing. The PDK models RVT cells only,
 so the targets write LVT and SLVT copies of them under ``build/checks/cells``, renamed to
@@ -130,6 +135,76 @@ rule: a node whose ``|s * r|`` differs by 2^6 or more between axes, where each p
 to its own axis's step. The target fails on it and is listed in ``signoff/pending`` as
 ``tile_resolution``. Such nodes cost rate only, because replay settles every straddling child.
 
+Result merge at the re-test ceiling
+-----------------------------------
+
+The testbench ``tests/ceiling/btu_ceiling_tb.sv`` drives node channel 0 of the RTL top
+alone, with every ``resultK_ready`` high. After reset it loads three rays that are flat in
+y, one for tile 0 and two for tile 4, and then offers a node in every cycle, alternately to
+tile 0 and tile 4, so each tile takes one node every second cycle. Nodes come from the
+bench's stimulus package. Every third node of tile 4 has exactly one straddling child, so
+the column sends one straddling child every six cycles, which is the re-test's ceiling.
+The straddling nodes use the tile's second ray slot, so results of each ray id leave in
+the order of their nodes. By default 48 straddling nodes follow 24 plain ones, and 120
+plain nodes close the run. ``+straddles=N``, ``+spacing=N`` (every Nth node of tile 4
+straddles), ``+phase=P`` (which of those nodes straddles), ``+start_gap=N`` and
+``+seed=N`` change the stream, and make passes them in ``CEILING_OPTIONS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails when
+   * - node slots
+     - ``node0_ready`` is low in a cycle in which a node is offered, from the 24th accepted
+       node to the last. Each such edge is printed.
+   * - results
+     - a result's hit mask differs from the reference test, its tag or straddle mask
+       differs from its node, or a node gets no result or more than one
+   * - pattern
+     - fewer than six straddling nodes are built, the straddling children or re-test
+       results seen on ``result0_data`` differ from those built, or the straddling nodes
+       were accepted, or their results left, at less than one every six cycles over the
+       burst
+
+A re-test result is a result with a non-zero straddle mask. The results of the burst may
+spread over 12 cycles more than its nodes, because the first re-test finds the queue empty
+and later ones can wait for it. The run also prints the peak occupancy of both result
+buffers, the peak count of tile 0's store and the cycles in which a tile refused a node,
+read from inside the top to explain a failure. Edges are counted from the start of the
+simulation. The closing line is ``ceiling check PASS`` or ``ceiling check FAIL`` with the
+number of lost node slots.
+
+The check fails on the frozen RTL. One node slot is lost after the seventh or any later
+straddling node of a burst, and none in a burst of six or fewer. In the seven-node run the
+last re-test result takes the output stage at edge 148 while tile 0's result is ready and
+both result buffers hold three entries. A buffer's ``res_ready`` is its registered
+full flag, so after the merge pops tile 0's buffer the tile still cannot push in the next
+cycle. Tile 0's store reaches all eight entries, the tile refuses the node in the dispatch
+register at edge 150, and ``node0_ready`` is low at edge 151. The largest delay from a
+queue handshake to the re-test result at the port was 33 cycles.
+
+.. list-table:: ``check-result-ceiling`` on the frozen RTL
+   :header-rows: 1
+
+   * - Run
+     - Lost node slots
+     - Result
+   * - default, 48 straddling nodes, seeds 1 to 5, every phase
+     - 1, at edge 397 to 401
+     - FAIL
+   * - ``+straddles=7``, every phase
+     - 1, at edge 151 to 155
+     - FAIL
+   * - ``+straddles=200``
+     - 1, at edge 1309
+     - FAIL
+   * - ``+straddles=6``, every phase, ``+start_gap=1`` and ``3``
+     - 0
+     - PASS
+
+The target is listed in ``signoff/pending`` as ``result_ceiling``.
+
 Failing inputs
 --------------
 
@@ -159,3 +234,16 @@ Each check was run on a deliberately broken copy of its input, and each failed.
    * - SLVT
      - copy of the placed top with every cell renamed to ``_SL``
      - ``slvt: FAIL, SLVT is 100.00% of cells, above 35%``
+   * - result ceiling
+     - copy of ``btu_result_merge`` with two-entry result buffers
+     - ``node0_ready low with a node offered in 3 cycles of the window, at edges 385 392
+       397`` (one at edge 145 with six straddling nodes)
+   * - result ceiling
+     - ``+spacing=4``, one straddling child every eight cycles
+     - ``straddling nodes accepted over 376 cycles, the ceiling needs 282 at most``
+   * - result ceiling
+     - ``+straddles=5``
+     - ``5 straddling nodes cannot fill the result holds, six are needed``
+
+With four-entry result buffers in a copy of ``btu_result_merge``, the same runs and the
+default pass with no node slot lost.

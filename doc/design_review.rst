@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work, from the requirements and the plan alone, and a
-second time later on the same basis. Each row gives a case that fails on the plan as first
+The plan was reviewed before design work, from the requirements and the plan alone, a
+second time later on the same basis, and a third time after the changes to ray-load
+dispatch, result order, the tile's coarse frame and the north pins (rows T1 to T6). Each row gives a case that fails on the plan as first
 written, its severity, the fix now in the specification, and the test or run that covers
 it. Bench runs are named by their plusarg (``+test=NAME``).
 
@@ -177,6 +178,52 @@ it. Bench runs are named by their plusarg (``+test=NAME``).
      - medium
      - Six chains a tile, 48 at the top, each about 1,465 tile flops and 250 top flops.
      - scan shift simulation through every chain; floorplan check of chain lengths
+   * - T1
+     - The north band's rows, with one locked ``BUFx4`` below each ray and node input pin,
+       have no rails in the power grid table, which gives M1 and M2 to the spine alone.
+     - high
+     - The band of locked buffers was dropped after trial (Top back end 08). The rows in
+       the core get their rails from the grid's follow-pin straps.
+     - floorplan check; sign-off ``grid``
+   * - T2
+     - The floorplan check fails every cell outside the spine, so every band buffer and tap
+       of that floorplan fails it.
+     - medium
+     - Dropped with the band (T1).
+     - floorplan check
+   * - T3
+     - One column at full rate, a straddling child on every third node of tile k+4 (one
+       every six cycles, the ceiling): once the re-test results fill both 3-entry holds,
+       tile k's hold is full whenever its next result is ready, the registered
+       ``res_ready`` keeps tile k from pushing for a cycle after each pop, its store stays
+       full, and a node slot is lost. The review put the loss at the sixth re-test result
+       and the re-test latency at up to 39 cycles; the check loses one slot from a burst
+       of seven, with up to 33 cycles measured.
+     - medium
+     - Not fixed in this version: 4-entry holds (which pass the check in a trial copy), or
+       a ``res_ready`` that counts the pop of the same cycle, need another top build. The
+       sustained run on traversal traffic loses no cycle to it.
+     - ``make check-result-ceiling``
+   * - T4
+     - The floorplan's outline table still gives the first abstract's tile of 60.912 x
+       61.560 um and a die of 265.248 x 197.640 um against the frozen outline.
+     - low
+     - The table gives the frozen outline of 120.528 x 120.960 um and 503.712 x 316.440 um.
+     - floorplan check; sign-off ``goals`` (die area)
+   * - T5
+     - The top's latency section says a node accepted with a load of its slot is stamped
+       one edge later, where the new dispatch releases it at the edge that applies the
+       load, so a bench written from it would expect 18 cycles.
+     - low
+     - The note gives the same latency as without the load.
+     - ``order``; ``latency``
+   * - T6
+     - The plan's size section gives a straddle rate of 0.54%, 0.46% and 0.44% at 10 to
+       12 bits and 50,870 cells, the tile manual 0.33%, 0.20% and 0.15% and 51,310 cells.
+     - low
+     - The tile manual's table is the mean over all distances and the plan's the worst
+       band of distances, and each says so; the tile manual gives the present synthesis.
+     - straddle-rate sweep (``model/sweep.py``)
 
 The budget part of the first review also corrected two figures: scan adds about 6% of tile
 area, not 12%, and the spine is about 65 um tall, so a 46.8 um SRAM keeps its halo.

@@ -199,7 +199,10 @@ leaves is cleared only by a gap, the cycle in which a straddling node of the col
 its straddle entries instead of a result. That gap comes before its own re-test result,
 so the backlog of a column never exceeds the largest number of its straddling nodes that
 have left their tile at one time without their re-test result in the output stage. The
-buffers hold that backlog, so a re-test result never stops a tile's input.
+buffers hold that backlog for a burst of up to six straddling nodes at the ceiling. From
+the seventh on, a full buffer's registered ``space`` flag costs the tile one push, and
+one node slot of the column is lost (``make check-result-ceiling``, which fails for this
+reason; design review T3).
 
 .. list-table:: Buffer size
    :header-rows: 1

@@ -6,7 +6,8 @@ CHECK_TOP_LAYOUT ?= build/btu_top/layout/final
 CHECK_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MODELS := sim/btu_sram_fault_pkg.sv sim/fakeram7_64x256.sv
 
-.PHONY: check-reset check-reset-gates check-scan-tile check-scan-top check-slvt check-tile-resolution
+.PHONY: check-reset check-reset-gates check-scan-tile check-scan-top check-slvt check-tile-resolution \
+  check-result-ceiling
 
 # cell models
 # The kit models RVT cells only. LVT and SLVT cells get renamed copies, without the
@@ -49,6 +50,19 @@ check-tile-resolution: $(CHECK_DESIGN_FILES) $(SRAM_MODELS) tb/btu_ref_pkg.sv tb
 	  $(CELL_LIBRARIES) $(SIM_TOP) btu_tb +test=precision +precision_vectors=tests/cases/precision_misses.hex \
 	  +period_ns=0.9434 2>&1 | tee $(CHECKS)/resolution/rtl.log
 	grep -q '^BENCH PASS' $(CHECKS)/resolution/rtl.log
+
+# node rate with re-test results at their ceiling
+# One column at full node rate, tile k+4 sending one straddling child every six
+# cycles. It fails when node0_ready drops with a node offered, or when the run did
+# not reach that rate.
+CEILING_OPTIONS ?=
+
+check-result-ceiling: $(CHECK_DESIGN_FILES) $(SRAM_MODELS) tb/btu_ref_pkg.sv tb/btu_stimulus_pkg.sv \
+    tests/ceiling/btu_ceiling_tb.sv tests/ceiling/files.f $(CELL_MODELS)
+	@mkdir -p $(CHECKS)/ceiling
+	$(SIM) $(SIM_OPTIONS) $(CHECK_DESIGN_FILES) $(SIM_FILES) tests/ceiling/files.f $(CELL_LIBRARIES) \
+	  $(SIM_TOP) btu_ceiling_tb $(CEILING_OPTIONS) 2>&1 | tee $(CHECKS)/ceiling/rtl.log
+	grep -q '^ceiling check PASS' $(CHECKS)/ceiling/rtl.log
 
 # scan shift through every chain
 # Chains are traced in the final netlist, and the testbench written from the trace
