@@ -236,7 +236,7 @@ Each SRAM counts as the specification's 3 mW in every workload, in place of the 
 its Liberty view gives (about 6 mW for both, nearly all internal power, which depends little
 on the workload). The Liberty figure is printed beside it.
 
-.. list-table:: Power at SS, routed netlists with parasitics and clock trees, ``make check-virus-ratio`` (mW)
+.. list-table:: Power at SS, routed netlists of commit 7d18ef6 with parasitics and clock trees, ``make check-virus-ratio`` (mW)
    :header-rows: 1
 
    * - Workload
@@ -248,27 +248,27 @@ on the workload). The Liberty figure is printed beside it.
      - Total
    * - virus
      - 214.760 to 403.560 ns
-     - 25.22
-     - 59.08
-     - 123.46
+     - 22.43
+     - 59.66
+     - 128.83
      - 6.00
-     - 213.77
+     - 216.92
    * - sustained
      - 377.36 to 1698.12 ns
-     - 24.68
-     - 49.58
-     - 96.79
+     - 21.73
+     - 49.90
+     - 99.18
      - 6.00
-     - 177.05
+     - 176.82
    * - stress
      - 377.36 to 1698.12 ns
-     - 24.72
-     - 50.56
-     - 99.13
+     - 21.84
+     - 51.08
+     - 101.98
      - 6.00
-     - 180.42
+     - 180.89
 
-.. list-table:: Power by level at SS (mW)
+.. list-table:: Power by level at SS, same run (mW)
    :header-rows: 1
 
    * - Level
@@ -276,36 +276,38 @@ on the workload). The Liberty figure is printed beside it.
      - Sustained
      - Stress
    * - top's own cells, SRAMs included
-     - 48.40
-     - 36.21
-     - 36.65
+     - 49.99
+     - 36.30
+     - 37.32
    * - each tile instance, lowest to highest
-     - 20.50 (``u_tile_6``) to 20.84 (``u_tile_1``)
-     - 17.47 (``u_tile_5``) to 17.76 (``u_tile_4``)
-     - 17.91 (``u_tile_7``) to 18.06 (``u_tile_3``)
+     - 20.70 (``u_tile_6``) to 21.02 (``u_tile_2``)
+     - 17.38 (``u_tile_6``) to 17.74 (``u_tile_3``)
+     - 17.87 (``u_tile_6``) to 18.05 (``u_tile_1``)
    * - one tile, clock / sequential / combinational
-     - 2.63 / 6.05 / 11.92 (``u_tile_0``)
-     - 2.63 / 5.15 / 9.80 (``u_tile_0``)
-     - 2.63 / 5.25 / 10.07 (``u_tile_0``)
+     - 2.24 / 6.08 / 12.42 (``u_tile_0``)
+     - 2.24 / 5.16 / 10.21 (``u_tile_0``)
+     - 2.24 / 5.29 / 10.39 (``u_tile_0``)
    * - top, clock / sequential / combinational
-     - 4.22 / 10.56 / 27.62
-     - 3.67 / 8.41 / 18.13
-     - 3.71 / 8.48 / 18.47
+     - 4.52 / 10.87 / 28.60
+     - 3.85 / 8.51 / 17.94
+     - 3.96 / 8.80 / 18.56
 
-Every cell output took its activity from the dump in all three runs (574,622 of 574,622),
-and the cells summed to the timer's total. The SRAMs' Liberty power was 6.10 mW in the
-virus and 5.98 mW in the other two. ``runs/power_01.rst`` holds lines of the reports.
+Every cell output took its activity from the dump in all three runs (573,149 of 573,149),
+and the cells summed to the timer's total. The SRAMs' Liberty power was 6.07 mW in the
+virus and 5.98 mW in the other two. ``runs/power_01.rst`` holds lines of the reports of the
+first run of the check, on the netlists that the flow of commit ffd0ca2 built, which gave 1.207. The vectors
+were chosen on those netlists and are committed; the check on the present netlists takes
+them and their window as they are.
 
-The virus draws 1.207 times the sustained power and 1.185 times the stress power, and the
-check fails. The clock group (24.7 to 25.2 mW), the SRAMs (6.0 mW) and the leakage of the
-other cells (8.8 mW) do not follow the data and make up 39.5 mW of the sustained 177.0 mW.
-The clock group differs by only 0.5 mW between the runs, as all three keep every tile at
-full rate. A ratio of 1.3 needs 230.2 mW, so the power that follows the data would have to
-rise from 137.6 to 190.1 mW, 1.38 times. The virus raises it 1.26 times (173.7 mW). In the
-tiles, where most of it lies, the virus adds 22% to the combinational power of traversal
-traffic (11.9 against 9.8 mW a tile), as the plane products, setup and slab stages already
-work on two children in every cycle under traversal traffic. The top's combinational power rises 52% (27.6 against 18.1 mW) with
-replay at its ceiling, the fill bus and the SRAM traffic.
+The virus draws 1.227 times the sustained power and 1.199 times the stress power, and the
+check fails. The clock group (21.7 to 22.4 mW), the SRAMs (6.0 mW) and the leakage of the
+other cells do not follow the data and make up about 37 mW of the sustained 176.8 mW.
+The clock group differs by only 0.7 mW between the runs, as all three keep every tile at
+full rate. A ratio of 1.3 needs 229.9 mW. In the tiles, where most of the power lies, the
+virus adds 22% to the combinational power of traversal traffic (12.4 against 10.2 mW a
+tile), as the plane products, setup and slab stages already work on two children in every
+cycle under traversal traffic. The top's combinational power rises 59% (28.6 against
+17.9 mW) with replay at its ceiling, the fill bus and the SRAM traffic.
 
 The SRAMs cannot be accessed in every cycle at replay's ceiling. The queue is pushed once
 for each straddling child and popped once for each re-test, and the mirror is read once for
@@ -461,7 +463,9 @@ one mode with propagated clocks. It runs once for each of ``func``, ``shift`` an
 ``mbist`` at SS and at FF, reports the worst setup and hold slack and the insertion delay of
 ``gclk`` at every register of both levels, and fails on a negative slack or on a spread of
 insertion delay above 100 ps. The spread is the difference between the latest and the
-earliest register, with late and early derates, so it bounds the skew of every pair.
+earliest register on either clock edge, from nominal delays (the derates set to 1.0), since
+with the 5% derates a single register's early and late arrivals already lie about 50 ps
+apart, which the setup and hold checks carry with their reconvergence credit.
 
 The latency from node to result (17 cycles) is a property of the RTL, which the bench's
 ``+test=latency`` measures. The flat run reports the insertion spread in its place.

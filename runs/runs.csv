@@ -63,3 +63,16 @@ top,top_grid_01a,6d7bfc9-dirty,route,,,,,0,
 top,top_grid_01,6d7bfc9-dirty,global_route,-117.7,-737.7,-7.9,0,,
 top,top_grid_01,6d7bfc9-dirty,route,,,,,0,
 top,top_grid_01,6d7bfc9-dirty,final,-18.6,-23.5,-26.6,0,0,130110
+top,top_backend_08a,57aeb01-dirty,global_route,-90.7,-1723,-15.6,30498,,
+top,top_backend_08a,57aeb01-dirty,route,,,,,84,
+top,top_backend_08b,57aeb01-dirty,global_route,-138.7,-3839,-17.3,12388,,
+top,top_backend_08c,57aeb01-dirty,global_route,-35.3,-52,12.2,4597,,
+top,top_backend_08c,57aeb01-dirty,eco,2.1,0,7.9,,0,
+top,top_backend_08d,57aeb01-dirty,global_route,-234.1,-13383,-23.2,21297,,
+top,top_backend_08e,57aeb01-dirty,global_route,-90.1,-1693,0.2,16297,,
+top,top_backend_08e,57aeb01-dirty,eco,-1.8,-2,2.5,,0,
+top,top_backend_08f,30a1998-dirty,global_route,-65.1,-955,15.9,11790,,
+top,top_backend_08f,30a1998-dirty,eco,-137.1,-3945,4.8,,0,
+top,top_backend_08g,7d18ef6,global_route,-40.1,-208,15.3,10224,,
+top,top_backend_08g,7d18ef6,eco,5.5,0,1.3,,0,
+top,top_backend_08g,7d18ef6,final,5.5,0,1.3,,0,129933
