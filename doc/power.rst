@@ -421,6 +421,12 @@ pictures show the figures that ``check-ir-sum`` judges.
 .. image:: images/ir_tile_VDD.png
 .. image:: images/ir_tile_VSS.png
 
+The pictures in ``doc/images`` come from the sign-off runs with the testbench of commit
+784ee6c and its virus (180.2 mW in the top's run, 16.4 mW in the tile's). The top's worst
+points are 8.43 mV on VDD at ``u_tile_2`` and 8.79 mV on VSS at ``u_tile_0`` (1.34% and
+1.39% against 1.8%), and the drop sum per instance is at most 2.13% (``u_tile_2``, VDD).
+The figures in the rest of this section come from the runs on the previous virus.
+
 The top's worst points are the tiles' supply nodes. Sign-off's analysis draws each tile's
 whole current (21.8 mA at 13.7 mW) at one node on each of the tile's M5 straps, on the row
 through the tile's centre (251.64 um for the north tiles, 64.80 um for the south). From

@@ -13,52 +13,61 @@ block is built in ASAP7 for 1.06 GHz at SS, 0.63 V, 100 C.
 ## Status
 
 The design is not signed off as a whole. The tile `btu_tile` is signed off (SIGNOFF PASS);
-the top `btu_top` is not. Both levels are taken to GDS by `make`, and each has been through
-a whole sign-off run in every mode and corner (`func` and `shift` at the tile, `func`,
-`shift` and `mbist` at the top; SS, TT and FF). The open items stand in `signoff/pending`,
-one row each with its figure, and in the table below. The RTL is frozen at commit 0027e76;
-a later RTL change needs a reason from a report, a review or a failing test.
+the top `btu_top` is not (SIGNOFF OPEN on `electrical` alone). Both levels are taken to GDS by `make`, each with a
+scripted ECO stage on its routed database, and each has been through a whole sign-off run
+in every mode and corner (`func` and `shift` at the tile, `func`, `shift` and `mbist` at the
+top; SS, TT and FF). The open items stand in `signoff/pending`, one row each with its
+figure and cause, and in the table below.
 
-Sign-off verdicts, with the testbench of commit 8d00de7: `btu_tile` SIGNOFF PASS (26 checks
-passed, on the tile layout that every commit since e0bebb0 builds); `btu_top` SIGNOFF OPEN
-(26 passed, open: clocks, electrical and goals, on the layout that the flow of e4653e4
-builds, with its clock and hold ECO stage).
+The RTL was frozen at commit 0027e76. Three changes followed, each for a failing check or
+goal: dc3d467 (ray loads applied at dispatch and the column's tiles served in turn after a
+re-test, for the sustained-rate goal), 30539f9 (the tile keeps nearly axis-parallel rays
+whose entry lies far away, for the tile resolution check) and 23074d2 (a design assertion
+taken out that failed gate-level runs from an all-ones start; the netlist is unchanged).
+The function checks and the equivalence proofs ran again after them in both sign-off runs,
+and the replay protocol models after the first.
+
+All figures below come from the layouts that every commit since 7d18ef6 builds, and from
+their sign-off runs with the testbench and configuration of commit 784ee6c
+(`btu_tile` SIGNOFF PASS, 28 checks passed; `btu_top` SIGNOFF OPEN, 29 checks passed, open: `electrical`).
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| clock `gclk` at SS, tile | 943.4 ps, setup and hold met | setup +24.7 ps at SS, hold +5.9 ps at FF | sign-off `btu_tile` | met |
-| clock `gclk` at SS, top | 943.4 ps, setup and hold met | setup +10.1 ps, hold +14.0 ps, every mode and corner | sign-off `btu_top` | met |
-| sustained rate | 16 box tests a cycle | 15.979 | bench `+test=sustained` in both sign-off runs | open |
+| clock `gclk` at SS, tile | 943.4 ps, setup and hold met | setup +17.6 ps at SS, hold +7.3 ps at FF | sign-off `btu_tile` | met |
+| clock `gclk` at SS, top | 943.4 ps, setup and hold met | setup +19.6 ps at SS, hold +3.7 ps at FF, every mode and corner | sign-off `btu_top` | met |
+| sustained rate | 16 box tests a cycle | 16.000 on traversal traffic (no stall in 1,500 cycles) | bench `+test=sustained` in both sign-off runs | met |
 | node latency | at most 17 cycles | 17 | bench `+test=latency` | met |
-| tile utilization | 58% | 58.0% placed, 61.5% routed | `make check-floorplan`; sign-off `btu_tile` | met at placement |
+| result channel at the re-test ceiling | a re-test result never stops a tile | one node slot lost after a burst of seven straddling nodes | `make check-result-ceiling` | open |
+| tile utilization | 58% | 58.1% placed, 61.3% routed, in the frozen outline | `make check-floorplan`; sign-off `btu_tile` | met at placement |
+| outlines | tile at most 14,600 um2, block at most 159,500 um2 | 120.528 x 120.960 um (14,579 um2), 503.712 x 316.440 um (159,395 um2) | sign-off `goals` | met |
 | top channels | at most 10 um | 4.32 um | `make check-floorplan` | met |
-| SLVT share | at most 35% of cells | 25.2% of the tile's logic cells, 23.1% of the whole block's (14.0% with taps and fillers) | `make check-slvt` | met |
-| `gclk` skew, both levels | within 100 ps | 106.0 ps at SS on the falling edge, 100.0 ps on the rising edge, 78.0 ps at FF, nominal insertion delays; setup +18.3 ps, hold +30.4 ps at SS and +5.9 ps at FF between registers | `make check-flat-timing` | open |
-| static IR drop, each tile instance | at most 3% at 1.25 x virus power | worst 2.50% (`u_tile_2`, VDD), north tiles 2.5%, south 1.8 to 2.1% | `make check-ir-sum` on both sign-off runs | met |
-| IR drop, top's share | 1.8% at virus power | 1.65% (10.4 mV) with 156 mW | sign-off `btu_top` | met |
-| IR drop, tile's share | 0.6% at virus power | 0.35% (2.2 mV) | sign-off `btu_tile` | met |
-| virus power | at least 1.3 x sustained | 1.207 (213.8 against 177.0 mW, routed) | `make check-virus-ratio` | open |
-| cells, tile | 27,000 estimated | 50,870 after synthesis | synthesis | over the estimate |
-| cells, top | 18,000 estimated | 33,738 after synthesis, 439,207 logic cells over both levels after layout | synthesis; sign-off `btu_top` | over the estimate |
-| coverage | 90% of lines and branches | tile 99.2% / 98.9%, top 99.3% / 99.2% | sign-off coverage, and CI | met |
-| mutants, tile | 85% | 86.7% (26 of 30), control 90% | sign-off `btu_tile` | met |
-| mutants, top | 26 of 30 | 28 of 30 (93.3%) | sign-off `btu_top` | met |
-| port skew, top | at most 47.2 ps | 54.1 ps at SS and 48.0 ps at TT on one of 3,440 port registers | sign-off `btu_top` | open |
-| slew, top | at most 0.32 ns | 0.399 ns at SS on 29 pins of ray and node input nets; TT and FF pass | sign-off `btu_top` | open |
+| SLVT share | at most 35% of cells | 29.6% of the tile's cells, 16.3% of the whole block's (26.9% of its logic cells) | `make check-slvt` | met |
+| `gclk` skew, both levels | within 100 ps | 91.1 ps at SS, 66.2 ps at FF, nominal insertion delays over both edges; setup +5.5 ps, hold +35.0 ps at SS and +8.0 ps at FF between registers | `make check-flat-timing` | met |
+| port skew, top | at most 47.2 ps | 30.6 ps at SS, 23.2 ps at TT, of 3,441 port registers | sign-off `btu_top` | met |
+| static IR drop, each tile instance | at most 3% at 1.25 x virus power | worst 2.13% (`u_tile_2`, VDD) | `make check-ir-sum` on both sign-off runs | met |
+| IR drop, top's share | 1.8% at virus power | 1.39% (8.8 mV, VSS at `u_tile_0`) with 180.2 mW | sign-off `btu_top` | met |
+| IR drop, tile's share | 0.6% at virus power | 0.37% (2.3 mV) with 16.4 mW | sign-off `btu_tile` | met |
+| virus power | at least 1.3 x sustained | 1.227 (216.9 against 176.8 mW at SS, routed netlists with parasitics and clock trees) | `make check-virus-ratio` | open |
+| slew, top | at most 0.32 ns | 0.369 ns at SS on 23 ray and node input nets; TT and FF pass | sign-off `btu_top` | open |
+| cells, tile | 27,000 estimated | 50,661 after synthesis | synthesis | over the estimate |
+| cells, top | 18,000 estimated | 34,858 after synthesis | synthesis | over the estimate |
+| coverage | 90% of lines and branches | tile 100% / 99.6%, top 99.7% / 99.5% | sign-off coverage, and CI | met |
+| mutants, tile | 85% | 86.7% (26 of 30), control 100% | sign-off `btu_tile` | met |
+| mutants, top | 85% | 90.0% (27 of 30), control 95% | sign-off `btu_top` | met |
 | DRC and LVS | clean | 0 violations, LVS passed, both levels | both sign-off runs | met |
 | scan shift | every chain | tile 6 chains, top 48 and the fill chain | `make check-scan-tile`, `check-scan-top` | met |
 | tile resolution | no clear hit or miss of a near ray straddles | nodes with a wide spread of axis steps straddle; nearly axis-parallel rays are resolved | `make check-tile-resolution` | open |
 | four-state reset | no control output unknown | 390 checks, RTL and netlists | `make check-reset`, `check-reset-gates` | met |
 
-All figures come from commit 8d00de7 and the layouts named above. The tile's size, die 120.528 x 120.960 um
-inside a top of 503.712 x 316.440 um, follows from its cell count at the specification's
-58%; the tile grew past the estimate at the first synthesis, and the outline was derived
-from it. The whole block holds about 439,000 logic cells after layout, against the
-requirements' 234,000. The virus ratio is taken on the routed netlists with their parasitics and
-clock trees, and each SRAM counts as the specification's 3 mW. The SRAM's timing rests on
-its typical view with derates, so those figures are estimates. Figures of the layout
-tool's own reports are in `runs/runs.csv`, with a record of each run that decided
-something under `runs/`; excerpts of the sign-off reports are in
+The outlines are frozen: the tile at 120.528 x 120.960 um, sized at the first synthesis for
+the specification's 58%, inside a top of 503.712 x 316.440 um. The whole block holds about
+438,000 logic cells after layout, against the requirements' 234,000. The virus ratio is
+taken on the routed netlists with their parasitics and clock trees, and each SRAM counts
+as the specification's 3 mW. The SRAM's timing rests on its typical view with derates, so
+those figures are estimates. The hand-off package (`make handoff`, listed in
+`doc/handoff.rst`) and the release are not yet built from a clean checkout of this commit.
+Figures of the layout tool's own reports are in `runs/runs.csv`, with a record of each run
+that decided something under `runs/`; excerpts of the sign-off reports are in
 `runs/signoff_excerpts.rst`.
 
 ## Layout of the repository
@@ -77,6 +86,7 @@ something under `runs/`; excerpts of the sign-off reports are in
 | `scripts/` | floorplan check, pictures, feed points, power, IR and flat-timing scripts |
 | `doc/` | specification (`plan.rst`, `interface.rst`), review table, unit and flow manuals, hand-off list and integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
+| `views/` | the LEF and Liberty views of both levels, generated by the flow and copied by `make views` |
 
 ## Tools
 
