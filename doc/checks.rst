@@ -175,35 +175,39 @@ read from inside the top to explain a failure. Edges are counted from the start 
 simulation. The closing line is ``ceiling check PASS`` or ``ceiling check FAIL`` with the
 number of lost node slots.
 
-The check fails on the frozen RTL. One node slot is lost after the seventh or any later
-straddling node of a burst, and none in a burst of six or fewer. In the seven-node run the
-last re-test result takes the output stage at edge 148 while tile 0's result is ready and
-both result buffers hold three entries. A buffer's ``res_ready`` is its registered
-full flag, so after the merge pops tile 0's buffer the tile still cannot push in the next
-cycle. Tile 0's store reaches all eight entries, the tile refuses the node in the dispatch
-register at edge 150, and ``node0_ready`` is low at edge 151. The largest delay from a
-queue handshake to the re-test result at the port was 33 cycles.
+The check failed on the RTL with three-entry result buffers. One node slot was lost after
+the seventh or any later straddling node of a burst, and none in a burst of six or fewer.
+In the seven-node run the last re-test result took the output stage at edge 148 while tile
+0's result was ready and both result buffers held three entries. A buffer's ``res_ready``
+is its registered full flag, so after the merge popped tile 0's buffer the tile still could
+not push in the next cycle. Tile 0's store reached all eight entries, the tile refused the
+node in the dispatch register at edge 150, and ``node0_ready`` was low at edge 151. The
+largest delay from a queue handshake to the re-test result at the port was 33 cycles.
+The result buffers now hold four entries (design review T3), and the check passes: the
+peak occupancy is four entries in tile 0's buffer and three in tile 4's, and tile 0's
+store peaks at seven.
 
-.. list-table:: ``check-result-ceiling`` on the frozen RTL
+.. list-table:: ``check-result-ceiling``
    :header-rows: 1
 
    * - Run
-     - Lost node slots
-     - Result
-   * - default, 48 straddling nodes, seeds 1 to 5, every phase
-     - 1, at edge 397 to 401
-     - FAIL
-   * - ``+straddles=7``, every phase
-     - 1, at edge 151 to 155
-     - FAIL
+     - Three entries
+     - Four entries
+   * - default, 48 straddling nodes, seeds 1 to 5, phases 0 to 2
+     - FAIL, 1 slot lost at edge 397 to 401
+     - PASS, 0 lost
+   * - ``+straddles=7``, phases 0 to 2
+     - FAIL, 1 slot lost at edge 151 to 155
+     - PASS, 0 lost
    * - ``+straddles=200``
-     - 1, at edge 1309
-     - FAIL
-   * - ``+straddles=6``, every phase, ``+start_gap=1`` and ``3``
-     - 0
-     - PASS
+     - FAIL, 1 slot lost at edge 1309
+     - PASS, 0 lost
+   * - ``+straddles=6``, phases 0 to 2, ``+start_gap=1`` and ``3``
+     - PASS, 0 lost
+     - PASS, 0 lost
 
-The target is listed in ``signoff/pending`` as ``result_ceiling``.
+Above the ceiling the pattern check fails as it should: ``+spacing=5`` and ``+spacing=4``
+end with two errors each (the straddling nodes leave slower than one every six cycles).
 
 Failing inputs
 --------------
@@ -245,5 +249,5 @@ Each check was run on a deliberately broken copy of its input, and each failed.
      - ``+straddles=5``
      - ``5 straddling nodes cannot fill the result holds, six are needed``
 
-With four-entry result buffers in a copy of ``btu_result_merge``, the same runs and the
-default pass with no node slot lost.
+The three-entry result buffers of the earlier RTL failed the default run as well (one node
+slot lost at edge 397); the present four-entry buffers pass it.

@@ -200,9 +200,10 @@ it. Bench runs are named by their plusarg (``+test=NAME``).
        and the re-test latency at up to 39 cycles; the check loses one slot from a burst
        of seven, with up to 33 cycles measured.
      - medium
-     - Not fixed in this version: 4-entry holds (which pass the check in a trial copy), or
-       a ``res_ready`` that counts the pop of the same cycle, need another top build. The
-       sustained run on traversal traffic loses no cycle to it.
+     - Fixed: each tile's result buffer holds four entries, the backlog of three and one
+       for the cycle in which a full buffer's registered ``res_ready`` is still low after a
+       pop. The check passes over seeds 1 to 5, phases 0 to 2 and bursts of 6, 7, 48 and 200
+       straddling nodes; with three entries it failed from a burst of seven.
      - ``make check-result-ceiling``
    * - T4
      - The floorplan's outline table still gives the first abstract's tile of 60.912 x

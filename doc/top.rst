@@ -185,7 +185,7 @@ skid buffer and every dispatch register are empty.
 Result merge
 ------------
 
-Each column has a three-entry result buffer for each of its two tiles. A tile's
+Each column has a four-entry result buffer for each of its two tiles. A tile's
 ``res_ready`` is high when its buffer is not full, so it comes from a register. One result
 a cycle moves into the output stage: the re-test's result first, and otherwise a result
 of tile k or tile k+4, the two tiles in turn when both buffers hold one. The output stage
@@ -198,11 +198,13 @@ re-test result therefore takes a cycle that the tiles' results need, and the bac
 leaves is cleared only by a gap, the cycle in which a straddling node of the column sends
 its straddle entries instead of a result. That gap comes before its own re-test result,
 so the backlog of a column never exceeds the largest number of its straddling nodes that
-have left their tile at one time without their re-test result in the output stage. The
-buffers hold that backlog for a burst of up to six straddling nodes at the ceiling. From
-the seventh on, a full buffer's registered ``space`` flag costs the tile one push, and
-one node slot of the column is lost (``make check-result-ceiling``, which fails for this
-reason; design review T3).
+have left their tile at one time without their re-test result in the output stage. Three
+entries hold that backlog at the ceiling. A buffer's ``res_ready`` is its registered full
+flag, so a full buffer refuses the tile's push in the cycle after the merge pops it; the
+fourth entry keeps the buffer from being full when that happens, so that no node slot is
+lost at the ceiling however long the burst (``make check-result-ceiling``; design review
+T3). With three entries the check lost one node slot from the seventh straddling node of
+a burst on.
 
 .. list-table:: Buffer size
    :header-rows: 1
@@ -218,12 +220,13 @@ reason; design review T3).
    * - backlog of each tile, with the tiles taken in turn
      - 3
    * - entries per tile buffer
-     - 3: the backlog, with the result in transit held by the tile's spare store entry
+     - 4: the backlog of 3, and one for the cycle after a full buffer's pop, in which its
+       registered ``res_ready`` is still low
 
 A tile's store holds every node from acceptance to its result, seven of its eight entries
 in steady traffic, and one spare entry absorbs one cycle of delay at its head. Taking the
-tiles in turn splits the backlog evenly, so the three entries and the spare entry hold a
-share of three. A fixed order would leave the whole backlog with tile k+4, which would
+tiles in turn splits the backlog evenly, so each buffer holds a share of three with one
+entry to spare. A fixed order would leave the whole backlog with tile k+4, which would
 then need six entries. The backlog is held in the top because an entry of 66 bits here
 costs far less than an entry of the tile's store, which holds a whole node, and the store
 keeps its eight entries.

@@ -42,9 +42,10 @@ module btu_result_merge (
 
   // The backlog that re-test results leave is held here, not in the tiles'
   // stores, until the gap of a later straddling node clears it. Three entries
-  // a tile hold it at the re-test's ceiling.
+  // a tile hold the backlog at the re-test's ceiling; the fourth covers the cycle
+  // after a full hold's pop, in which its registered in_ready is still low.
   for (genvar tile = 0; tile < 2; tile++) begin : g_hold
-    btu_skid_buffer #(.WIDTH(66), .DEPTH(3)) u_hold (
+    btu_skid_buffer #(.WIDTH(66), .DEPTH(4)) u_hold (
       .clk      (clk),
       .rst_n    (rst_n),
       .scan_en  (scan_en),

@@ -19,13 +19,15 @@ in every mode and corner (`func` and `shift` at the tile, `func`, `shift` and `m
 top; SS, TT and FF). The open items stand in `signoff/pending`, one row each with its
 figure and cause, and in the table below.
 
-The RTL was frozen at commit 0027e76. Three changes followed, each for a failing check or
+The RTL was frozen at commit 0027e76. Four changes followed, each for a failing check or
 goal: dc3d467 (ray loads applied at dispatch and the column's tiles served in turn after a
 re-test, for the sustained-rate goal), 30539f9 (the tile keeps nearly axis-parallel rays
-whose entry lies far away, for the tile resolution check) and 23074d2 (a design assertion
-taken out that failed gate-level runs from an all-ones start; the netlist is unchanged).
-The function checks and the equivalence proofs ran again after them in both sign-off runs,
-and the replay protocol models after the first.
+whose entry lies far away, for the tile resolution check), 23074d2 (a design assertion
+taken out that failed gate-level runs from an all-ones start; the netlist is unchanged)
+and the change that gives each tile's result buffer in the top's result merge four entries
+in place of three (for the failing result ceiling check, design review T3; the tile is
+unchanged). The function checks and the equivalence proofs ran again after them in the
+sign-off runs, and the replay protocol models after the first and the last.
 
 All figures below come from the layouts that every commit since 7d18ef6 builds, and from
 their sign-off runs with the testbench and configuration of commit 784ee6c
