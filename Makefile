@@ -12,10 +12,11 @@ export DONT_USE := $(DONT_USE)
 # content stamps
 # A stage reruns when the content of its scripts and sources changes, not when a
 # checkout merely touches them. A stamp is rewritten only if its hashes differ.
+# The scratch file has the shell's number in its name, so that steps which run side by side
+# can stamp the same stage.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) > $$new; if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 FORCE:
@@ -132,23 +133,62 @@ ci:
 	test $$failed -eq 0
 
 # full sign-off, from a clean checkout to GDS at both levels, with the hand-off package
-# The tile runs first, because the top's levels check reads the tile's verdict.
+# Steps run in four phases: the tile's layout and the shared simulation models; the tile's
+# sign-off beside the top's layout and views; the top's sign-off beside the hand-off
+# package and the project's checks; and last the drop sum, which reads both sign-off runs.
+# The top's sign-off comes after the tile's, because its levels check reads the tile's
+# verdict. Inside a phase each lane (the letter) runs beside the others, its steps one
+# after another, each with its log under build/release. Every step runs, failed or not,
+# and the last line counts them. SIGNOFF_ARGS=--record records both runs in
+# runs/signoff.csv. The checks take CHECK_THREADS each; the layout steps keep THREADS, so
+# the layouts equal those of a step-by-step build.
+SIGNOFF_ARGS ?=
+CHECK_THREADS ?= 3
 SIGNOFF_CHECKS ?= check-reset check-reset-gates check-scan-tile check-scan-top check-slvt \
-  check-floorplan check-virus-ratio check-ir-sum check-flat-timing check-tile-resolution \
-  check-result-ceiling
-.PHONY: signoff signoff-tile signoff-top
-signoff-tile: finish-tile views-tile signoff/btu_tile.power.toml
-	signoff run signoff/btu_tile.toml -j $(THREADS) --out build/signoff/btu_tile
+  check-floorplan check-tile-resolution check-result-ceiling check-virus-ratio check-flat-timing
+RELEASE := build/release
+SIGNOFF_STEPS := 1a:build-tile 2a:signoff-tile-run 2b:build-top 3a:signoff-top-run 3b:handoff \
+  3b:check-virus-ratio 3c:check-flat-timing \
+  $(foreach check,$(filter-out check-virus-ratio check-flat-timing,$(SIGNOFF_CHECKS)),3c:$(check)) 4a:check-ir-sum
+.PHONY: signoff signoff-tile signoff-top signoff-tile-run signoff-top-run build-tile build-top
+build-tile: finish-tile views-tile signoff/btu_tile.power.toml check-cells
+build-top: finish-top gds-top views-top
 
-signoff-top: signoff-tile finish-top gds-top
-	signoff run signoff/btu_top.toml -j $(THREADS) -D tileviews=$(TILE_VIEW_DIR) --out build/signoff/btu_top
+signoff-tile-run:
+	signoff run signoff/btu_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/btu_tile
+
+signoff-top-run:
+	signoff run signoff/btu_top.toml -j $(THREADS) -D tileviews=$(TILE_VIEW_DIR) $(SIGNOFF_ARGS) --out build/signoff/btu_top
+
+signoff-tile: build-tile
+	$(MAKE) --no-print-directory signoff-tile-run
+
+signoff-top: signoff-tile build-top
+	$(MAKE) --no-print-directory signoff-top-run
 
 signoff:
-	@passed=0; failed=0; \
-	for step in signoff-tile signoff-top handoff $(SIGNOFF_CHECKS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	@rm -rf $(RELEASE); mkdir -p $(RELEASE); \
+	for phase in 1 2 3 4; do \
+	  lanes=$$(for entry in $(SIGNOFF_STEPS); do lane=$${entry%%:*}; \
+	    [ "$${lane%?}" = $$phase ] && echo $$lane; done | sort -u); \
+	  echo "== phase $$phase, lanes" $$lanes; \
+	  for lane in $$lanes; do \
+	    ( for entry in $(SIGNOFF_STEPS); do \
+	        [ "$${entry%%:*}" = $$lane ] || continue; step=$${entry#*:}; \
+	        case $$step in check-*) threads=$(CHECK_THREADS);; *) threads=$(THREADS);; esac; \
+	        echo "== $$step started $$(date -u +%H:%M:%S)"; \
+	        $(MAKE) --no-print-directory THREADS=$$threads $$step > $(RELEASE)/$$step.log 2>&1; \
+	        echo $$? > $(RELEASE)/$$step.rc; echo "== $$step ended $$(date -u +%H:%M:%S)"; \
+	      done ) & \
+	  done; \
+	  wait; \
 	done; \
+	passed=0; failed=0; \
+	for entry in $(SIGNOFF_STEPS); do \
+	  step=$${entry#*:}; \
+	  if [ "$$(cat $(RELEASE)/$$step.rc)" = 0 ]; then passed=$$((passed + 1)); echo "== $$step passed"; \
+	  else failed=$$((failed + 1)); echo "== $$step failed"; tail -n 20 $(RELEASE)/$$step.log; fi; \
+	done; \
+	grep -h '^SIGNOFF' $(RELEASE)/signoff-tile-run.log $(RELEASE)/signoff-top-run.log || true; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

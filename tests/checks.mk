@@ -6,6 +6,10 @@ CHECK_TOP_LAYOUT ?= build/btu_top/layout/final
 CHECK_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MODELS := sim/btu_sram_fault_pkg.sv sim/fakeram7_64x256.sv
 
+# the simulation models that the checks share, built once before they run side by side
+.PHONY: check-cells
+check-cells: $(CELL_COPIES)
+
 .PHONY: check-reset check-reset-gates check-scan-tile check-scan-top check-slvt check-tile-resolution \
   check-result-ceiling
 

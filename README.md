@@ -110,7 +110,11 @@ on the placed databases and the floorplan check, and prints a closing `N passed,
 line. Coverage runs in the tile's function step and in the top's mutant step.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, the ECO stages of both
-included, and runs the sign-off command on both levels with the project's own checks.
+included, and runs the sign-off command on both levels with the project's own checks and
+the hand-off package, in four phases whose independent steps run side by side (logs under
+`build/release/`, a closing `N passed, N failed` line; `SIGNOFF_ARGS=--record` records both
+runs in `runs/signoff.csv`). Run it with `THREADS=8`, the thread count of the recorded
+layouts.
 `make handoff` builds and collects the hand-off package of both levels (database, GDS,
 LEF, Liberty for SS, TT and FF, netlist, SPEF for each corner and SDC for each mode) under
 `build/handoff/`, as doc/handoff.rst lists; doc/integration.rst gives what chip
