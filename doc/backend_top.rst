@@ -77,13 +77,16 @@ on which the tree routes, and the clock routes on M4 to M7.
        driven by one, and the setup repair would remove buffers that do nothing for timing.
    * - Before the tree, a clock gate whose registers lie far apart gets a copy for each
        group of them, at the group's centre. A group starts where the next register lies
-       more than 50 um east of the group's first. The copies share the gate's enable.
+       more than 50 um east of the group's first, and a group of fewer than 16 registers
+       joins its neighbour nearer in x. The copies share the gate's enable.
      - Each column's node skid registers spread over its column, a few of them (the ray
        identifier and generation fields) sit at the centre, and the ray write, straddle
        chain and replay registers span 100 to 230 um. Below one gate the tree builder
        cannot balance such a branch against the rest: the routed leaf nets came out up to
        57 ps late, and the column 0 skid gate's registers were clocked 200 ps after their
-       enable's source. About 40 copies are made.
+       enable's source. Copies of one to five stragglers were balanced coarsely too: on
+       the first build with the four-entry result buffers, every port register more than
+       45 ps after the mean hung below one of them. About 26 copies are made.
    * - The constraints are read again after the tree, with ``::clock_tree_built`` set.
      - The port budgets count from the mean clock arrival at the registers, which exists
        only once the tree stands.
@@ -116,10 +119,16 @@ balanced on estimated wires, and the routed leaf nets of the node skid buffers, 
 to 130 um below their clock gates, came out up to 57 ps later than the mean of the port
 registers at SS, where sign-off allows 47 ps. The stage extracts the routed wires, reads
 the constraints again on them, and in up to six rounds sizes up, one step, the slowest
-buffer below the clock gate of each register that lies more than 35 ps after the mean. It
-then balances the tile clock pins (below), repairs hold to 8 ps at FF, locks every other
+buffer below the clock gate of each port register that lies more than 35 ps after the
+mean, and of each other register that lies more than 40 ps after it (for the spread over
+both levels). It then balances the tile clock pins (below), repairs setup to 5 ps at SS by
+sizing, pin swaps and threshold swaps alone (no buffer, no change to the tree), repairs
+hold to 8 ps at FF, locks every other
 cell for the detailed placement, removes the wires of each net on a changed cell and routes those nets again.
-Its report is timed on a second extraction.
+Its report is timed on a second extraction. The resized clock buffers' nets route anew
+after the hold repair, so when that leaves setup below 0 or hold below 2 ps the stage
+repairs setup and hold once more on the routed wires and routes the changed nets again
+(Top back end 09).
 
 The tile clock pins are balanced for the flat spread over both levels, which sign-off does
 not see, since it times each tile by its view. The tree builder balances each tile pin as

@@ -76,3 +76,13 @@ top,top_backend_08f,30a1998-dirty,eco,-137.1,-3945,4.8,,0,
 top,top_backend_08g,7d18ef6,global_route,-40.1,-208,15.3,10224,,
 top,top_backend_08g,7d18ef6,eco,5.5,0,1.3,,0,
 top,top_backend_08g,7d18ef6,final,5.5,0,1.3,,0,129933
+top,top_backend_09A,205b8af-dirty,global_route,-74.4,-4054.9,1.7,890,,
+top,top_backend_09A,205b8af-dirty,eco,-24.8,-68.8,-2.3,,0,
+top,top_backend_09B,205b8af-dirty,global_route,-72.2,-3251.5,0.9,5992,,
+top,top_backend_09C,205b8af-dirty,global_route,-85.9,-1453.4,5.6,1353,,
+top,top_backend_09C,205b8af-dirty,eco,-1.6,-2.3,14.0,,0,
+top,top_backend_09D,205b8af-dirty,eco,4.9,0,14.0,,0,
+top,top_backend_09E,205b8af-dirty,global_route,-101.4,-4495.2,-13.3,9353,,
+top,top_backend_09F,205b8af-dirty,eco,-3.6,-3.6,-2.5,,0,
+top,top_backend_09G,205b8af-dirty,eco,9.2,0,7.9,,0,
+top,top_backend_09M2,205b8af-dirty,global_route,-114.3,-4429.1,9.6,1084,,

@@ -72,6 +72,7 @@ puts [format "tile insertion delay at SS: %.1f ps" $insertion]
 # group starts where the next register lies over 50 um east of the group's first. The
 # copies share the gate's enable, whose paths the repairs below time.
 set group_span [expr {50.0 * $dbu}]
+set min_group 16
 set copies 0
 foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -92,6 +93,32 @@ foreach gate [$block getInsts] {
         lappend group [lindex $sink 1]
     }
     if {[llength $group]} { lappend groups $group }
+    # A group of a few stragglers joins its neighbour nearer in x instead of getting a copy
+    # of its own: the tree builder balanced such copies coarsely, and on one build every
+    # port register more than 45 ps late sat below a copy of one to five registers.
+    set merged 1
+    while {$merged && [llength $groups] > 1} {
+        set merged 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            set group [lindex $groups $index]
+            if {[llength $group] >= $min_group} continue
+            if {$index == 0} {
+                set into 1
+            } elseif {$index == [llength $groups] - 1} {
+                set into [expr {$index - 1}]
+            } else {
+                set here [lindex [[[lindex $group 0] getInst] getLocation] 0]
+                set left [lindex [[[lindex [lindex $groups [expr {$index - 1}]] end] getInst] getLocation] 0]
+                set right [lindex [[[lindex [lindex $groups [expr {$index + 1}]] 0] getInst] getLocation] 0]
+                set into [expr {$here - $left <= $right - $here ? $index - 1 : $index + 1}]
+            }
+            set joined [concat [lindex $groups $into] $group]
+            set groups [lreplace $groups $into $into $joined]
+            set groups [lreplace $groups $index $index]
+            set merged 1
+            break
+        }
+    }
     if {[llength $groups] < 2} continue
 
     set index 0

@@ -91,10 +91,10 @@ proc next_size {master} {
     return [lindex $sizes [expr {$index + 1}]]
 }
 
-# other registers of gclk, reported only
-# The latest of them hang on a 300 um branch below the ray write gate, whose delay is in
-# the wire. Neither a larger driver nor a clone for half of its sinks moved them by more
-# than 4 ps, and the clone cost 1,700 hold buffers.
+# other registers of gclk
+# Before the clock gate copies, the latest of them hung on a 300 um branch below the ray
+# write gate, whose delay was in the wire; neither a larger driver nor a clone for half of
+# its sinks moved them by more than 4 ps. They are sized with the port registers below.
 set other_clock_pins {}
 dict for {name pin} $gclk_pins {
     if {[dict exists $port_clock_pins $name]} continue
@@ -107,7 +107,9 @@ puts "eco: [dict size $other_clock_pins] other registers on gclk"
 # late branches
 # A port register later than the mean by more than 35 ps gets the slowest buffer above it
 # sized up, one step a round. The margin leaves 12 ps of the limit for sign-off's extraction.
-set margins [list $port_clock_pins 35.0]
+# Any other register more than 40 ps after that mean is treated alike, for the spread of
+# gclk over both levels (target 90 ps, the tiles' registers lying about 45 ps early).
+set margins [list $port_clock_pins 35.0 $other_clock_pins 40.0]
 set resized {}
 for {set round 0} {$round < 6} {incr round} {
     set arrivals [port_arrivals $port_clock_pins]
@@ -251,61 +253,81 @@ for {set round 0} {$round < 8} {incr round} {
     if {!$steps} break
 }
 
-# hold
-source flow/common/constraints.tcl
-set_propagated_clock [all_clocks]
+# setup, hold and the new wires
+# The last few setup misses after routing are a picosecond or two. They are sized, swapped
+# or moved to a faster threshold; no buffer is added and the clock tree stays as it is.
 # The earlier branches launch the skid buffers' data earlier, and they move the mean that
-# the input budgets count from. Hold is repaired at FF with 8 ps in hand, 3 ps above the
-# worst before the change.
-set before {}
-foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
-repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -warn_on_max_buffer_count
-set changed {}
-foreach name [dict keys $resized] { dict set changed $name 1 }
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} { dict set changed [$inst getName] 1 }
-}
-puts "eco: [expr {[dict size $changed] - [dict size $resized]}] hold buffers added"
-
-# legalize and reroute
-# Only the resized and new cells may move. Every net on such a cell loses its wires, and
-# the router connects those nets again around the rest.
-if {[dict size $changed]} {
-    global_route -start_incremental
-    set locked {}
+# the input budgets count from. Hold is then repaired at FF with 8 ps in hand, 3 ps above
+# the worst before the change. Only the resized and new cells may move in the detailed
+# placement. Every net on such a cell loses its wires, and the router connects those nets
+# again around the rest. The timing is then read on a new extraction. Resized clock
+# buffers route anew, so a round can leave a few misses; a second round repairs them on
+# the routed wires.
+proc repair_round {round resized} {
+    global block env
+    uplevel #0 { source flow/common/constraints.tcl; set_propagated_clock [all_clocks] }
+    set before {}
+    foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+    repair_timing -setup -setup_margin 5 -sequence "size,swap,vt_swap" -skip_last_gasp -max_passes 20
+    repair_timing -hold -hold_margin 8 -max_buffer_percent 5 -warn_on_max_buffer_count
+    set changed {}
+    foreach name [dict keys $resized] { dict set changed $name 1 }
+    set added 0
     foreach inst [$block getInsts] {
-        if {[dict exists $changed [$inst getName]]} continue
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+        set name [$inst getName]
+        if {![dict exists $before $name]} {
+            dict set changed $name 1
+            incr added
+        } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
+            dict set changed $name 1
         }
     }
-    detailed_placement
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    set nets {}
-    foreach name [dict keys $changed] {
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
+    puts [format "eco round %s: %d cells changed, %d of them added" $round [dict size $changed] $added]
+
+    if {[dict size $changed]} {
+        global_route -start_incremental
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[dict exists $changed [$inst getName]]} continue
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
         }
+        detailed_placement
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+        set nets {}
+        foreach name [dict keys $changed] {
+            foreach iterm [[$block findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
+            }
+        }
+        dict for {name net} $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        puts "eco round $round: [dict size $nets] nets rerouted"
+        global_route -end_incremental
+        detailed_route -output_drc $env(BUILD)/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+        check_wiring
     }
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    puts "eco: [dict size $nets] nets rerouted"
-    global_route -end_incremental
-    detailed_route -output_drc $env(BUILD)/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-    check_wiring
+
+    extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $env(BUILD)/eco.spef
+    read_spef -corner SS $env(BUILD)/eco.spef
+    read_spef -corner FF $env(BUILD)/eco.spef
+    uplevel #0 { source flow/common/constraints.tcl; set_propagated_clock [all_clocks] }
+    puts [format "eco round %s: setup %.1f ps (tns %.1f) at SS, hold %.1f ps (tns %.1f) at FF" $round \
+        [worst_slack -max -corner SS] [total_negative_slack -max -corner SS] \
+        [worst_slack -min -corner FF] [total_negative_slack -min -corner FF]]
 }
 
-# timing on the new wires
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $env(BUILD)/eco.spef
-read_spef -corner SS $env(BUILD)/eco.spef
-read_spef -corner FF $env(BUILD)/eco.spef
-source flow/common/constraints.tcl
-set_propagated_clock [all_clocks]
+repair_round a $resized
+if {[worst_slack -max -corner SS] < 0.0 || [worst_slack -min -corner FF] < 2.0} {
+    repair_round b {}
+}
+
 set arrivals [port_arrivals $port_clock_pins]
 set average [mean $arrivals]
 set others [port_arrivals $other_clock_pins]
