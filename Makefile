@@ -115,7 +115,8 @@ CI_FLOW_STEPS ?= place-tile eqcheck-tile early-tile early-top check-floorplan
 ci:
 	@mkdir -p build/ci
 	@for step in $(CI_SOURCE_STEPS); do \
-	  ( $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; echo $$? > build/ci/$$step.rc ) & \
+	  ( if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then echo 0 > build/ci/$$step.rc; \
+	    else echo $$? > build/ci/$$step.rc; fi ) & \
 	done; \
 	passed=0; failed=0; \
 	for step in $(CI_FLOW_STEPS); do \
@@ -170,15 +171,16 @@ signoff:
 	@rm -rf $(RELEASE); mkdir -p $(RELEASE); \
 	for phase in 1 2 3 4; do \
 	  lanes=$$(for entry in $(SIGNOFF_STEPS); do lane=$${entry%%:*}; \
-	    [ "$${lane%?}" = $$phase ] && echo $$lane; done | sort -u); \
+	    if [ "$${lane%?}" = $$phase ]; then echo $$lane; fi; done | sort -u); \
 	  echo "== phase $$phase, lanes" $$lanes; \
 	  for lane in $$lanes; do \
 	    ( for entry in $(SIGNOFF_STEPS); do \
 	        [ "$${entry%%:*}" = $$lane ] || continue; step=$${entry#*:}; \
 	        case $$step in check-*) threads=$(CHECK_THREADS);; *) threads=$(THREADS);; esac; \
 	        echo "== $$step started $$(date -u +%H:%M:%S)"; \
-	        $(MAKE) --no-print-directory THREADS=$$threads $$step > $(RELEASE)/$$step.log 2>&1; \
-	        echo $$? > $(RELEASE)/$$step.rc; echo "== $$step ended $$(date -u +%H:%M:%S)"; \
+	        if $(MAKE) --no-print-directory THREADS=$$threads $$step > $(RELEASE)/$$step.log 2>&1; \
+	        then echo 0 > $(RELEASE)/$$step.rc; else echo $$? > $(RELEASE)/$$step.rc; fi; \
+	        echo "== $$step ended $$(date -u +%H:%M:%S)"; \
 	      done ) & \
 	  done; \
 	  wait; \
