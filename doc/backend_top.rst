@@ -121,12 +121,15 @@ registers at SS, where sign-off allows 47 ps. The stage extracts the routed wire
 the constraints again on them, and in up to six rounds sizes up, one step, the slowest
 buffer below the clock gate of each port register that lies more than 35 ps after the
 mean, and of each other register that lies more than 40 ps after it (for the spread over
-both levels). It then balances the tile clock pins (below), repairs setup to 5 ps at SS by
+both levels). It then sizes up, one step a round, the driver of every clock net whose
+registers see more than 60 ps of clock slew at SS (sign-off's limit is 60 ps at TT). It
+then balances the tile clock pins (below), repairs setup to 5 ps at SS by
 sizing, pin swaps and threshold swaps alone (no buffer, no change to the tree), repairs
 hold to 8 ps at FF, locks every other
 cell for the detailed placement, removes the wires of each net on a changed cell and routes those nets again.
 Its report is timed on a second extraction. The resized clock buffers' nets route anew
-after the hold repair, so when that leaves setup below 0 or hold below 2 ps the stage
+after the hold repair, so when that leaves setup below 0, hold below 2 ps or a clock
+slew above 60 ps at SS the stage
 repairs setup and hold once more on the routed wires and routes the changed nets again
 (Top back end 09).
 

@@ -86,3 +86,4 @@ top,top_backend_09E,205b8af-dirty,global_route,-101.4,-4495.2,-13.3,9353,,
 top,top_backend_09F,205b8af-dirty,eco,-3.6,-3.6,-2.5,,0,
 top,top_backend_09G,205b8af-dirty,eco,9.2,0,7.9,,0,
 top,top_backend_09M2,205b8af-dirty,global_route,-114.3,-4429.1,9.6,1084,,
+top,top_backend_09S,1c93a82-dirty,eco,9.1,0,9.1,,0,

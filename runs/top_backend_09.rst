@@ -62,13 +62,22 @@ extraction: setup at SS, hold at FF.
      - -85.9 ps
      - after the ECO -3.6 / -2.5 ps; other registers +77.2 ps after sizing, +53.3 ps once
        rerouted; flat spread 92.9 ps at SS, setup -3.6 ps in the flat check
-   * - G (kept)
+   * - G
      - F, and a second repair round in the ECO on the routed wires
      - 1,353
      - -85.9 ps
      - after the ECO's first round -3.6 / -2.5 ps, after the second (453 hold buffers)
        +9.2 / +7.9 ps; port registers -15.2 to +33.8 ps, other registers up to +53.5 ps
        about the port registers' mean
+   * - S (kept)
+     - G, and the ECO sizes the driver of each clock net with more than 60 ps of slew at SS
+     - 1,353
+     - -85.9 ps
+     - the first release run of G failed sign-off's ``clocks`` group: 65.8 ps of clock
+       slew at TT against 60 ps on 2 registers of one leaf net (``BUFx6f``, 134 um of wire
+       for ten registers within 24 um). Two drivers sized up (84.6 to 62.9 ps at SS before
+       the reroute, 43.5 ps after it; 33.9 ps at TT on the project's own reading); after the
+       ECO +9.1 / +9.1 ps; flat spread 93.4 ps at SS
    * - M2
      - F, and each clock gate with one group moved to its registers' centre (46 gates)
      - 1,084

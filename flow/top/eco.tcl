@@ -323,10 +323,53 @@ proc repair_round {round resized} {
         [worst_slack -min -corner FF] [total_negative_slack -min -corner FF]]
 }
 
-repair_round a $resized
-if {[worst_slack -max -corner SS] < 0.0 || [worst_slack -min -corner FF] < 2.0} {
-    repair_round b {}
+# clock slew
+# Sign-off holds the clock slew at every register to 60 ps at TT. One build's leaf net, which
+# the router took 134 um round the congestion at the spine's north edge for ten registers
+# within 24 um, missed it by 6 ps (84 ps at SS). The driver of every clock net whose
+# registers see more than 60 ps at SS, about 47 ps at TT, is sized up one step a round.
+proc clock_slew_sizing {} {
+    set sized {}
+    for {set round 0} {$round < 3} {incr round} {
+        set drivers {}
+        set worst 0.0
+        foreach pin [all_registers -clock_pins] {
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} { set worst $slew }
+            if {$slew <= 60.0} continue
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {$driver eq ""} continue
+            set inst [get_cells -of_objects $driver]
+            if {[next_size [get_property $inst ref_name]] eq ""} continue
+            dict set drivers [get_name $inst] 1
+        }
+        puts [format "eco clock slew round %d: worst %.1f ps at SS, %d drivers to size up" $round $worst [dict size $drivers]]
+        if {![dict size $drivers]} break
+        foreach name [dict keys $drivers] {
+            set inst [get_cells $name]
+            set master [next_size [get_property $inst ref_name]]
+            replace_cell $inst $master
+            dict set sized $name $master
+        }
+    }
+    return $sized
 }
+
+proc worst_clock_slew {} {
+    set worst 0.0
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+set resized [dict merge $resized [clock_slew_sizing]]
+repair_round a $resized
+if {[worst_slack -max -corner SS] < 0.0 || [worst_slack -min -corner FF] < 2.0 || [worst_clock_slew] > 60.0} {
+    repair_round b [clock_slew_sizing]
+}
+puts [format "eco: worst clock slew %.1f ps at SS" [worst_clock_slew]]
 
 set arrivals [port_arrivals $port_clock_pins]
 set average [mean $arrivals]
