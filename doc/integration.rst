@@ -8,9 +8,8 @@ included. The LEF and Liberty views give its pins, obstructions and timing arcs.
 document gives what integration needs beyond them. The files of the package are listed in
 the Hand-off package document.
 
-Figures marked *landed* come from the sign-off runs of both levels at commit 8d00de7 (the
-top with the layout of its clock and hold ECO stage). They will be renewed from the
-release run.
+Figures come from the release run of Release 1.0 (commit 78b12a0), which the Releases
+document records: both levels built from a clean checkout, signed off and packaged.
 
 Traffic
 -------
@@ -27,7 +26,7 @@ Pins
 Every port has a pin on one edge, on two layers where the bus is wide. The north and south
 edges use M5 and M7, and the west and east edges M4 and M6. Positions are measured along
 the edge from the die's south-west corner. The table is read from the routed database by
-``scripts/pin_map.tcl`` (``make pin-map``), on the landed layout.
+``scripts/pin_map.tcl`` (``make pin-map``), on the layout of the release run.
 
 .. list-table:: Pins of ``btu_top``
    :header-rows: 1
@@ -49,7 +48,7 @@ the edge from the die's south-west corner. The table is read from the routed dat
      - M5, M7
      - 322
      - 131.216
-     - 167.148
+     - 161.168
    * - ``ray_*``
      - north
      - M5, M7
@@ -72,7 +71,7 @@ the edge from the die's south-west corner. The table is read from the routed dat
      - north
      - M5, M7
      - 322
-     - 337.168
+     - 336.588
      - 372.496
    * - ``node3_*``
      - north
@@ -98,24 +97,24 @@ the edge from the die's south-west corner. The table is read from the routed dat
      - 96
      - 239.888
      - 263.824
-   * - ``scan_en``, ``tdo``, ``test_mode``, ``trst_n``, ``tms``, ``tdi``, ``tck``
+   * - ``scan_en``, ``tdo``, ``tms``, ``test_mode``, ``tdi``, ``tck``, ``trst_n``
      - south
-     - M5 (``tdi`` M7)
+     - M5 (``scan_en``, ``tdi``, ``trst_n``), M7
      - 7
-     - 247.020
-     - 261.228
+     - 247.308
+     - 256.236
    * - ``result2_*``
      - south
      - M5, M7
      - 66
-     - 345.232
+     - 342.544
      - 366.540
    * - ``result3_*``
      - south
      - M5, M7
      - 66
      - 427.152
-     - 430.992
+     - 431.120
    * - ``fill_in``
      - west
      - M4, M6
@@ -127,7 +126,7 @@ the edge from the die's south-west corner. The table is read from the routed dat
      - M4, M6
      - 3
      - 137.484
-     - 158.096
+     - 158.028
    * - ``fill_out``
      - east
      - M4, M6
@@ -136,9 +135,9 @@ the edge from the die's south-west corner. The table is read from the routed dat
      - 200.076
    * - ``scan_fill_out``
      - east
-     - M4
+     - M6
      - 1
-     - 137.484
+     - 138.640
      -
 
 Node channel k lies over column k, and result channel k under it. ``fill_in`` and
@@ -152,7 +151,7 @@ Clocks
 inside the block, from its pin to every register, tile registers included. The insertion
 delay below is the mean clock arrival at the block's registers, measured from the pin.
 
-.. list-table:: Insertion delay and port register spread, landed
+.. list-table:: Insertion delay and port register spread, Release 1.0
    :header-rows: 1
 
    * - Clock
@@ -163,22 +162,22 @@ delay below is the mean clock arrival at the block's registers, measured from th
      - Port registers from their mean, SS / TT / FF (ps)
    * - ``gclk``
      - 943.4 ps (10 ns in scan shift)
-     - 498.5
-     - 359.4
-     - 283.3
-     - 54.1 / 48.0 / 44.6
+     - 488.1
+     - 352.9
+     - 278.3
+     - 41.0 / 37.6 / 36.4
    * - ``fill_clk``
      - 1.0 ns (10 ns in scan shift)
-     - 226.3
-     - 172.5
-     - 142.4
-     - 3.7 / 3.5 / 3.5
+     - 226.2
+     - 172.0
+     - 141.7
+     - 7.4 / 5.5 / 4.6
    * - ``tck``
      - 20 ns
-     - 197.2
-     - 139.4
-     - 108.4
-     - 2.6 / 2.4 / 4.4
+     - 220.7
+     - 158.4
+     - 124.8
+     - 4.9 / 1.7 / 3.8
 
 Every port budget below counts from this mean arrival, not from the pin. The chip's tree
 must therefore deliver the clock to the block's pin earlier, by the block's insertion
@@ -187,9 +186,10 @@ the chip's register clock and the block's mean arrival comes out of the chip's s
 the port budget, because the block's budgets hold no allowance for it. Inside the block
 the specification bounds the ``gclk`` skew over the registers of both levels to 100 ps,
 and sign-off holds the port registers of every clock within 5% of the period of their mean
-(47.2 ps for ``gclk``). Both are open for ``gclk`` (section Open items).
+(47.2 ps for ``gclk``). The release run meets both: 93.4 ps over both levels at SS
+(``make check-flat-timing``) and 41.0 ps at SS for the port registers.
 
-The clock slew at the block's registers is 47.1 ps at TT (landed), within the 60 ps that
+The clock slew at the block's registers is 31.9 ps at TT in the release run, within the 60 ps that
 sign-off allows. The clock pins are timed with a ``BUFx2_ASAP7_75t_R`` driver like every
 other input.
 
@@ -257,8 +257,8 @@ hold it until the edge itself. The block then keeps the rest of the 1.0 ns perio
 wire to stage 1. ``fill_out`` is stable from 500 ps before the following edge and changes
 no earlier than the edge that launches it, which leaves the east neighbour 500 ps. The
 setup uncertainty of 28 ps and the hold uncertainty of 8 ps are on the block's side of
-these figures. The landed run meets every budget, with +10.1 ps of setup at SS and
-+14.0 ps of hold at FF as its worst slacks over all paths.
+these figures. The release run meets every budget, with +25.1 ps of setup at SS and
++8.8 ps of hold at FF as its worst slacks over all paths of the block.
 
 The stages hold no state that a reset must clear.
 ``fill_rst_n`` must be asserted together with the load-store unit's own reset, whose idle
@@ -315,24 +315,27 @@ feeds the block only through the bumps.
 VDD and VSS straps alternate at half the pitch on every layer. The nominal supply is
 0.63 V at SS.
 
-.. list-table:: Power and drop under the virus at SS, landed
+.. list-table:: Power and drop under the virus at SS, Release 1.0
    :header-rows: 1
 
    * - Figure
      - Value
-   * - block power (each tile at the 13.71 mW of its own run, each SRAM at its Liberty
-       power and the specification's 3 mW, an estimate)
-     - 156.1 mW
-   * - current of each rail, power over 0.63 V
-     - 247.8 mA
+   * - block power in the top's sign-off run (the tiles and SRAMs at the power of their
+       views, an estimate)
+     - 182.4 mW
+   * - block power in the project's power check, both levels' routed netlists with their
+       parasitics and the virus's own activity (Power checks, section Power ratio)
+     - 219.3 mW
+   * - current of each rail, the larger power over 0.63 V
+     - 348 mA
    * - mean current of one bump, rail current over 30 bumps
-     - 8.3 mA
-   * - worst static drop of the top, VDD
-     - 10.4 mV (1.65%) at ``u_tile_2``
-   * - worst static drop of the top, VSS
-     - 9.4 mV (1.50%) at ``u_tile_4``
+     - 11.6 mA
+   * - worst static drop of the top, VDD, in its sign-off run
+     - 8.4 mV (1.34%) at ``u_tile_5``
+   * - worst static drop of the top, VSS, in its sign-off run
+     - 8.8 mV (1.40%) at ``u_tile_0``
    * - worst drop of a tile instance, both levels, at 1.25 times the virus's power
-     - 2.50% of 0.63 V (``u_tile_2``, VDD), against 3%
+     - 2.13% of 0.63 V (``u_tile_5``, VDD), against 3%
 
 The rail currents follow from the total power, since every supply current of the block
 enters through the bumps.
@@ -379,7 +382,7 @@ with ``scan_en`` low and ``test_mode`` high.
    * - 48
      - ``gclk``
      - ``scan_in[k]`` to ``scan_out[k]``
-     - 1,700 to 1,708
+     - 1,729 to 1,732
    * - 1
      - ``fill_clk``
      - ``scan_fill_in`` to ``scan_fill_out``
@@ -388,7 +391,8 @@ with ``scan_en`` low and ``test_mode`` high.
 Chain ``6t+j`` runs through a segment of the top's flops and then chain j of tile t. The
 scan flop has only an inverted output, so every flop inverts, and a chain of odd length
 delivers its input inverted. The TAP's flops and both stages of every synchronizer are off
-the chains. A full load takes 1,708 shift cycles. The shift budgets are those of section
+the chains. A full load takes 1,732 shift cycles (lengths of the release run's netlists,
+as ``make check-scan-top`` traced them). The shift budgets are those of section
 Port budgets, in the 10 ns period.
 
 Test access port
@@ -475,15 +479,16 @@ The parent must:
 * place the tile on a grid of 0.432 um across and 1.08 um up, mirrored (MX) where its pins
   must face south, so that rows and tracks stay aligned;
 * lay M6 straps that land on every tile M5 strap of the same net at least every 5.4 um,
-  because the tile's own drop (0.35% on VDD, landed) was analysed with its supply fed only
-  at such landings;
+  because the tile's own drop (0.37%, 2.3 mV, in the release run) was analysed with its
+  supply fed only at such landings;
 * clock the tile's pin earlier than its own registers by the tile's insertion delay, which
-  the Liberty views give as the ``max_clock_tree_path`` arc (landed: 259.3 ps at SS,
-  195.1 ps at TT, 158.9 ps at FF);
+  the Liberty views give as the ``max_clock_tree_path`` arc (rising, at an ideal input
+  edge: 245.0 ps at SS, 183.0 ps at TT, 149.0 ps at FF; the ``min_clock_tree_path`` arc
+  gives 204.5, 151.7 and 121.9 ps);
 * meet the tile's port budgets of 330 ps on inputs and outputs, counted from the tile's
   mean clock arrival, with registers of its own on every tile port and ``rst_n`` from a
   register;
-* join the tile's six scan chains (1,462 to 1,465 flops) and hold ``scan_en`` low outside
+* join the tile's six scan chains (1,465 to 1,466 flops) and hold ``scan_en`` low outside
   scan.
 
 The tile's Liberty views are written one corner a session from constraints without
@@ -493,7 +498,7 @@ timing are specified in Denbigh-BTU design plan, section Tile interface.
 Open items
 ----------
 
-These are open at both levels' last sign-off and stand in the project's open list.
+These are open in the release run and stand in the project's open list.
 
 .. list-table::
    :header-rows: 1
@@ -501,23 +506,14 @@ These are open at both levels' last sign-off and stand in the project's open lis
    * - Item
      - Figure
      - What it means for integration
-   * - sustained rate
-     - 15.979 box tests a cycle against 16
-     - none at the ports; the rate is set inside the block
-   * - ``gclk`` port register spread
-     - 54.1 ps at SS and 48.0 ps at TT against 47.2 ps, one of 3,440 port registers
-     - the port budgets are met (setup +10.1 ps), but one register lies outside the spread
-       that the budgets assume
    * - input slew
-     - up to 0.399 ns at SS against 0.32 ns on 29 pins of ray and node input nets that cross
-       the north tile row
-     - measured with the specified ``BUFx2_ASAP7_75t_R`` at each input
-   * - ``gclk`` spread over both levels
-     - 106.0 ps at SS on the falling edge, 100.0 ps on the rising edge, against 100 ps
-     - none at the ports
+     - up to 0.351 ns at SS against 0.32 ns on 25 pins of ray and node input nets that
+       cross the north tile row; TT and FF pass
+     - measured with the specified ``BUFx2_ASAP7_75t_R`` at each input; no other driver
+       was tried
    * - virus power ratio
-     - 1.056 against 1.3 (an estimate on synthesized netlists)
-     - the power and current figures above may rise once the virus is strengthened
+     - 1.232 against 1.3
+     - the power and current figures above may rise if the virus is strengthened
    * - tile resolution
-     - two kinds of node straddle clear hits and misses of near rays
+     - nodes whose axis steps spread by 2^6 or more straddle clear hits and misses
      - none at the ports; such children go to the binary32 re-test

@@ -236,7 +236,7 @@ Each SRAM counts as the specification's 3 mW in every workload, in place of the 
 its Liberty view gives (about 6 mW for both, nearly all internal power, which depends little
 on the workload). The Liberty figure is printed beside it.
 
-.. list-table:: Power at SS, routed netlists of commit 7d18ef6 with parasitics and clock trees, ``make check-virus-ratio`` (mW)
+.. list-table:: Power at SS, routed netlists of the release run of Release 1.0 with parasitics and clock trees, ``make check-virus-ratio`` (mW)
    :header-rows: 1
 
    * - Workload
@@ -248,25 +248,25 @@ on the workload). The Liberty figure is printed beside it.
      - Total
    * - virus
      - 214.760 to 403.560 ns
-     - 22.43
-     - 59.66
-     - 128.83
+     - 22.63
+     - 59.70
+     - 131.02
      - 6.00
-     - 216.92
+     - 219.35
    * - sustained
      - 377.36 to 1698.12 ns
-     - 21.73
-     - 49.90
-     - 99.18
+     - 21.95
+     - 49.92
+     - 100.13
      - 6.00
-     - 176.82
+     - 178.00
    * - stress
      - 377.36 to 1698.12 ns
-     - 21.84
-     - 51.08
-     - 101.98
+     - 22.06
+     - 51.13
+     - 102.99
      - 6.00
-     - 180.89
+     - 182.17
 
 .. list-table:: Power by level at SS, same run (mW)
    :header-rows: 1
@@ -276,11 +276,11 @@ on the workload). The Liberty figure is printed beside it.
      - Sustained
      - Stress
    * - top's own cells, SRAMs included
-     - 49.99
-     - 36.30
-     - 37.32
+     - 52.42
+     - 37.48
+     - 38.60
    * - each tile instance, lowest to highest
-     - 20.70 (``u_tile_6``) to 21.02 (``u_tile_2``)
+     - 20.69 (``u_tile_6``) to 21.02 (``u_tile_2``)
      - 17.38 (``u_tile_6``) to 17.74 (``u_tile_3``)
      - 17.87 (``u_tile_6``) to 18.05 (``u_tile_1``)
    * - one tile, clock / sequential / combinational
@@ -288,26 +288,29 @@ on the workload). The Liberty figure is printed beside it.
      - 2.24 / 5.16 / 10.21 (``u_tile_0``)
      - 2.24 / 5.29 / 10.39 (``u_tile_0``)
    * - top, clock / sequential / combinational
-     - 4.52 / 10.87 / 28.60
-     - 3.85 / 8.51 / 17.94
-     - 3.96 / 8.80 / 18.56
+     - 4.72 / 10.91 / 30.80
+     - 4.06 / 8.53 / 18.89
+     - 4.17 / 8.85 / 19.58
 
-Every cell output took its activity from the dump in all three runs (573,149 of 573,149),
-and the cells summed to the timer's total. The SRAMs' Liberty power was 6.07 mW in the
+Every cell output took its activity from the dump in all three runs (578,142 of 578,142),
+and the cells summed to the timer's total. The SRAMs' Liberty power was 6.08 mW in the
 virus and 5.98 mW in the other two. ``runs/power_01.rst`` holds lines of the reports of the
-first run of the check, on the netlists that the flow of commit ffd0ca2 built, which gave 1.207. The vectors
-were chosen on those netlists and are committed; the check on the present netlists takes
-them and their window as they are.
+first run of the check, on the netlists that the flow of commit ffd0ca2 built, which gave
+1.207; the layouts of commit 7d18ef6 gave 1.227. The vectors were chosen on the routed
+netlists of 7d18ef6 and are committed; the check on the present netlists takes them and
+their window as they are.
 
-The virus draws 1.227 times the sustained power and 1.199 times the stress power, and the
-check fails. The clock group (21.7 to 22.4 mW), the SRAMs (6.0 mW) and the leakage of the
-other cells do not follow the data and make up about 37 mW of the sustained 176.8 mW.
+The virus draws 1.232 times the sustained power and 1.204 times the stress power, and the
+check fails. The clock group (21.9 to 22.6 mW), the SRAMs (6.0 mW) and the leakage of the
+other cells do not follow the data and make up about 37 mW of the sustained 178.0 mW.
 The clock group differs by only 0.7 mW between the runs, as all three keep every tile at
-full rate. A ratio of 1.3 needs 229.9 mW. In the tiles, where most of the power lies, the
+full rate. A ratio of 1.3 needs 231.4 mW. In the tiles, where most of the power lies, the
 virus adds 22% to the combinational power of traversal traffic (12.4 against 10.2 mW a
 tile), as the plane products, setup and slab stages already work on two children in every
-cycle under traversal traffic. The top's combinational power rises 59% (28.6 against
-17.9 mW) with replay at its ceiling, the fill bus and the SRAM traffic.
+cycle under traversal traffic. The top's combinational power rises 63% (30.8 against
+18.9 mW) with replay at its ceiling, the fill bus and the SRAM traffic. The top draws 1.2
+to 2.4 mW more than on the layouts of 7d18ef6, with the four-entry result buffers and the
+new clock stage; the tiles' figures are unchanged within 0.2 mW.
 
 The SRAMs cannot be accessed in every cycle at replay's ceiling. The queue is pushed once
 for each straddling child and popped once for each re-test, and the mirror is read once for
@@ -320,7 +323,8 @@ instance (``btu_tile_u_tile_0.vcd`` and so on), each rooted at its own instance.
 timer on the tile alone with the tile's parasitics and constraints
 (``read_vcd -scope u_tile_0``), the file of ``u_tile_0`` annotated every pin and gave
 20.64 mW (clock 2.63, sequential 6.05, combinational 11.97), against 20.59 mW for that
-instance in the run of both levels.
+instance in the run of both levels; both figures are from the layouts of 7d18ef6 and were
+not taken again on the release (20.74 mW for ``u_tile_0`` in the run of both levels).
 
 On the synthesized netlists without parasitics or clock tree, and with every gated clock
 taken as running, the previous virus (rays flat in y) drew 122.8 mW against 116.2 mW for the
@@ -421,10 +425,11 @@ pictures show the figures that ``check-ir-sum`` judges.
 .. image:: images/ir_tile_VDD.png
 .. image:: images/ir_tile_VSS.png
 
-The pictures in ``doc/images`` come from the sign-off runs with the testbench of commit
-784ee6c and its virus (180.2 mW in the top's run, 16.4 mW in the tile's). The top's worst
-points are 8.43 mV on VDD at ``u_tile_2`` and 8.79 mV on VSS at ``u_tile_0`` (1.34% and
-1.39% against 1.8%), and the drop sum per instance is at most 2.13% (``u_tile_2``, VDD).
+The pictures in ``doc/images`` come from the sign-off runs of the release run of Release
+1.0 (182.4 mW in the top's run, 16.4 mW in the tile's). The top's worst points are 8.43 mV
+on VDD at ``u_tile_5`` and 8.79 mV on VSS at ``u_tile_0`` (1.34% and 1.40% against 1.8%),
+and the drop sum per instance is at most 2.13% (``u_tile_5`` and ``u_tile_2``, VDD;
+``make check-ir-sum`` in the same run). The worst tile instance drawn is ``u_tile_5``.
 The figures in the rest of this section come from the runs on the previous virus.
 
 The top's worst points are the tiles' supply nodes. Sign-off's analysis draws each tile's
