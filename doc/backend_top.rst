@@ -40,7 +40,7 @@ corners loaded. The tools that run each step are listed in ``tools/README.rst``.
 Outline
 -------
 
-The floorplan takes the tile's size from its LEF, as described in doc/floorplan.rst. With
+The floorplan takes the tile's size from its LEF, as described in Denbigh-BTU floorplan. With
 the present tile of 120.528 x 120.960 um the die is 503.712 x 316.440 um. The outline
 follows every change of the tile, and the bump
 feed points of the sign-off configuration are written again from it (make

@@ -232,7 +232,7 @@ Reference test
 
 The verdict of every child is that of the binary32 test below. The reduced-precision test
 in the tiles decides a child only where its directed rounding proves the same verdict
-(doc/plan.rst, Reduced-precision test). Every other child straddles and, with
+(Denbigh-BTU design plan, section Reduced-precision test). Every other child straddles and, with
 ``replay_enable`` set, is re-tested in binary32 by the top. Hit masks therefore equal the
 reference test's exactly when ``replay_enable`` is 1.
 
@@ -266,8 +266,8 @@ reference test decides by a clear margin. Let ``w`` be the smallest ``255 * |fl(
 over the axes that take products (the node's shortest extent in distance), and let the
 ray and node be near, meaning that on every axis ``|o|``, ``|p|`` and ``|p - o|`` are at
 most ``1024 * 255 * s`` of the axis with the smallest ``255 * s``, and ``|t_min|`` and
-``|t_max|`` are at most ``1024 * w``. A node that escapes to straddle (doc/plan.rst,
-Reduced-precision test: ``A``, ``t0`` or ``|p| + 255 * s`` near ``2^125``, or a ``q * s``
+``|t_max|`` are at most ``1024 * w``. A node that escapes to straddle (Denbigh-BTU design plan,
+section Reduced-precision test: ``A``, ``t0`` or ``|p| + 255 * s`` near ``2^125``, or a ``q * s``
 that can overflow) is never near, and the testbench leaves out every node where one of
 these reaches ``2^124``. For a near ray and node, a non-empty child whose
 axes without products each have ``o`` at least four offset steps (``4 * s``) inside or

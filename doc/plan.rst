@@ -7,7 +7,7 @@ entry distances for its four children. Eight tiles test children in reduced prec
 outward and inward rounding. The top dispatches nodes, keeps a copy of every tile's rays in
 an SRAM, queues straddling children in a second SRAM, re-tests them in binary32 and merges
 their verdicts back into the result stream. The block is built in ASAP7 for 1.06 GHz at SS,
-0.63 V, 100 C. Ports, formats and ordering rules are in doc/interface.rst.
+0.63 V, 100 C. Ports, formats and ordering rules are in Denbigh-BTU interface.
 
 Levels
 ------
@@ -82,7 +82,7 @@ Reduced-precision test
 ----------------------
 
 The tile decides a child only where its result provably equals the binary32 reference test
-of doc/interface.rst. For every plane it forms a lower bound ``L`` and an upper bound ``U``
+of Denbigh-BTU interface. For every plane it forms a lower bound ``L`` and an upper bound ``U``
 on the reference test's ``t1`` or ``t2`` for that plane. From them:
 
 * outward entry ``max(t_min_dn, L(near_x), L(near_y), L(near_z))`` and outward exit
@@ -180,7 +180,7 @@ Tile interface
    * - ``ray_data``
      - in
      - 256
-     - ray, in the format of doc/interface.rst
+     - ray, in the format of Denbigh-BTU interface
    * - ``in_valid``, ``in_ready``
      - in, out
      - 1 each
@@ -200,7 +200,7 @@ Tile interface
    * - ``res_data``, ``res_gen``
      - out
      - 64, 2
-     - result in the format of doc/interface.rst, and the node's generation
+     - result in the format of Denbigh-BTU interface, and the node's generation
    * - ``str_valid``, ``str_ready``
      - out, in
      - 1 each

@@ -5,7 +5,7 @@ The top of Denbigh-BTU takes rays and nodes at its ports, dispatches them to the
 tiles, counts the nodes in flight for each ray generation and merges the tile and
 re-test results onto the four result channels. It also holds the reset spine and the two
 fill bus stages. The straddle path, the ray mirror and the re-test are described in
-doc/replay.rst.
+Straddle path and binary32 re-test.
 
 .. list-table::
    :header-rows: 1
