@@ -132,8 +132,11 @@ runs in every bench run of sign-off. Among them is a nearly axis-parallel ray wh
 lies ``2^42`` units of its finest axis away, which the tile once escaped. ``precision_misses.hex``
 holds the kind of node that the tile is known to straddle against the interface's resolution
 rule: a node whose ``|s * r|`` differs by 2^6 or more between axes, where each plane is rounded
-to its own axis's step. The target fails on it and is listed in ``signoff/pending`` as
-``tile_resolution``. Such nodes cost rate only, because replay settles every straddling child.
+to its own axis's step. The file also holds the directed cases and the passing cases that
+compare a straddle, because the bench requires every verdict in every tile and child
+position. Before those were added, no tile and child position of tiles 2, 3, 5 and 6
+compared a straddle, and no tile could have passed. The target fails on the present tile
+and is listed in ``signoff/pending`` as ``tile_resolution``. Such nodes cost rate only, because replay settles every straddling child.
 
 Result merge at the re-test ceiling
 -----------------------------------

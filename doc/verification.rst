@@ -231,14 +231,22 @@ Open misses
 -----------
 
 The tile straddles clear hits and misses of some near rays, against the resolution rule.
-It rounds each plane to its own axis step, and takes ``|B|`` to ``PLANE_BITS`` bits of
-``r``, so where one axis has ``|s * r|`` 2^6 or more times the smallest its planes carry an
-error of up to two of its steps, wider than the rule's margin. Such nodes are kept out of
-the case file. ``tests/cases/precision_misses.hex`` holds one that fails, with the other
-near nodes of that kind and the directed cases, and
-``+test=precision +precision_vectors=tests/cases/precision_misses.hex`` fails with
-``child 3 straddles although the reference decides it with margin 0.1391 w``.
-``make check-tile-resolution`` runs it, and it is listed in ``signoff/pending``.
+It rounds each plane bound to its own axis step, and takes ``|B|`` to ``PLANE_BITS`` bits
+of ``r``. Where one axis has ``|s * r|`` 2^6 or more times the smallest, the tile fails in
+two ways. A bound of the coarse axis can be off by two of its steps, wider than the rule's
+margin (a clear hit by 0.139 ``w`` straddles at a spread of 2^8). Where ``t_max`` lies far
+below the window it is clamped up to the window's bottom, and a near bound of the coarse
+axis rounded down to its step can land on the bottom too, so the outward interval is one
+point wide instead of empty (a clear miss by 263 ``w`` straddles at a spread of 2^12).
+
+Such nodes are kept out of the case file. ``tests/cases/precision_misses.hex`` holds them,
+with the directed cases and the passing cases that compare a straddle, so that every tile
+and child position compares every verdict, as the bench requires. The generator stops when
+a verdict is missing. ``+test=precision +precision_vectors=tests/cases/precision_misses.hex``
+fails with ``child 3 straddles although the reference decides it with margin 0.1391 w``.
+``make check-tile-resolution`` runs it, and it is listed in ``signoff/pending``. The first
+attempt of run record Tile resolution 01 (plane bounds rounded to the node step, ``|B|`` to
+18 bits) passes it.
 
 The design plan's own bound is also wider than the margin on some of these nodes. ``E`` of
 an axis grows with ``|p| |r|``, and on a near node whose coarse axis has a large ``|r|`` it

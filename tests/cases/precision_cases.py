@@ -552,6 +552,28 @@ FAMILIES = ((near_cases, 10), (far_cases, 10), (straddle_cases, 6), (parallel_ca
             (interval_cases, 10), (error_cases, 12), (edge_cases, 20), (side_error_cases, 24))
 
 
+def compares_straddle(ray, node):
+    mask, off, on = expected(ray, Node(node.parent, node.exponent, node.offsets, 0, 0))
+    return any(mask >> c & 1 and off >> (52 + c) & 1 for c in range(4))
+
+
+# verdicts that no case compares, by tile and child, with each case in the slot that
+# write gives it; a ray id is {column, row, slot}
+def uncovered(cases):
+    seen = set()
+    for index, (ray, node) in enumerate(cases):
+        slot = index % SLOTS
+        tile = (slot >> 2) + 4 * (slot >> 1 & 1)
+        mask, off, on = expected(ray, Node(node.parent, node.exponent, node.offsets, slot, 0))
+        for c in range(4):
+            if mask >> c & 1:
+                verdict = 2 if off >> (52 + c) & 1 else 1 if off >> (48 + c) & 1 else 0
+                seen.add((tile, c, verdict))
+    names = ("miss", "hit", "straddle")
+    return [f"{names[v]} in tile {t} child {c}" for t in range(8) for c in range(4) for v in range(3)
+            if (t, c, v) not in seen]
+
+
 def write(path, cases, command):
     lines = []
     for index, (ray, node) in enumerate(cases):
@@ -582,8 +604,14 @@ def main():
     misses = [case for case in cases if at_risk(*case)]
     cases = [case for case in cases if not at_risk(*case)] + rotated(FRAME_CASES)
 
-    # the directed cases give the misses file every verdict in every tile and child position
+    # The bench wants every verdict compared in every tile and child position. The directed
+    # cases give misses and hits everywhere, but straddles only in some slots, so the passing
+    # cases that compare a straddle follow them.
     misses = rotated(RESOLUTION_MISSES) + misses + directed_cases()
+    misses += [case for case in cases if compares_straddle(*case)]
+    missing = uncovered(misses)
+    if missing:
+        raise SystemExit(f"{args.misses}: no compared {', '.join(missing)}")
 
     command = f"tests/cases/precision_cases.py --seed {args.seed}"
     write(args.out, cases, command)
