@@ -93,3 +93,14 @@ top,top_backend_10C,bd7ed4d-dirty,global_route,-150.6,-24557.3,-20.3,7805,0,
 top,top_backend_10D,bd7ed4d-dirty,global_route,-131.5,-4961.2,-30.1,4633,246,
 top,top_backend_10E,bd7ed4d-dirty,global_route,-201.4,-14524.7,-46.9,9350,375,
 top,top_backend_10H,bd7ed4d-dirty,eco,7.9,0,17.6,,0,
+top,top_backend_11A,2b69b8d-dirty,eco,2.5,0,16.0,,,
+top,top_backend_11B,2b69b8d-dirty,global_route,-98.7,-3122.0,10.9,,,
+top,top_backend_11C,2b69b8d-dirty,global_route,-62.9,-2084.5,12.3,,,
+top,top_backend_11C,2b69b8d-dirty,eco,5.4,0,4.3,,,
+top,top_backend_11D,2b69b8d-dirty,global_route,-66.7,-1148.5,6.7,,,
+top,top_backend_11D,2b69b8d-dirty,eco,6.2,0,16.3,,,
+top,top_backend_11E,2b69b8d-dirty,global_route,-57.8,-1228.9,8.3,,,
+top,top_backend_11E,2b69b8d-dirty,eco,0.7,0,7.9,,,
+top,top_backend_11F,2b69b8d-dirty,eco,5.0,0,6.6,,,
+top,top_backend_11F,2b69b8d-dirty,signoff_timing,2.3,,9.5,,,
+top,top_backend_11G,2b69b8d-dirty,eco,5.9,0,6.6,,,
