@@ -93,3 +93,13 @@ top,top_backend_10C,bd7ed4d-dirty,global_route,-150.6,-24557.3,-20.3,7805,0,
 top,top_backend_10D,bd7ed4d-dirty,global_route,-131.5,-4961.2,-30.1,4633,246,
 top,top_backend_10E,bd7ed4d-dirty,global_route,-201.4,-14524.7,-46.9,9350,375,
 top,top_backend_10H,bd7ed4d-dirty,eco,7.9,0,17.6,,0,
+tile,tile_backend_10,2b69b8d-dirty,place,3.6,0,-3.0,,,8193
+tile,tile_backend_10,2b69b8d-dirty,cts,34.7,0,10.0,,,8720
+tile,tile_backend_10,2b69b8d-dirty,global_route,22.6,0,10.0,0,,
+tile,tile_backend_10,2b69b8d-dirty,eco,25.0,0,8.8,,0,
+tile,tile_backend_10,2b69b8d-dirty,final,25.0,0,8.8,0,0,8791
+tile,tile_backend_10,2b69b8d-dirty,signoff_timing,32.5,0,8.1,0,0,8791
+tile,tile_backend_10a,2b69b8d-dirty,cts,34.7,0,10.0,,,8720
+tile,tile_backend_10a,2b69b8d-dirty,global_route,11.8,0,10.0,0,,
+tile,tile_backend_10a,2b69b8d-dirty,final,13.7,0,8.5,0,0,8769
+tile,tile_backend_10b,2b69b8d-dirty,cts,13.5,0,10.0,,,8583
