@@ -104,3 +104,13 @@ top,top_backend_11E,2b69b8d-dirty,eco,0.7,0,7.9,,,
 top,top_backend_11F,2b69b8d-dirty,eco,5.0,0,6.6,,,
 top,top_backend_11F,2b69b8d-dirty,signoff_timing,2.3,,9.5,,,
 top,top_backend_11G,2b69b8d-dirty,eco,5.9,0,6.6,,,
+tile,tile_backend_10,2b69b8d-dirty,place,3.6,0,-3.0,,,8193
+tile,tile_backend_10,2b69b8d-dirty,cts,34.7,0,10.0,,,8720
+tile,tile_backend_10,2b69b8d-dirty,global_route,22.6,0,10.0,0,,
+tile,tile_backend_10,2b69b8d-dirty,eco,25.0,0,8.8,,0,
+tile,tile_backend_10,2b69b8d-dirty,final,25.0,0,8.8,0,0,8791
+tile,tile_backend_10,2b69b8d-dirty,signoff_timing,32.5,0,8.1,0,0,8791
+tile,tile_backend_10a,2b69b8d-dirty,cts,34.7,0,10.0,,,8720
+tile,tile_backend_10a,2b69b8d-dirty,global_route,11.8,0,10.0,0,,
+tile,tile_backend_10a,2b69b8d-dirty,final,13.7,0,8.5,0,0,8769
+tile,tile_backend_10b,2b69b8d-dirty,cts,13.5,0,10.0,,,8583
