@@ -96,11 +96,7 @@ and hold at FF. The setup repair works through the failing ends by total slack a
 as by the worst path, because on its own it stops at a worst path that it cannot reach
 and leaves the near misses as they were. The stage runs at the layout tool's high
 repair effort (a hook in ``tools/``), which closed the distance stage's paths into the
-result store that normal effort left 18 ps short after the tree. Setup is repaired to a
-margin of 15 ps. The repair sizes every cell for slack and area together and gives back
-slack above its aim, and global routing takes 7 to 9 ps off what the stage leaves, so
-without the margin the routed tile met its clock by 12 ps and sign-off read 17.6 ps
-(Tile back end 10). Hold is repaired to a margin of 10 ps, because hold inside a block can
+result store that normal effort left 18 ps short after the tree. Hold is repaired to a margin of 10 ps, because hold inside a block can
 read several picoseconds worse in flat timing of the hierarchy than alone, and extraction
 takes a few more.
 
@@ -122,9 +118,7 @@ Routing
 Signal and clock nets route on M2 to M5, because the top owns M6 and above over the
 tiles. Global routing runs with a capacity adjustment of 0.25 on every layer, as the
 platform sets it. Setup and hold are repaired on the global routes in an incremental
-session, so only the nets that the repair changed are routed again. Setup is repaired to
-a margin of 10 ps, the ECO stage's, because with none the repair gave 10 ps of the tree
-stage's slack away for area.
+session, so only the nets that the repair changed are routed again.
 
 Detailed routing starts only on a global route with no overflow, hold met at FF and a
 setup slack at SS of no less than a tenth of the period (-94.3 ps). The make variable

@@ -114,3 +114,5 @@ tile,tile_backend_10a,2b69b8d-dirty,cts,34.7,0,10.0,,,8720
 tile,tile_backend_10a,2b69b8d-dirty,global_route,11.8,0,10.0,0,,
 tile,tile_backend_10a,2b69b8d-dirty,final,13.7,0,8.5,0,0,8769
 tile,tile_backend_10b,2b69b8d-dirty,cts,13.5,0,10.0,,,8583
+top,tile_backend_10,1dd881c,global_route,-107.5,-1057.6,-0.2,,,
+top,tile_backend_10,1dd881c-floor130,eco,-10.1,-12.3,12.0,,,

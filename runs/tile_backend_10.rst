@@ -27,9 +27,10 @@ settings. Every path of the list also pays about 30 ps of clock skew, most of it
 derates on the 200 ps of tree that launch and capture do not share. That share is the
 same in both layouts.
 
-The clock-tree stage now repairs setup to a margin of 15 ps and the global-route stage to
-10 ps, the ECO stage's own margin. Nothing else changed, and placement is the same
-database as before.
+The change tried here: the clock-tree stage repairs setup to a margin of 15 ps and the
+global-route stage to 10 ps, the ECO stage's own margin. Nothing else changed, and
+placement is the same database as before. The scripts are kept as a patch against commit
+2b69b8d in ``runs/tile_backend_10/margins.patch``.
 
 .. list-table::
    :header-rows: 1
@@ -37,7 +38,7 @@ database as before.
    * - Figure
      - Before (2b69b8d)
      - Tree margin alone
-     - Both margins (kept)
+     - Both margins
    * - placed setup / hold, ideal clock
      - +3.6 / -3.0 ps
      - +3.6 / -3.0 ps
@@ -117,9 +118,27 @@ The whole sign-off of the tile then passed on this layout, with its figures reco
 The drop rose by 0.05 points against the same power, and now lies 0.02 points inside the
 specification's 0.6%. The drop sum of the tile instances at the top was not run again.
 
-The routed views of the tile changed with the repair, and ``views/`` holds the new ones.
-The LEF is the same. In the SS Liberty view, 96 of the 1,184 setup arcs of the inputs moved
-by more than 20 ps at the smallest slew, by up to 76 ps either way (``in_data[233]`` from
--73 to 0 ps, ``ray_valid`` from 164 to 89 ps), all inside the tile's 330 ps port budget.
-The top was not built on these views, and a change of the tile's views moved the top's
-repaired global route by 88 ps once before (Tile back end 09).
+The routed views of the tile changed with the repair. The LEF is the same. In the SS
+Liberty view, 96 of the 1,184 setup arcs of the inputs moved by more than 20 ps at the
+smallest slew, by up to 76 ps either way (``in_data[233]`` from -73 to 0 ps, ``ray_valid``
+from 164 to 89 ps), all inside the tile's 330 ps port budget.
+
+The top was then built on these views from synthesis, and did not close. Its
+timing-driven placement changed with the tile's arcs, and the tree builder's tree with it:
+
+.. code-block:: text
+
+    repaired global route: setup -107.5 ps (tns -1057.6) at SS, hold -0.2 ps at FF
+    g_column[0].u_node_input.u_gate.u_icg/ENA   -107.54 (VIOLATED)
+    eco round 0: mean 566.1 ps, port registers -31.0 to +98.0 ps, others up to +122.0 ps
+    eco: routed, port registers -27.7 to +60.0 ps about their mean at SS, others -37.8 to +49.7 ps
+    eco: setup -10.1 ps (tns -12.3) at SS, hold 12.0 ps (tns 0.0) at FF
+
+The global route stopped at the route stage's floor of -94.3 ps. A second build with the
+floor at -130 ps (``ROUTE_SETUP_FLOOR``) routed, but the ECO left the enable of column 0's
+node gate 10.1 ps short and port registers 60 ps after their mean, against the
+specification's 47.2 ps of port skew (Release 1.1: +7.7 ps and +31.7 ps on the same
+scripts). The margins were therefore not taken, and the tile keeps Release 1.1's layout at
++17.6 ps. Taking them needs the top's tree and the column 0 gate enable closed on the new
+views first. Not run on these layouts: the top's sign-off, the flat timing check and the
+drop sum.
