@@ -31,8 +31,10 @@ place of three, for the failing result ceiling check, design review T3; the tile
 unchanged). The function checks and the equivalence proofs ran again after them in the
 sign-off runs, and the replay protocol models after the first and the last.
 
-All figures below come from the release run of commit 129d5ee (Release 1.1): `btu_tile`
-SIGNOFF PASS, 28 checks passed; `btu_top` SIGNOFF OPEN, 29 checks passed, open:
+All figures below come from the release run of commit 129d5ee (Release 1.1). The design,
+its constraints, flow scripts and views have not changed since; later commits changed
+documents, run records and the tile resolution check's case file (see Since Release 1.1).
+`btu_tile` SIGNOFF PASS, 28 checks passed; `btu_top` SIGNOFF OPEN, 29 checks passed, open:
 `electrical`.
 
 | Target | Specification | Measured | Run | State |
@@ -46,7 +48,7 @@ SIGNOFF PASS, 28 checks passed; `btu_top` SIGNOFF OPEN, 29 checks passed, open:
 | outlines | tile at most 14,600 um2, block at most 159,500 um2 | 120.528 x 120.960 um (14,579 um2), 503.712 x 316.440 um (159,395 um2) | sign-off `goals` | met |
 | top channels | at most 10 um | 4.32 um | `make check-floorplan` | met |
 | SLVT share | at most 35% of cells | 29.6% of the tile's cells, 16.6% of the whole block's (26.7% of its logic cells) | `make check-slvt` | met |
-| `gclk` skew, both levels | within 100 ps | 96.8 ps at SS, 76.0 ps at FF, nominal insertion delays over both edges; setup +7.7 ps, hold +36.8 ps at SS and +8.0 ps at FF between registers | `make check-flat-timing` | met (6.8 ps over the 90 ps aimed at) |
+| `gclk` skew, both levels | within 100 ps | 96.8 ps at SS, 76.0 ps at FF, nominal insertion delays over both edges; setup +7.7 ps, hold +36.8 ps at SS and +8.0 ps at FF between registers | `make check-flat-timing` | met (6.8 ps over the 90 ps aimed at, see Open) |
 | port skew, top | at most 47.2 ps | 38.1 ps at SS, 34.6 ps at TT, 32.8 ps at FF, of 3,444 port registers | sign-off `btu_top` | met |
 | clock slew, top | at most 60 ps at TT | 30.1 ps | sign-off `btu_top` | met |
 | static IR drop, each tile instance | at most 3% at 1.25 x virus power | worst 2.65% (`u_tile_3`, VDD) | `make check-ir-sum` on both sign-off runs | met |
@@ -61,7 +63,7 @@ SIGNOFF PASS, 28 checks passed; `btu_top` SIGNOFF OPEN, 29 checks passed, open:
 | mutants, top | 85% | 96.7% (29 of 30), control 95% | sign-off `btu_top` | met |
 | DRC and LVS | clean | 0 violations, LVS passed, both levels | both sign-off runs | met |
 | scan shift | every chain | tile 6 chains, top 48 and the fill chain | `make check-scan-tile`, `check-scan-top` | met |
-| tile resolution | no clear hit or miss of a near ray straddles | nodes with a wide spread of axis steps straddle; nearly axis-parallel rays are resolved | `make check-tile-resolution` | open |
+| tile resolution | no clear hit or miss of a near ray straddles | nodes with a wide spread of axis steps straddle; nearly axis-parallel rays are resolved; three fixes that resolve them place the tile at 61.5 to 62.8% | `make check-tile-resolution` | open |
 | four-state reset | no control output unknown | 390 checks, RTL and netlists | `make check-reset`, `check-reset-gates` | met |
 
 The outlines are frozen: the tile at 120.528 x 120.960 um, sized at the first synthesis for
@@ -71,25 +73,25 @@ the requirements' 234,000. The virus ratio is taken on the routed netlists with 
 parasitics and clock trees, and each SRAM counts as the specification's 3 mW. The SRAM's
 timing rests on its typical view with derates, so those figures are estimates. Figures of
 the layout tool's own reports are in `runs/runs.csv`, with a record of each run that
-decided something under `runs/`; excerpts of the sign-off reports are in
-`runs/signoff_excerpts.rst`.
+decided something under `runs/`, where Sign-off excerpts holds lines of the sign-off
+reports.
 
 ## Release 1.1
 
 Release 1.1 is commit 129d5ee, built from a clean checkout with `make signoff THREADS=8
 SIGNOFF_ARGS=--record` (both levels to GDS, both sign-off runs, the hand-off package and the
-project's checks) and recorded in `doc/releases.rst` with the package's checksums; the
-package's files are listed in `doc/handoff.rst`, and `doc/integration.rst` holds the
-integration notes. It is not signed off: `btu_top` is SIGNOFF OPEN, so `signoff run
+project's checks) and recorded in Releases with the package's checksums; the package's
+files are listed in Hand-off package, and Chip integration notes holds what chip
+integration needs beyond it (all three under `doc/`). It is not signed off: `btu_top` is SIGNOFF OPEN, so `signoff run
 --release` was not run.
 
 Since Release 1.0 (commit 78b12a0), the virus takes new vectors whose one child pair spans
 the node and hits while the other holds its complement, so the plane products, the node
-channels and the tiles' node stores switch with every node (`doc/power.rst`); the ratio
+channels and the tiles' node stores switch with every node (Power checks); the ratio
 check now passes. Under this virus the drop at the tiles' pin edges and centre rows grew
-past both levels' shares, and the top's grid gained M6 straps there (`runs/top_grid_02.rst`).
-The top's ECO keeps 16 ps of hold in hand in place of 8 ps, and seven attempts at the input
-slew are recorded (`runs/top_backend_10.rst`).
+past both levels' shares, and the top's grid gained M6 straps there (run record Top grid
+02). The top's ECO keeps 16 ps of hold in hand in place of 8 ps, and seven attempts at the
+input slew are recorded (run record Top back end 10).
 
 Closed in this release: both levels' timing in every mode and corner, the sustained rate,
 the result channel at the re-test ceiling, port skew, clock slew, the flat `gclk` spread,
@@ -108,10 +110,40 @@ Open, each in `signoff/pending` with its figure and cause:
   (run records Top back end 07 to 10). A cell site within about 60 um of each north pin
   would close it, which the floorplan does not have.
 - Tile resolution (`tile_resolution`): nodes whose axis steps spread by 2^6 or more
-  straddle clear hits and misses; the fix costs about 266 um2 (3.8%) of the tile at its
-  critical stage, and the straddles cost 0 to 0.37% of children on camera-ray workloads.
+  straddle clear hits and misses. Three fixes that round every plane bound to the node step
+  resolve them and keep the sustained rate and the latency, but add 400 to 530 um2 and
+  place the tile at 61.5 to 62.8% of its frozen outline against the specification's 58%
+  (run record Tile resolution 01). The straddles cost 0 to 0.37% of children on camera-ray
+  workloads.
 
-Release 1.0 (commit 78b12a0) is recorded in `doc/releases.rst` as well.
+Two aims beyond the specification's limits are also missed, each with its attempts on
+record:
+
+- The `gclk` spread over both levels is 96.8 ps against the 90 ps aimed at (limit 100 ps).
+  A symmetric tree of its own for the tile clock pins, balanced to the top registers,
+  brought it to 70.5 ps (rise) and 87.4 ps (fall), but sign-off read the top's setup at
+  +2.3 ps and hold at +9.5 ps on node input paths, against +17.2 and +14.0 ps, so it was
+  not taken (run record Top back end 11).
+- The tile's setup is +17.6 ps against the +24.7 ps it held before the RTL change 30539f9.
+  Setup margins in the tile's tree and global-route repairs took the tile alone to +32.5 ps
+  at sign-off (SIGNOFF PASS), but the top built on its new views ended 10.1 ps short of
+  setup with port registers 60 ps after their mean, so they were not taken (run record
+  Tile back end 10).
+
+Release 1.0 (commit 78b12a0) is recorded in Releases as well.
+
+## Since Release 1.1
+
+These commits change no part of the design or its flow:
+
+- The tile resolution check's case file now compares every verdict in every tile and child
+  position, as the bench requires. Before, no straddle was compared on tiles 2, 3, 5 and 6,
+  so no tile could have passed it. The present tile still fails it, at its first straddled
+  clear child, and a tile with plane bounds rounded to the node step passes it.
+- Run records Tile resolution 01, Tile back end 10 and Top back end 11, each with its
+  scripts or RTL as patches, and the pending row of the tile resolution with the measured
+  attempts.
+- The documents cite each other by title and section.
 
 ## Layout of the repository
 
@@ -158,6 +190,6 @@ runs in `runs/signoff.csv`). Run it with `THREADS=8`, the thread count of the re
 layouts.
 `make handoff` builds and collects the hand-off package of both levels (database, GDS,
 LEF, Liberty for SS, TT and FF, netlist, SPEF for each corner and SDC for each mode) under
-`build/handoff/`, as doc/handoff.rst lists; doc/integration.rst gives what chip
+`build/handoff/`, as Hand-off package lists; Chip integration notes gives what chip
 integration needs beyond it. `make views` copies the LEF and Liberty views of both levels
 into `views/`. `make model` runs the replay protocol models, outside CI.
