@@ -49,7 +49,8 @@ target still failed, on the bench's own coverage rule:
 The case file compared no straddle on tiles 2, 3, 5 and 6 in any child position, whatever
 the tile reported, so no tile could pass the target. The generator now appends the 318
 passing cases that compare a straddle and stops when any verdict is missing in a tile and
-child position. With the new file A ends with ``BENCH PASS`` (1,160 results, 3,948
+child position. Given the former list it stops with ``no compared straddle in tile 2 child
+0, straddle in tile 2 child 1, ...``, sixteen positions in all. With the new file A ends with ``BENCH PASS`` (1,160 results, 3,948
 verdicts and 3,184 codes compared), and the present tile fails at its first straddled
 clear child, with ten such failures in all. On RTL the runs ``precision``, ``resolution``,
 ``special``, ``straddle``, ``sustained`` and ``latency`` pass for all three.
