@@ -246,7 +246,31 @@ a verdict is missing. ``+test=precision +precision_vectors=tests/cases/precision
 fails with ``child 3 straddles although the reference decides it with margin 0.1391 w``.
 ``make check-tile-resolution`` runs it, and it is listed in ``signoff/pending``. The first
 attempt of run record Tile resolution 01 (plane bounds rounded to the node step, ``|B|`` to
-18 bits) passes it.
+18 bits) passes its resolution cases.
+
+The file also holds six nodes, found among the generator's own families with other seeds,
+on which the tile's entry code of a straddled child, reported with ``replay_enable`` low,
+is one step below the model's (for example ``hit/446`` against ``hit/447``). The code is
+still a lower bound on the entry distance, and with ``replay_enable`` high such children
+are re-tested in binary32. Both the present tile and the first attempt above fail on them.
+The cause has not been found.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Sign-off's mutants check on the tile leaves four of 30 mutants alive. Each was applied to
+a scratch copy of the RTL and run through every bench run and 8,000 further precision
+cases of the generator's families, and none changed a compared result. Three stay inside
+the freedom that the design plan gives the error bound and ``t0``: halving one term of an
+axis's error bound (``u_fixed_sum.larger[2]`` stuck at 0) leaves it at 0.80 ``E`` or more
+in a numerical search of 400,000 points, above the 3/4 ``E`` that the bench's compared band
+assumes; a wrong inexact flag of ``t0`` (``base_grid`` bit 3) widens a bound by 1/2048 of a
+step or by about ``E / 16``; and ``difference_1[2]`` stuck at 0 changes ``d`` by about
+2^-25 of ``P |r|``. The fourth inverts the clock of the result gate of store entry 4, so
+that entry loads half a cycle early with the same data. Every read in that half cycle goes
+through the store's bypass and the tile's outputs are registered, so nothing changes at
+its ports. No port-level test was found that can fail on any of them, so none was added.
+The search for the first is numerical, not a proof.
 
 The design plan's own bound is also wider than the margin on some of these nodes. ``E`` of
 an axis grows with ``|p| |r|``, and on a near node whose coarse axis has a large ``|r|`` it

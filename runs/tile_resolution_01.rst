@@ -170,3 +170,8 @@ Not run: sign-off slack and the other sign-off groups, equivalence, the scan che
 top level and the mutants. The reference model and the documents still describe the
 present tile. The three attempts are kept as patches against commit 2b69b8d in
 ``runs/tile_resolution_01/``.
+
+Later, six nodes on which the tile's entry code of a straddled child (``replay_enable``
+low) is one step below the model's were added to the case file. A fails on them as the
+present tile does, so with the present file A no longer passes the target. Its resolution
+cases still pass.

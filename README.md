@@ -63,7 +63,7 @@ documents, run records and the tile resolution check's case file (see Since Rele
 | mutants, top | 85% | 96.7% (29 of 30), control 95% | sign-off `btu_top` | met |
 | DRC and LVS | clean | 0 violations, LVS passed, both levels | both sign-off runs | met |
 | scan shift | every chain | tile 6 chains, top 48 and the fill chain | `make check-scan-tile`, `check-scan-top` | met |
-| tile resolution | no clear hit or miss of a near ray straddles | nodes with a wide spread of axis steps straddle; nearly axis-parallel rays are resolved; three fixes that resolve them place the tile at 61.5 to 62.8% | `make check-tile-resolution` | open |
+| tile resolution | no clear hit or miss of a near ray straddles | nodes with a wide spread of axis steps straddle; nearly axis-parallel rays are resolved; three fixes that resolve them place the tile at 61.5 to 62.8%; on six nodes a straddled child's entry code is one step below the model's | `make check-tile-resolution` | open |
 | four-state reset | no control output unknown | 390 checks, RTL and netlists | `make check-reset`, `check-reset-gates` | met |
 
 The outlines are frozen: the tile at 120.528 x 120.960 um, sized at the first synthesis for
@@ -139,7 +139,17 @@ These commits change no part of the design or its flow:
 - The tile resolution check's case file now compares every verdict in every tile and child
   position, as the bench requires. Before, no straddle was compared on tiles 2, 3, 5 and 6,
   so no tile could have passed it. The present tile still fails it, at its first straddled
-  clear child, and a tile with plane bounds rounded to the node step passes it.
+  clear child, and a tile with plane bounds rounded to the node step passes its resolution
+  cases.
+- Six nodes of the case generator's own families (other seeds) were added to that case
+  file: on them the tile reports the entry code of a straddled child, with `replay_enable`
+  low, one step below the model's. The code stays a lower bound, and replay settles such
+  children when enabled; the cause has not been found, and the item is in the tile
+  resolution row of `signoff/pending`.
+- The tile's four surviving mutants were each run through every bench run and 8,000 more
+  precision cases on a scratch copy of the RTL. None changes a result at the tile's ports
+  that the specification fixes (Testbench, section Surviving mutants), so
+  no test was added.
 - Run records Tile resolution 01, Tile back end 10 and Top back end 11, each with its
   scripts or RTL as patches, and the pending row of the tile resolution with the measured
   attempts.
