@@ -182,14 +182,17 @@ it. Bench runs are named by their plusarg (``+test=NAME``).
      - The north band's rows, with one locked ``BUFx4`` below each ray and node input pin,
        have no rails in the power grid table, which gives M1 and M2 to the spine alone.
      - high
-     - The band of locked buffers was dropped after trial (Top back end 08). The rows in
-       the core get their rails from the grid's follow-pin straps.
-     - floorplan check; sign-off ``grid``
+     - The band's rows are in the core and get their rails from the grid's follow-pin
+       straps. Its buffers are added by the ECO on the routed database, since locked in
+       the floorplan they pulled the placement apart (Top back end 08 and 12).
+     - floorplan check; sign-off ``grid`` and ``lvs``
    * - T2
      - The floorplan check fails every cell outside the spine, so every band buffer and tap
        of that floorplan fails it.
      - medium
-     - Dropped with the band (T1).
+     - The check takes taps, fill and input buffers in the north band, and fails any
+       other cell there (seen to fail on a placed top with one flop moved into the band,
+       Top back end 12).
      - floorplan check
    * - T3
      - One column at full rate, a straddling child on every third node of tile k+4 (one

@@ -7,7 +7,7 @@ The spine holds every standard cell of the top and both SRAMs. Column k is forme
 mirrored about the x axis (MX) and the south row is not rotated (R0), so the pins of every
 tile, which all lie on the tile's own north edge, face the spine. Rows of standard cells
 exist in the spine and in the north band between the die's north edge and the north
-tiles, which holds one buffer for each ray and node input. The channels beside the tiles
+tiles, which holds a buffer for each ray and node input. The channels beside the tiles
 carry wires alone, because rows there would be too short for taps.
 
 Outline
@@ -105,11 +105,11 @@ Pins
      - at the centre, on M7
    * - north
      - ``ray_*``
-     - 60 um centred on the die, on M7, with 2 um left free at the centre for ``gclk``
-       and ``rst_n``
+     - 24 um centred on the die, round ``gclk`` and ``rst_n``
    * - north
      - ``nodeK_*``
-     - over the whole width of column k less 1 um at each side, on M5
+     - 36 um over column k, centred on columns 0 and 3, and 2 um from the outer edge of
+       columns 1 and 2, which leave the centre to the ray channel
    * - south
      - ``resultK_*``
      - under column k, 24 um
@@ -133,23 +133,27 @@ Pins
 Pins on the north and south edges use M5 and M7, those on the west and east edges M4
 and M6. Signals of the top route on M2 to M7. The tiles route on M2 to M5.
 
-Each north bus lies in the order of the tile pins that its registers drive (``nodeK_data[i]``
-in the order of the tile's ``in_data[i]``, ``ray_data[i]`` in that of ``ray_data[i]``),
-spread evenly over its span. Every input net then runs straight down to the spine on M7
-across the north tile, and the node skid registers of column k stay below column k.
+The pin placer orders each bus inside its span. Every input net runs down to the spine
+on M7 across the north tile, and the node skid registers of column k stay below column k.
 
 North band
 ----------
 
-The core reaches 3.24 um (12 rows) above the north tiles and stops 1.08 um short of the
-north edge. Its rows carry taps at the usual 25 um pitch and a ``BUFx4`` below each of the
-1,546 ray and node input pins, placed by the floorplan script on the nearest free sites
-and locked. The port's net keeps the port's name and is about 1 um long, so the
-specification's ``BUFx2`` drives only that stub, and the band buffer drives the 130 um to
-the spine. Without it the ``BUFx2`` drove the whole wire, and coupling to neighbouring
-input nets broke the slew limit. The rest of each band row is covered by placement
-blockages, so that placement keeps the input registers in the spine rather than anywhere
-along their straight nets.
+The core reaches 3.78 um (14 rows) above the north tiles and stops 0.54 um short of the
+north edge. The taps' halo of 2.16 um round each tile leaves the top six rows (1.62 um)
+for cells. These rows carry taps at the usual 25 um pitch and get their M1 and M2 rails
+from the grid's follow-pin straps. Each gap between their taps is covered by a placement
+blockage, so that placement, the clock tree and the repairs keep every cell in the
+spine.
+
+The ECO on the routed database removes the blockages and puts a ``BUFx4`` below each of
+the 1,547 north input pins, on the nearest free site. The port's net is then about 2 um
+long, so the specification's ``BUFx2`` drives only that stub, and the band buffer drives
+the 130 to 190 um over the north tile to the spine. Driven by the ``BUFx2`` alone, these
+nets reached 0.354 ns of slew at SS against 0.32 ns, most of their load being coupling to
+the neighbouring input nets. Band buffers placed and locked by the floorplan instead
+pulled the replay datapath and the dispatch counters apart across the SRAMs (Top back
+end 08), which is why they wait for the routed database.
 
 Power grid
 ----------
@@ -166,7 +170,7 @@ Power grid
      - rails on the rows
      - 0.018
      - 0.54
-     - spine
+     - spine and north band
    * - M5
      - vertical straps
      - 0.12
@@ -272,7 +276,8 @@ Checks
 a failure on any miss. It checks the tile's utilization (58% within 4 points), the tile's
 pins on its north edge, every routing layer limit (M5 for the tile, M7 for the top), the
 tile orientations, the channels (at most 10 um), the SRAM pins facing each other, cells
-outside the spine or inside an SRAM halo, the edge of every top pin and the column of every
+outside the spine (taps, fill and input buffers may stand in the north band) or inside an
+SRAM halo, the edge of every top pin and the column of every
 node and result pin, and the scan chains (48 through the tiles, one fill chain, at most
 2,000 flops each, none ending on a synchronizer's first stage, no TAP or synchronizer flop
 on a chain).

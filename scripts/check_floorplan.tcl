@@ -156,13 +156,29 @@ if {$level eq "top"} {
     set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
     set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 
-    # the spine is the band of rows between the tile rows
+    # the spine is the band of rows between the tile rows, the north band the rows above
+    # the north tiles
+    set tile_bottom [$die yMax]
+    set tile_top [$die yMin]
+    foreach tile $tiles {
+        set tile_bottom [expr {min($tile_bottom, [[$tile getBBox] yMax])}]
+        set tile_top [expr {max($tile_top, [[$tile getBBox] yMin])}]
+    }
     set spine_bottom [$die yMax]
     set spine_top [$die yMin]
+    set band_bottom [$die yMax]
+    set band_top [$die yMin]
     foreach row [$block getRows] {
         set box [$row getBBox]
-        set spine_bottom [expr {min($spine_bottom, [$box yMin])}]
-        set spine_top [expr {max($spine_top, [$box yMax])}]
+        if {[$box yMin] >= $tile_bottom && [$box yMax] <= $tile_top} {
+            set spine_bottom [expr {min($spine_bottom, [$box yMin])}]
+            set spine_top [expr {max($spine_top, [$box yMax])}]
+        } elseif {[$box yMin] > $centre_y} {
+            set band_bottom [expr {min($band_bottom, [$box yMin])}]
+            set band_top [expr {max($band_top, [$box yMax])}]
+        } else {
+            miss [format "row [$row getName] at %.3f um lies neither in the spine nor in the north band" [um [$box yMin]]]
+        }
     }
 
     # orientation and channels
@@ -204,10 +220,40 @@ if {$level eq "top"} {
         if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} { miss "[$sram getName] is outside the spine" }
     }
 
-    # keep-outs: no cell outside the spine, none within 2 um of an SRAM
+    # keep-outs: no cell outside the spine but taps, fill and input buffers in the north
+    # band, none within 2 um of an SRAM
     set halo [expr {2.0 * $dbu}]
+    set band_cells {}
+    set in_band {}
     foreach inst $cells {
         set box [$inst getBBox]
+        if {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} { lappend band_cells $inst }
+    }
+    foreach inst $band_cells { dict set in_band [$inst getName] 1 }
+    set band_buffers 0
+    foreach inst $band_cells {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+        set fed 0
+        if {[regexp {^(BUF|INV)} $master]} {
+            set net [[$inst findITerm A] getNet]
+            if {$net ne "NULL"} {
+                foreach term [$net getBTerms] { if {[$term getIoType] eq "INPUT"} { set fed 1 } }
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal] && [dict exists $in_band [[$iterm getInst] getName]]} { set fed 1 }
+                }
+            }
+        }
+        if {$fed} {
+            incr band_buffers
+        } else {
+            miss "[$inst getName] ($master) lies in the north band and is no input buffer"
+        }
+    }
+    pass "north band: [llength $band_cells] cells, $band_buffers of them input buffers"
+    foreach inst $cells {
+        set box [$inst getBBox]
+        if {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} continue
         if {[$box yMin] < $spine_bottom || [$box yMax] > $spine_top} {
             miss "[$inst getName] lies outside the spine"
             continue

@@ -17,6 +17,16 @@ set dbu [$block getDbUnitsPerMicron]
 # remove buffers that do nothing for timing and left node3_valid on logic.
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set core [$block getCoreArea]
+# the north band is kept for the ECO's buffers, so these stay in the spine
+set spine_top [$core yMin]
+set north_tiles [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "btu_tile" || [$inst getOrient] ne "MX"} continue
+    [$inst getBBox] yMin
+}]
+foreach row [$block getRows] {
+    set row_top [[$row getBBox] yMax]
+    if {$row_top <= [tcl::mathfunc::min {*}$north_tiles]} { set spine_top [expr {max($spine_top, $row_top)}] }
+}
 set count 0
 foreach term [$block getBTerms] {
     set net [$term getNet]
@@ -45,7 +55,7 @@ foreach term [$block getBTerms] {
     }
     set pin [$term getBBox]
     set x [expr {max([$core xMin], min([$pin xMin], [$core xMax] - [$port_buffer getWidth]))}]
-    set y [expr {max([$core yMin], min([$pin yMin], [$core yMax] - [$port_buffer getHeight]))}]
+    set y [expr {max([$core yMin], min([$pin yMin], $spine_top - [$port_buffer getHeight]))}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     $buffer setDoNotTouch 1

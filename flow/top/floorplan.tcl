@@ -66,16 +66,22 @@ set spine_top [expr {$spine_bottom + $spine_rows_height}]
 puts [format "outline: die %.3f x %.3f um, tile %.3f x %.3f um, spine %.3f um (rows %.3f to %.3f)" \
     $die_width $die_height $tile_width $tile_height $spine_height $spine_bottom $spine_top]
 
+# The core reaches into the band between the north edge and the north tiles, whose rows
+# hold buffers for the input nets that cross the tiles (see the ECO).
+set band_bottom [expr {$die_height - $edge_margin}]
+set band_top [expr {$die_height - 0.54}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $edge_margin $edge_margin [expr {$die_width - $edge_margin}] [expr {$die_height - $edge_margin}]]
+    -core_area [list $edge_margin $edge_margin [expr {$die_width - $edge_margin}] $band_top]
 source $env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
-# rows stay only in the spine. Cells in the channels beside the tiles would sit in rows
-# too short for taps, so the channels carry wires alone.
+# rows stay only in the spine and the north band. Cells in the channels beside the tiles
+# would sit in rows too short for taps, so the channels carry wires alone.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[microns [$box yMin]] < $spine_bottom - 0.01 || [microns [$box yMax]] > $spine_top + 0.01} {
+    set in_spine [expr {[microns [$box yMin]] > $spine_bottom - 0.01 && [microns [$box yMax]] < $spine_top + 0.01}]
+    set in_band [expr {[microns [$box yMin]] > $band_bottom - 0.01}]
+    if {!$in_spine && !$in_band} {
         odb::dbRow_destroy $row
     }
 }
@@ -118,6 +124,33 @@ foreach name [concat $tiles $srams] {
 # taps and end caps
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# north band
+# Placement, the tree and the repairs leave the band empty, so that the ECO finds room
+# below every north pin. Each gap between the band's taps gets a blockage of its own,
+# since the legality check fails on fixed cells under one.
+set band_rows 0
+set band_blockages 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [$box yMin]] < $band_bottom - 0.01} continue
+    incr band_rows
+    set edges [list [$box xMin]]
+    foreach span [lsort -integer -index 0 [lmap inst [$block getInsts] {
+        set cell [$inst getBBox]
+        if {[$cell yMin] != [$box yMin]} continue
+        list [$cell xMin] [$cell xMax]
+    }]] {
+        lappend edges {*}$span
+    }
+    lappend edges [$box xMax]
+    foreach {left right} $edges {
+        if {$right <= $left} continue
+        odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]
+        incr band_blockages
+    }
+}
+puts "north band: $band_rows rows, $band_blockages blockages"
 
 # pins
 # north: clock and reset at the centre, the ray channel around them, node channel k
