@@ -135,9 +135,11 @@ rule: a node whose ``|s * r|`` differs by 2^6 or more between axes, where each p
 to its own axis's step. The file also holds the directed cases and the passing cases that
 compare a straddle, because the bench requires every verdict in every tile and child
 position. Before those were added, no tile and child position of tiles 2, 3, 5 and 6
-compared a straddle, and no tile could have passed. Six nodes on which the tile's entry
-code of a straddled child lies one step below the model's are in the file too. The target
-fails on the present tile and is listed in ``signoff/pending`` as ``tile_resolution``. Such nodes cost rate only, because replay settles every straddling child.
+compared a straddle, and no tile could have passed. Sixteen nodes on which the tile's entry
+code lies one step below the model's, because the tile rounds the entry bound twice, are
+in the file too. The target fails on the present tile and is listed in ``signoff/pending``
+as ``tile_resolution``. A straddle costs rate only, because replay settles every
+straddling child, and a code one step low is still a lower bound on the entry distance.
 
 Result merge at the re-test ceiling
 -----------------------------------

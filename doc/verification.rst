@@ -248,12 +248,17 @@ fails with ``child 3 straddles although the reference decides it with margin 0.1
 attempt of run record Tile resolution 01 (plane bounds rounded to the node step, ``|B|`` to
 18 bits) passes its resolution cases.
 
-The file also holds six nodes, found among the generator's own families with other seeds,
-on which the tile's entry code of a straddled child, reported with ``replay_enable`` low,
-is one step below the model's (for example ``hit/446`` against ``hit/447``). The code is
-still a lower bound on the entry distance, and with ``replay_enable`` high such children
-are re-tested in binary32. Both the present tile and the first attempt above fail on them.
-The cause has not been found.
+The file also holds 16 nodes, found among the generator's own families with other seeds,
+on which the tile's entry code is one step below the model's (for example ``hit/446``
+against ``hit/447``), with either setting of ``replay_enable``. The tile forms the entry
+bound ``t0 + L * delta`` on the distance grid with ``t0`` and the entry term each rounded
+down to that grid, where the design plan (section Reduced-precision test) rounds the exact
+sum once. The two roundings lose up to two grid steps once ``|t0|`` is 2^14 or more times
+``delta``, and a code step where the exact bound lies just above a code boundary. The code
+is still a lower bound on the entry distance, so the interface's rule holds, but it is
+not the plan's code. On these nodes the present tile fails 72 code compares. A fix that
+keeps 12 fraction bits below the grid is in run record Tile resolution 02, and it passes
+them.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
