@@ -123,7 +123,8 @@ buffer below the clock gate of each port register that lies more than 35 ps afte
 mean, and of each other register that lies more than 40 ps after it (for the spread over
 both levels). It then sizes up, one step a round, the driver of every clock net whose
 registers see more than 60 ps of clock slew at SS (sign-off's limit is 60 ps at TT). It
-then balances the tile clock pins (below), repairs setup to 5 ps at SS by
+then balances the tile clock pins (below) and puts a ``BUFx4`` below each north input pin
+in the north band (Denbigh-BTU floorplan, section North band), repairs setup to 5 ps at SS by
 sizing, pin swaps and threshold swaps alone (no buffer, no change to the tree), repairs
 hold to 8 ps at FF, locks every other
 cell for the detailed placement, removes the wires of each net on a changed cell and routes those nets again.

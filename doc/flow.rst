@@ -320,7 +320,9 @@ report is timed on a new extraction, and it fails on any router violation left.
      - ``layout/route.odb``, the SS and FF libraries with the tile's and SRAM's views, the
        flow constraints
      - one size step up on the slowest clock buffer above each late register and on the
-       driver of each clock net with more than 60 ps of slew at SS, tile clock pin balance, setup repair at SS by sizing, pin swaps and threshold swaps
+       driver of each clock net with more than 60 ps of slew at SS, tile clock pin balance, a
+       ``BUFx4`` below each north input pin in the north band, setup repair at SS by sizing,
+       pin swaps and threshold swaps
        alone, hold repair at FF
 
 The tile's stage repairs slew, load and fanout first, then setup at SS to 10 ps without

@@ -116,3 +116,19 @@ tile,tile_backend_10a,2b69b8d-dirty,final,13.7,0,8.5,0,0,8769
 tile,tile_backend_10b,2b69b8d-dirty,cts,13.5,0,10.0,,,8583
 top,tile_backend_10,1dd881c,global_route,-107.5,-1057.6,-0.2,,,
 top,tile_backend_10,1dd881c-floor130,eco,-10.1,-12.3,12.0,,,
+top,top_backend_12,f726d4f,global_route,-78.0,-3976.0,10.9,57012,,
+top,top_backend_12,f726d4f,eco,7.7,0,16.3,,0,
+top,top_backend_12A,f726d4f-dirty,cts,32.4,0,10.0,,,
+top,top_backend_12A,f726d4f-dirty,global_route,-3.8,-3.8,16.1,47316,,
+top,top_backend_12A,f726d4f-dirty,eco,9.6,0,17.2,,0,
+top,top_backend_12B,f726d4f-dirty,eco,7.4,0,18.2,,0,
+top,top_backend_12C,f726d4f-dirty,eco,6.7,0,18.2,,0,
+top,top_backend_12D,f726d4f-dirty,eco,4.2,0,19.7,,0,
+top,top_backend_12F,1baebea-dirty,cts,20.7,0,10.0,,,
+top,top_backend_12F,1baebea-dirty,global_route,-145.1,-16350.2,1.1,,,
+tile,tile_resolution_02,f726d4f-dirty,final,13.1,0,7.0,0,0,
+top,tile_resolution_02,f726d4f-dirty,cts,42.4,0,10.0,,,
+top,tile_resolution_02,f726d4f-dirty,global_route,-200.6,-6584.3,-24.1,45556,,
+top,tile_resolution_02,f726d4f-dirty-floor300,eco,5.2,0,15.5,,,
+top,tile_resolution_02D,f726d4f-dirty-floor300,eco,,,,,1706,
+top,tile_resolution_02G,1baebea-dirty,global_route,-95.4,-7068.5,5.9,,,
