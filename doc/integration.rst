@@ -8,7 +8,7 @@ included. The LEF and Liberty views give its pins, obstructions and timing arcs.
 document gives what integration needs beyond them. The files of the package are listed in
 the Hand-off package document.
 
-Figures come from the release run of Release 1.1 (commit 129d5ee), which the Releases
+Figures come from the release run of Release 1.2 (commit a0e9bde), which the Releases
 document records: both levels built from a clean checkout, signed off and packaged.
 
 Traffic
@@ -152,7 +152,7 @@ Clocks
 inside the block, from its pin to every register, tile registers included. The insertion
 delay below is the mean clock arrival at the block's registers, measured from the pin.
 
-.. list-table:: Insertion delay and port register spread, Release 1.1
+.. list-table:: Insertion delay and port register spread, Release 1.2
    :header-rows: 1
 
    * - Clock
@@ -163,22 +163,22 @@ delay below is the mean clock arrival at the block's registers, measured from th
      - Port registers from their mean, SS / TT / FF (ps)
    * - ``gclk``
      - 943.4 ps (10 ns in scan shift)
-     - 523.4
-     - 378.5
-     - 299.3
-     - 38.1 / 34.6 / 32.8
+     - 526.1
+     - 381.4
+     - 302.3
+     - 35.9 / 33.1 / 30.9
    * - ``fill_clk``
      - 1.0 ns (10 ns in scan shift)
-     - 221.7
-     - 168.1
-     - 138.5
-     - 7.5 / 5.7 / 4.8
+     - 229.4
+     - 178.3
+     - 149.1
+     - 4.6 / 3.8 / 3.3
    * - ``tck``
      - 20 ns
-     - 204.4
-     - 148.1
-     - 117.3
-     - 0.3 / 5.3 / 6.7
+     - 199.7
+     - 141.0
+     - 109.4
+     - 0.9 / 4.5 / 5.8
 
 Every port budget below counts from this mean arrival, not from the pin. The chip's tree
 must therefore deliver the clock to the block's pin earlier, by the block's insertion
@@ -187,10 +187,10 @@ the chip's register clock and the block's mean arrival comes out of the chip's s
 the port budget, because the block's budgets hold no allowance for it. Inside the block
 the specification bounds the ``gclk`` skew over the registers of both levels to 100 ps,
 and sign-off holds the port registers of every clock within 5% of the period of their mean
-(47.2 ps for ``gclk``). The release run meets both: 96.8 ps over both levels at SS
-(``make check-flat-timing``) and 38.1 ps at SS for the port registers.
+(47.2 ps for ``gclk``). The release run meets both: 96.5 ps over both levels at SS
+(``make check-flat-timing``) and 35.9 ps at SS for the port registers.
 
-The clock slew at the block's registers is 30.1 ps at TT in the release run, within the 60 ps that
+The clock slew at the block's registers is 28.8 ps at TT in the release run, within the 60 ps that
 sign-off allows. The clock pins are timed with a ``BUFx2_ASAP7_75t_R`` driver like every
 other input.
 
@@ -258,8 +258,8 @@ hold it until the edge itself. The block then keeps the rest of the 1.0 ns perio
 wire to stage 1. ``fill_out`` is stable from 500 ps before the following edge and changes
 no earlier than the edge that launches it, which leaves the east neighbour 500 ps. The
 setup uncertainty of 28 ps and the hold uncertainty of 8 ps are on the block's side of
-these figures. The release run meets every budget, with +17.2 ps of setup at SS and
-+14.0 ps of hold at FF as its worst slacks over all paths of the block.
+these figures. The release run meets every budget, with +17.3 ps of setup at SS and
++17.8 ps of hold at FF as its worst slacks over all paths of the block.
 
 The stages hold no state that a reset must clear.
 ``fill_rst_n`` must be asserted together with the load-store unit's own reset, whose idle
@@ -318,27 +318,27 @@ further straps beside the regular ones, so that each net lands within 2.4 um of 
 tile's pin edge and twice within 0.81 um of every tile's centre row. The nominal supply is
 0.63 V at SS.
 
-.. list-table:: Power and drop under the virus at SS, Release 1.1
+.. list-table:: Power and drop under the virus at SS, Release 1.2
    :header-rows: 1
 
    * - Figure
      - Value
    * - block power in the top's sign-off run (each tile at the 22.14 mW of its own run and
        the SRAMs at the power of their views, an estimate)
-     - 238.4 mW
+     - 242.5 mW
    * - block power in the project's power check, both levels' routed netlists with their
        parasitics and the virus's own activity (Power checks, section Power ratio)
-     - 255.6 mW
+     - 260.0 mW
    * - current of each rail, the larger power over 0.63 V
-     - 406 mA
+     - 413 mA
    * - mean current of one bump, rail current over 30 bumps
-     - 13.5 mA
+     - 13.8 mA
    * - worst static drop of the top, VDD, in its sign-off run
-     - 10.0 mV (1.59%) at ``u_tile_3``
+     - 10.1 mV (1.61%) at ``u_tile_3``
    * - worst static drop of the top, VSS, in its sign-off run
-     - 9.9 mV (1.58%) at ``u_tile_0``
+     - 10.3 mV (1.64%) at a band buffer by the north edge (x = 78.8 um)
    * - worst drop of a tile instance, both levels, at 1.25 times the virus's power
-     - 2.65% of 0.63 V (``u_tile_3``, VDD), against 3%
+     - 2.68% of 0.63 V (``u_tile_3``, VDD), against 3%
 
 The rail currents follow from the total power, since every supply current of the block
 enters through the bumps.
@@ -509,11 +509,6 @@ These are open in the release run and stand in the project's open list.
    * - Item
      - Figure
      - What it means for integration
-   * - input slew
-     - up to 0.354 ns at SS against 0.32 ns on 29 pins of ray and node input nets that
-       cross the north tile row; TT and FF pass
-     - measured with the specified ``BUFx2_ASAP7_75t_R`` at each input; no other driver
-       was tried
    * - tile resolution
      - nodes whose axis steps spread by 2^6 or more straddle clear hits and misses
      - none at the ports; such children go to the binary32 re-test

@@ -4,6 +4,120 @@ Releases
 Each release is built from a clean checkout of its commit and recorded here: the commit,
 the runs, the verdicts and the checksums of the hand-off package.
 
+Release 1.2
+-----------
+
+Commit
+    a0e9bde (Release 1.1 with the north band: the top's core takes in the rows between the
+    north edge and the north tiles, blocked until the ECO, and the ECO puts a ``BUFx4``
+    below each north input pin; the committed top views rebuilt from that layout; the tile
+    and the RTL as in Release 1.1).
+
+Runs
+    In a fresh clone of that commit, with no build products and a ``build/`` folder of its
+    own::
+
+        make signoff THREADS=8 SIGNOFF_ARGS=--record
+        make handoff-table picture ir-pictures virus-activity pin-map THREADS=8
+
+    ``make signoff`` rebuilt both levels from their RTL to GDS (ECO stages included), ran
+    the sign-off command on both levels with ``--record``, built the hand-off package
+    and ran the project's checks; the second line wrote the package table, the layout
+    pictures, the drop maps, the virus's activity and the pin map from the same build. The
+    closing line of ``make signoff`` was ``15 passed, 1 failed``, the failed step being the tile
+    resolution check, which stays open. Logs of each step were under ``build/release/`` of
+    that clone and are not committed; the recorded figures are in ``runs/signoff.csv`` and
+    excerpts of both runs in ``runs/signoff_excerpts.rst``.
+
+    A first release run, of commit 1baebea, built the same layouts and passed every check
+    of the top's sign-off but ``rebuilt``, because the committed top views were still
+    those of Release 1.1. The views were committed (a0e9bde) and the release run repeated
+    from a clean clone.
+
+Verdicts
+    .. list-table::
+       :header-rows: 1
+
+       * - Run
+         - Verdict
+         - Figures
+       * - sign-off ``btu_tile``
+         - SIGNOFF PASS, 28 checks passed
+         - setup +17.6 ps at SS, hold +7.3 ps at FF, port skew 14.8 ps, 22.1 mW, drop
+           0.53%, coverage 100% / 99.6%, mutants 26 of 30, DRC 0, LVS passed
+       * - sign-off ``btu_top``
+         - SIGNOFF PASS, 30 checks passed
+         - setup +17.3 ps at SS, hold +17.8 ps at FF, port skew 35.9 ps at SS, clock slew
+           28.8 ps at TT, worst slew 0.277 ns at SS (at most 0.32), 242.5 mW, drop 1.64%,
+           coverage 99.7% / 99.5%, mutants 29 of 30, DRC 0, LVS passed, goals passed
+           (16 box tests a cycle, latency 17, die area)
+       * - ``check-flat-timing``
+         - PASS
+         - ``gclk`` spread 96.5 ps at SS and 75.5 ps at FF; setup +6.7 ps and hold +36.8 ps
+           at SS, hold +8.0 ps at FF
+       * - ``check-ir-sum``
+         - PASS
+         - worst 2.68% (``u_tile_3``, VDD) against 3%
+       * - ``check-virus-ratio``
+         - PASS
+         - 1.431 (260.0 against 181.7 mW; stress 185.4 mW) against 1.3
+       * - ``check-tile-resolution``
+         - FAIL
+         - nodes with a wide spread of axis steps straddle; on 16 nodes the entry code is
+           one step below the model's
+       * - ``check-result-ceiling``
+         - PASS
+         - no node slot lost at the re-test ceiling
+       * - ``check-scan-tile``, ``check-scan-top``
+         - PASS
+         - 6 chains; 48 chains and the fill chain
+       * - ``check-reset``, ``check-reset-gates``
+         - PASS
+         - 390 checks each
+       * - ``check-slvt``
+         - PASS
+         - 29.55% of the tile's cells, 16.24% of the whole block's
+       * - ``check-floorplan``
+         - PASS
+         - tile 58.1% placed in its frozen outline; top channels, keep-outs, north band,
+           pins, scan
+       * - ``make handoff``
+         - built
+         - 23 files, below
+
+    ``signoff run --release`` was not run, so the release bars were not checked. The tile
+    resolution check is open, and the README lists it.
+
+Package
+    SHA-256, size in bytes and path under ``build/handoff/`` of each file of the package, as
+    ``make handoff-table`` wrote them into the Hand-off package document from this run.
+    Each GDS records the time it was streamed, so a rebuild gives other checksums for the
+    two GDS files while the layout stays the same::
+
+    843f2c8b5acb062d5d203f157715ab077b7557cf0514e9ca8501ecd4dd62f5d7     72,888,234  btu_tile/btu_tile.def
+    ed61ae77eda8e72a08f2978d8dc446b69824c8a5bc2d762d0f61d74e3a0866e9     79,936,526  btu_tile/btu_tile.gds
+    5b39ccb1663be6228c39364dbf5a606be2c491eda7469e8f4fb8407a1ef92e65        147,396  btu_tile/btu_tile.lef
+    d106416fdf75504ef1dab307001764d56d3fc2fcef3562620ba2e2167c70b045    147,145,651  btu_tile/btu_tile.odb
+    0ce22d15251eccfd42c4493c9f35b2075c77766d69d6b13d85fdea77a889341f      7,425,628  btu_tile/btu_tile.v
+    48ee977393da7eb762a245f94ee5c53f63001f6df2d5261e5f2890015977f680      2,403,468  btu_tile/btu_tile_FF.lib
+    2c34e5a33ec95340e05938e23c56c2478edf0868a61a0b9dbd46cdb75f05a362     56,991,490  btu_tile/btu_tile_FF.spef
+    81369566e30df34fc79763b9d308f4fa96f49b22fc806cb16bb9b06542161ebc      2,378,721  btu_tile/btu_tile_SS.lib
+    2c34e5a33ec95340e05938e23c56c2478edf0868a61a0b9dbd46cdb75f05a362     56,991,490  btu_tile/btu_tile_SS.spef
+    e09bab31c7f477e8e2dcd7c30f7e483e2bfbdde5b116fafbf23ed6d92e9c74b0      2,387,631  btu_tile/btu_tile_TT.lib
+    2c34e5a33ec95340e05938e23c56c2478edf0868a61a0b9dbd46cdb75f05a362     56,991,490  btu_tile/btu_tile_TT.spef
+    b653c125c3c88d287c77ff203a305d1839c575c0b2959f1f0951c59956bca14e     21,811,209  btu_tile/btu_tile_pg.v
+    b7027e3f8d1b0772a5048a6eaa80481ec48db39e3de6375c5c2858e2888ee538    157,632,073  btu_top/btu_top.def
+    0628fffe067deb69ede2d18c8fd26b0d4b63387329b4512a97e989cfc313f1cb    243,088,690  btu_top/btu_top.gds
+    1d61aaf7821eaa4b60b189d81b4118f4c4da6c425c6956c77869b41988f204b7     10,962,420  btu_top/btu_top.lef
+    e65f4cd9ac9cf93a6f62027b77a9304ad00c838abd5499eb4ed8019a4455b75b    325,152,757  btu_top/btu_top.odb
+    f5ae2fb17ee37a008cf74d69e8248908ee51a0b7cf980ffa28ba3154c14a921f     31,682,563  btu_top/btu_top.v
+    b34c7425b253724d10a38e91f80ee59b663bb6baadb0e53900588648075a0de4      6,488,597  btu_top/btu_top_FF.lib
+    6fb30d730edf19e25a392891cccfc7beba6ed66db8c3306d68bec38c1a6b270d    172,117,984  btu_top/btu_top_FF.spef
+    a7cc802ee9eff676b3632d7755228c0d55ff58ec816b8dd59ee404af8e1ac72c      6,495,767  btu_top/btu_top_SS.lib
+    6fb30d730edf19e25a392891cccfc7beba6ed66db8c3306d68bec38c1a6b270d    172,117,984  btu_top/btu_top_SS.spef
+    a36c4596679ec3edbe749475ca6fed4a66cf607538631a30d26888ec9f8d7b3c      6,489,092  btu_top/btu_top_TT.lib
+    6fb30d730edf19e25a392891cccfc7beba6ed66db8c3306d68bec38c1a6b270d    172,117,984  btu_top/btu_top_TT.spef
+
 Release 1.1
 -----------
 

@@ -107,3 +107,8 @@ builds of Tile back end 10: the enable of a node column's dispatch gate
 input's applied stamp or a column's result merge and ends at a clock gate clocked about
 190 ps before the registers below it. Every change of the top's netlist or tree reshuffles
 its placement, and these paths decide whether the build closes.
+
+Sign-off's ``core_area_um2`` figure of the top now reads 93,301 um2 against 30,477 um2
+before, since it spans every row and the band's rows lie above the north tiles. The top's
+worst drop moved to the band: 1.64% on VSS at a band buffer by the north edge
+(x = 78.8 um), within the 1.8% share. The map there was not analysed further.

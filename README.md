@@ -12,14 +12,14 @@ block is built in ASAP7 for 1.06 GHz at SS, 0.63 V, 100 C.
 
 ## Status
 
-The design is not signed off as a whole. The tile `btu_tile` is signed off (SIGNOFF PASS);
-the top `btu_top` is not (SIGNOFF OPEN on `electrical` alone: input slew at SS on 29 ray
-and node input nets). Both levels are taken to GDS by `make`, each with a scripted ECO
-stage on its routed database, and both went through the release run of Release 1.1 below:
-a whole sign-off run in every mode and corner (`func` and `shift` at the tile, `func`,
-`shift` and `mbist` at the top; SS, TT and FF), the hand-off package and the project's own
-checks, from a clean checkout. The open items stand in `signoff/pending`, one row each
-with its figure and cause, and in the table below.
+Both levels are signed off: the tile `btu_tile` and the top `btu_top` each reach SIGNOFF
+PASS in a whole sign-off run of Release 1.2 below, in every mode (`func` and `shift` at
+the tile, `func`, `shift` and `mbist` at the top) and corner (SS, TT, FF). Both levels are
+taken to GDS by `make`, each with a scripted ECO stage on its routed database. Of the
+project's own checks, one fails: the tile resolution check, which stays open in
+`signoff/pending` with its figure and cause. Two aims beyond the specification's limits,
+the 90 ps `gclk` spread over both levels and the tile's setup held before the RTL change
+30539f9, are also missed; each item is below with its attempts.
 
 The RTL was frozen at commit 0027e76. Four changes followed, each for a failing check or
 goal: dc3d467 (ray loads applied at dispatch and the column's tiles served in turn after a
@@ -31,31 +31,28 @@ place of three, for the failing result ceiling check, design review T3; the tile
 unchanged). The function checks and the equivalence proofs ran again after them in the
 sign-off runs, and the replay protocol models after the first and the last.
 
-All figures below come from the release run of commit 129d5ee (Release 1.1). The design,
-its constraints, flow scripts and views have not changed since; later commits changed
-documents, run records and the tile resolution check's case file (see Since Release 1.1).
-`btu_tile` SIGNOFF PASS, 28 checks passed; `btu_top` SIGNOFF OPEN, 29 checks passed, open:
-`electrical`.
+All figures below come from the release run of commit a0e9bde (Release 1.2). `btu_tile`
+SIGNOFF PASS, 28 checks passed; `btu_top` SIGNOFF PASS, 30 checks passed.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | clock `gclk` at SS, tile | 943.4 ps, setup and hold met | setup +17.6 ps at SS, hold +7.3 ps at FF | sign-off `btu_tile` | met |
-| clock `gclk` at SS, top | 943.4 ps, setup and hold met | setup +17.2 ps at SS, hold +14.0 ps at FF, every mode and corner | sign-off `btu_top` | met |
+| clock `gclk` at SS, top | 943.4 ps, setup and hold met | setup +17.3 ps at SS, hold +17.8 ps at FF, every mode and corner | sign-off `btu_top` | met |
 | sustained rate | 16 box tests a cycle | 16 on traversal traffic | bench `+test=sustained` in both sign-off runs | met |
 | node latency | at most 17 cycles | 17 | bench `+test=latency` | met |
 | result channel at the re-test ceiling | a re-test result never stops a tile | no node slot lost (bursts of 6 to 200 straddling nodes) | `make check-result-ceiling` | met |
 | tile utilization | 58% | 58.1% placed, 61.3% routed, in the frozen outline | `make check-floorplan`; sign-off `btu_tile` | met at placement |
 | outlines | tile at most 14,600 um2, block at most 159,500 um2 | 120.528 x 120.960 um (14,579 um2), 503.712 x 316.440 um (159,395 um2) | sign-off `goals` | met |
 | top channels | at most 10 um | 4.32 um | `make check-floorplan` | met |
-| SLVT share | at most 35% of cells | 29.6% of the tile's cells, 16.6% of the whole block's (26.7% of its logic cells) | `make check-slvt` | met |
-| `gclk` skew, both levels | within 100 ps | 96.8 ps at SS, 76.0 ps at FF, nominal insertion delays over both edges; setup +7.7 ps, hold +36.8 ps at SS and +8.0 ps at FF between registers | `make check-flat-timing` | met (6.8 ps over the 90 ps aimed at, see Open) |
-| port skew, top | at most 47.2 ps | 38.1 ps at SS, 34.6 ps at TT, 32.8 ps at FF, of 3,444 port registers | sign-off `btu_top` | met |
-| clock slew, top | at most 60 ps at TT | 30.1 ps | sign-off `btu_top` | met |
-| static IR drop, each tile instance | at most 3% at 1.25 x virus power | worst 2.65% (`u_tile_3`, VDD) | `make check-ir-sum` on both sign-off runs | met |
-| IR drop, top's share | 1.8% at virus power | 1.59% (10.0 mV, VDD at `u_tile_3`) with 238.4 mW | sign-off `btu_top` | met |
+| SLVT share | at most 35% of cells | 29.6% of the tile's cells, 16.2% of the whole block's (26.6% of its logic cells) | `make check-slvt` | met |
+| `gclk` skew, both levels | within 100 ps | 96.5 ps at SS, 75.5 ps at FF, nominal insertion delays; setup +6.7 ps, hold +36.8 ps at SS and +8.0 ps at FF between registers | `make check-flat-timing` | met (6.5 ps over the 90 ps aimed at, see Open) |
+| port skew, top | at most 47.2 ps | 35.9 ps at SS, 33.1 ps at TT, 30.9 ps at FF, of 3,444 port registers | sign-off `btu_top` | met |
+| clock slew, top | at most 60 ps at TT | 28.8 ps | sign-off `btu_top` | met |
+| static IR drop, each tile instance | at most 3% at 1.25 x virus power | worst 2.68% (`u_tile_3`, VDD) | `make check-ir-sum` on both sign-off runs | met |
+| IR drop, top's share | 1.8% at virus power | 1.64% (10.3 mV, VSS at a band buffer by the north edge; VDD 1.61% at `u_tile_3`) with 242.5 mW | sign-off `btu_top` | met |
 | IR drop, tile's share | 0.6% at virus power | 0.53% (3.4 mV, at the input buffers by the pin edge) with 22.1 mW | sign-off `btu_tile` | met |
-| virus power | at least 1.3 x sustained | 1.427 (255.6 against 179.1 mW at SS, routed netlists with parasitics and clock trees; stress 183.3 mW) | `make check-virus-ratio` | met |
-| slew, top | at most 0.32 ns | 0.354 ns at SS on 29 ray and node input nets; TT and FF pass | sign-off `btu_top` | open |
+| virus power | at least 1.3 x sustained | 1.431 (260.0 against 181.7 mW at SS, routed netlists with parasitics and clock trees; stress 185.4 mW) | `make check-virus-ratio` | met |
+| slew, top | at most 0.32 ns | within the limit on every pin, every mode and corner; the north input nets are driven from a buffer below each pin | sign-off `btu_top` | met |
 | cells, tile | 27,000 estimated | 50,661 after synthesis | synthesis | over the estimate |
 | cells, top | 18,000 estimated | 35,651 after synthesis | synthesis | over the estimate |
 | coverage | 90% of lines and branches | tile 100% / 99.6%, top 99.7% / 99.5% | sign-off coverage, and CI | met |
@@ -63,7 +60,7 @@ documents, run records and the tile resolution check's case file (see Since Rele
 | mutants, top | 85% | 96.7% (29 of 30), control 95% | sign-off `btu_top` | met |
 | DRC and LVS | clean | 0 violations, LVS passed, both levels | both sign-off runs | met |
 | scan shift | every chain | tile 6 chains, top 48 and the fill chain | `make check-scan-tile`, `check-scan-top` | met |
-| tile resolution | no clear hit or miss of a near ray straddles | nodes with a wide spread of axis steps straddle; nearly axis-parallel rays are resolved; three fixes that resolve them place the tile at 61.5 to 62.8%; on six nodes a straddled child's entry code is one step below the model's | `make check-tile-resolution` | open |
+| tile resolution | no clear hit or miss of a near ray straddles | nodes with a wide spread of axis steps straddle; nearly axis-parallel rays are resolved; three fixes that resolve them place the tile at 61.5 to 62.8%; on 16 nodes the entry code is one step below the model's, because the tile rounds the entry bound twice (a fix places the tile at 58.6%, but the top does not close on its views) | `make check-tile-resolution` | open |
 | four-state reset | no control output unknown | 390 checks, RTL and netlists | `make check-reset`, `check-reset-gates` | met |
 
 The outlines are frozen: the tile at 120.528 x 120.960 um, sized at the first synthesis for
@@ -76,84 +73,63 @@ the layout tool's own reports are in `runs/runs.csv`, with a record of each run 
 decided something under `runs/`, where Sign-off excerpts holds lines of the sign-off
 reports.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 129d5ee, built from a clean checkout with `make signoff THREADS=8
+Release 1.2 is commit a0e9bde, built from a clean checkout with `make signoff THREADS=8
 SIGNOFF_ARGS=--record` (both levels to GDS, both sign-off runs, the hand-off package and the
 project's checks) and recorded in Releases with the package's checksums; the package's
 files are listed in Hand-off package, and Chip integration notes holds what chip
-integration needs beyond it (all three under `doc/`). It is not signed off: `btu_top` is SIGNOFF OPEN, so `signoff run
---release` was not run.
+integration needs beyond it (all three under `doc/`). `signoff run --release` was not run,
+so the release bars were not checked.
 
-Since Release 1.0 (commit 78b12a0), the virus takes new vectors whose one child pair spans
-the node and hits while the other holds its complement, so the plane products, the node
-channels and the tiles' node stores switch with every node (Power checks); the ratio
-check now passes. Under this virus the drop at the tiles' pin edges and centre rows grew
-past both levels' shares, and the top's grid gained M6 straps there (run record Top grid
-02). The top's ECO keeps 16 ps of hold in hand in place of 8 ps, and seven attempts at the
-input slew are recorded (run record Top back end 10).
+Since Release 1.1 (commit 129d5ee), the top's input slew is closed (run record Top back end
+12). The core takes in the band between the north edge and the north tiles, whose six
+rows carry taps and stay blocked until the ECO, and the ECO puts a `BUFx4` below each of
+the 1,547 north input pins on the routed database. The specification's `BUFx2` then drives
+a stub of about 2 um, and the band buffer the 130 to 190 um across the north tile, where
+the `BUFx2` alone had reached 0.354 ns against 0.32 ns. The tile and the RTL are unchanged.
+The tile resolution check's case file gained ten nodes on which the tile's entry code is
+one step below the model's, and the cause is known (Tile resolution 02). The documents
+cite each other by title and section.
 
-Closed in this release: both levels' timing in every mode and corner, the sustained rate,
-the result channel at the re-test ceiling, port skew, clock slew, the flat `gclk` spread,
-drop at both levels and summed per instance, the virus power ratio, DRC, LVS, coverage,
-mutants, scan, reset, SLVT share and floorplan.
+Closed in this release: both levels' timing in every mode and corner, slew, capacitance
+and fanout, the sustained rate, the result channel at the re-test ceiling, port skew,
+clock slew, the flat `gclk` spread, drop at both levels and summed per instance, the
+virus power ratio, DRC, LVS, coverage, mutants, scan, reset, SLVT share and floorplan.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, in `signoff/pending` with its figure and cause:
 
-- Input slew at SS (`btu_top:electrical`): 0.354 ns against 0.32 ns on 29 ray and node
-  input nets that run 128 to 164 um on M7 from their north pins across the north tiles to
-  the spine, driven by the specification's `BUFx2`. Packed above their registers, half of
-  them run on the track next to another input, and coupling is most of their capacitance.
-  Seven attempts missed (twice the spacing, locked buffers in a band of rows, spread pins
-  with and without the band, narrowed M7 capacity over the tiles, a one-track spacing rule,
-  spread pins with that rule): each cost the top's timing or routing more than it gained
-  (run records Top back end 07 to 10). A cell site within about 60 um of each north pin
-  would close it, which the floorplan does not have.
 - Tile resolution (`tile_resolution`): nodes whose axis steps spread by 2^6 or more
   straddle clear hits and misses. Three fixes that round every plane bound to the node step
   resolve them and keep the sustained rate and the latency, but add 400 to 530 um2 and
   place the tile at 61.5 to 62.8% of its frozen outline against the specification's 58%
   (run record Tile resolution 01). The straddles cost 0 to 0.37% of children on camera-ray
-  workloads.
+  workloads. On 16 further nodes the tile's entry code is one step below the model's,
+  because it rounds `t0` and the entry term each down to the distance grid where the
+  design plan rounds their exact sum once. The code stays a lower bound. A fix with 12
+  fraction bits below the grid passes those nodes and places the tile at 58.6%, but the
+  top built on its views did not close (run record Tile resolution 02).
 
 Two aims beyond the specification's limits are also missed, each with its attempts on
 record:
 
-- The `gclk` spread over both levels is 96.8 ps against the 90 ps aimed at (limit 100 ps).
-  A symmetric tree of its own for the tile clock pins, balanced to the top registers,
-  brought it to 70.5 ps (rise) and 87.4 ps (fall), but sign-off read the top's setup at
-  +2.3 ps and hold at +9.5 ps on node input paths, against +17.2 and +14.0 ps, so it was
-  not taken (run record Top back end 11).
+- The `gclk` spread over both levels is 96.5 ps against the 90 ps aimed at (limit 100 ps).
+  A symmetric tree of its own for the tile clock pins brought it to 70.5 ps (rise) and
+  87.4 ps (fall) on the layout of Release 1.1, but sign-off read the top's setup at
+  +2.3 ps and hold at +9.5 ps on node input paths (run record Top back end 11). On the
+  band layout the same tree stopped at global route at -145.1 ps (Top back end 12).
 - The tile's setup is +17.6 ps against the +24.7 ps it held before the RTL change 30539f9.
   Setup margins in the tile's tree and global-route repairs took the tile alone to +32.5 ps
   at sign-off (SIGNOFF PASS), but the top built on its new views ended 10.1 ps short of
   setup with port registers 60 ps after their mean, so they were not taken (run record
   Tile back end 10).
 
-Release 1.0 (commit 78b12a0) is recorded in Releases as well.
+Every attempt on these three items that changed the tile's views or the top's tree
+reshuffled the top's placement, and the builds that failed did so on the enables of the
+node columns' dispatch gates and the replay gates, which end at clock gates clocked about
+190 ps before their registers (Top back end 12, Tile resolution 02).
 
-## Since Release 1.1
-
-These commits change no part of the design or its flow:
-
-- The tile resolution check's case file now compares every verdict in every tile and child
-  position, as the bench requires. Before, no straddle was compared on tiles 2, 3, 5 and 6,
-  so no tile could have passed it. The present tile still fails it, at its first straddled
-  clear child, and a tile with plane bounds rounded to the node step passes its resolution
-  cases.
-- Six nodes of the case generator's own families (other seeds) were added to that case
-  file: on them the tile reports the entry code of a straddled child, with `replay_enable`
-  low, one step below the model's. The code stays a lower bound, and replay settles such
-  children when enabled; the cause has not been found, and the item is in the tile
-  resolution row of `signoff/pending`.
-- The tile's four surviving mutants were each run through every bench run and 8,000 more
-  precision cases on a scratch copy of the RTL. None changes a result at the tile's ports
-  that the specification fixes (Testbench, section Surviving mutants), so
-  no test was added.
-- Run records Tile resolution 01, Tile back end 10 and Top back end 11, each with its
-  scripts or RTL as patches, and the pending row of the tile resolution with the measured
-  attempts.
-- The documents cite each other by title and section.
+Releases 1.0 (commit 78b12a0) and 1.1 (commit 129d5ee) are recorded in Releases as well.
 
 ## Layout of the repository
 
