@@ -13,6 +13,10 @@ PNR_SKEW_OPTION = -max_skew
 # raises the layout tool's repair effort; sourced by the clock-tree stages
 PNR_EFFORT_HOOK = tools/effort.tcl
 
+# wire estimates by the kit's extraction rules, and no cures against switching neighbours;
+# sourced by the top's placement, clock-tree and route stages
+PNR_WIRE_HOOK = tools/wires.tcl
+
 # simulator options for the project's own checks
 SIM_OPTIONS = --timescale 1ns/1ps --threads $(THREADS)
 SIM_GATES = -nospecify
