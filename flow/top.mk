@@ -55,11 +55,11 @@ $(TOP)/layout/pdn.sha: flow/top/pdn.tcl $(FLOW_COMMON) FORCE
 $(TOP)/layout/pdn.odb: $(TOP)/layout/floorplan.odb $(TOP)/layout/pdn.sha
 	BUILD=$(@D) PREVIOUS=$< $(TOP_LAYOUT_ENV) $(PNR) flow/top/pdn.tcl 2>&1 | tee $(@D)/pdn.log
 
-$(TOP)/layout/place.sha: flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/scan_domains.tcl $(FLOW_COMMON) FORCE
+$(TOP)/layout/place.sha: flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/scan_domains.tcl $(FLOW_COMMON) $(PNR_WIRE_HOOK) FORCE
 	$(stamp)
 
 $(TOP)/layout/place.odb: $(TOP)/layout/pdn.odb $(TOP)/layout/place.sha
-	BUILD=$(@D) PREVIOUS=$< $(TOP_LAYOUT_ENV) $(PNR) flow/top/place.tcl 2>&1 | tee $(@D)/place.log
+	BUILD=$(@D) PREVIOUS=$< $(TOP_LAYOUT_ENV) WIRE_HOOK="$(PNR_WIRE_HOOK)" $(PNR) flow/top/place.tcl 2>&1 | tee $(@D)/place.log
 
 $(TOP)/layout/place.def $(TOP)/layout/place.v: $(TOP)/layout/place.odb
 
@@ -69,18 +69,18 @@ eco-top: $(TOP)/layout/eco.odb
 finish-top: $(TOP)/layout/final.def
 gds-top: $(TOP)/layout/final.gds
 
-$(TOP)/layout/cts.sha: flow/top/cts.tcl flow/top/corners.tcl $(FLOW_COMMON) $(TOP_SDC) $(TILE_LIB_FF) $(PNR_EFFORT_HOOK) FORCE
+$(TOP)/layout/cts.sha: flow/top/cts.tcl flow/top/corners.tcl $(FLOW_COMMON) $(TOP_SDC) $(TILE_LIB_FF) $(PNR_EFFORT_HOOK) $(PNR_WIRE_HOOK) FORCE
 	$(stamp)
 
 $(TOP)/layout/cts.odb: $(TOP)/layout/place.odb $(TOP)/layout/cts.sha
-	BUILD=$(@D) PREVIOUS=$< $(TOP_CORNER_ENV) SKEW_OPTION="$(PNR_SKEW_OPTION)" EFFORT_HOOK="$(PNR_EFFORT_HOOK)" \
+	BUILD=$(@D) PREVIOUS=$< $(TOP_CORNER_ENV) SKEW_OPTION="$(PNR_SKEW_OPTION)" EFFORT_HOOK="$(PNR_EFFORT_HOOK)" WIRE_HOOK="$(PNR_WIRE_HOOK)" \
 	  $(PNR) flow/top/cts.tcl 2>&1 | tee $(@D)/cts.log
 
-$(TOP)/layout/route.sha: flow/top/route.tcl flow/top/corners.tcl $(FLOW_COMMON) FORCE
+$(TOP)/layout/route.sha: flow/top/route.tcl flow/top/corners.tcl $(FLOW_COMMON) $(PNR_WIRE_HOOK) FORCE
 	$(stamp)
 
 $(TOP)/layout/route.odb: $(TOP)/layout/cts.odb $(TOP)/layout/route.sha
-	BUILD=$(@D) PREVIOUS=$< $(TOP_CORNER_ENV) $(PNR) flow/top/route.tcl 2>&1 | tee $(@D)/route.log
+	BUILD=$(@D) PREVIOUS=$< $(TOP_CORNER_ENV) WIRE_HOOK="$(PNR_WIRE_HOOK)" $(PNR) flow/top/route.tcl 2>&1 | tee $(@D)/route.log
 
 $(TOP)/layout/route.def: $(TOP)/layout/route.odb
 

@@ -68,6 +68,10 @@ detailed_placement
 # clock wires
 # the platform prices clock wires at 51 ohm/um, while the tree routes on M5 at 19
 set_wire_rc -clock -layer M5
+# The wire hook, from the tool folder, prices estimates by the extraction rules, which
+# price the tree's trunks by the layers that they will be routed on; any set_wire_rc ends
+# that, so the hook is sourced again after each.
+if {[info exists env(WIRE_HOOK)] && $env(WIRE_HOOK) ne ""} { source $env(WIRE_HOOK) }
 
 # tile insertion delay
 # The tree builder balances the tile clock pins against the tile's own tree, which it
@@ -254,6 +258,7 @@ set ::clock_tree_built 1
 source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
+if {[info exists env(WIRE_HOOK)] && $env(WIRE_HOOK) ne ""} { source $env(WIRE_HOOK) }
 estimate_parasitics -placement
 
 report_clock_latency -include_internal_latency -digits 1 -corner SS

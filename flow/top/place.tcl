@@ -1,6 +1,8 @@
 source flow/common/libraries.tcl
 read_db $env(PREVIOUS)
 source flow/common/constraints.tcl
+# wire estimates and cures: the layout tool's settings, from the tool folder
+if {[info exists env(WIRE_HOOK)] && $env(WIRE_HOOK) ne ""} { source $env(WIRE_HOOK) }
 set_dont_use $env(DONT_USE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

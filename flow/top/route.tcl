@@ -4,6 +4,8 @@ set ::clock_tree_built 1
 source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $env(DONT_USE)
+# wire estimates and cures: the layout tool's settings, from the tool folder
+if {[info exists env(WIRE_HOOK)] && $env(WIRE_HOOK) ne ""} { source $env(WIRE_HOOK) }
 set period 943.4
 
 # layers
@@ -32,8 +34,9 @@ report_checks -path_delay max -corner SS -fields {slew cap fanout} -digits 1 >> 
 
 # repair on global routes
 # Without a design repair here, 26 long nets from the tiles missed the library's slew
-# limit at sign-off. The repair keeps 10% of the slew and load limits in hand, and on
-# this die adds about 16,000 buffers, most of them on long spine nets.
+# limit at sign-off. The repair keeps 10% of the slew and load limits in hand. With the
+# layout tool's cures against switching neighbours it added about 16,000 buffers here,
+# most of them on long spine nets; without them (the wire hook) it adds 400 to 500.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5
