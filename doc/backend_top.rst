@@ -56,6 +56,15 @@ reads the spread of nominal insertion delays against the specification's 100 ps;
 the 5% derates on both ends the spread reads about 40 ps more. Clock wires are estimated on M5,
 on which the tree routes, and the clock routes on M4 to M7.
 
+From placement to global routing, wire estimates are priced by the kit's extraction rules,
+and the repairs leave out the layout tool's cures against switching neighbours on nets
+into or over the tiles (the wire hook of the tool folder). With the platform's per-layer
+values, the tree stage of Release 1.2 read a node column's dispatch path at +90.6 ps that
+read -11.2 ps by the rules, and global routing then opened up to 200 ps of setup that no
+earlier repair had seen; with the cures, the global-route repair added 16,589 buffers on
+15,822 nets (Top back end 13). No check covers crosstalk, so the nets over the tiles are
+not analysed for it.
+
 .. list-table::
    :header-rows: 1
 
@@ -101,7 +110,7 @@ Signals route on M2 to M7 and clocks on M4 to M7. Supplies own M8 and M9. Global
 runs at a capacity adjustment of 0.25 on every layer and stops the stage on congestion.
 The design repair then runs on the global routes with 10% of the slew and load limits in
 hand, since long nets from the tiles' straddle outputs otherwise missed the slew limit at
-sign-off. It adds about 16,000 buffers, most of them on long spine nets. The constraints
+sign-off. It adds 400 to 500 buffers. The constraints
 are read again on the global routes before the repair, because the register that the port
 budgets count from is picked when they are read, and picked without wires it lay early
 enough to hide 20 ps of hold at the ray inputs. Setup is repaired with 5 ps in hand, hold
@@ -126,24 +135,34 @@ registers see more than 60 ps of clock slew at SS (sign-off's limit is 60 ps at 
 then balances the tile clock pins (below) and puts a ``BUFx4`` below each north input pin
 in the north band (Denbigh-BTU floorplan, section North band), repairs setup to 5 ps at SS by
 sizing, pin swaps and threshold swaps alone (no buffer, no change to the tree), repairs
-hold to 8 ps at FF, locks every other
+hold to 16 ps at FF, and before and after those repairs mends slew with 14% of the limit
+in hand (275 ps, since sign-off read up to 40 ps more than the flow on the long nets
+across the tiles), locks every other
 cell for the detailed placement, removes the wires of each net on a changed cell and routes those nets again.
 Its report is timed on a second extraction. The resized clock buffers' nets route anew
-after the hold repair, so when that leaves setup below 0, hold below 2 ps or a clock
-slew above 60 ps at SS the stage
+after the hold repair, so when that leaves setup below 0, hold below 2 ps, a clock slew
+above 60 ps or a data slew above 275 ps at SS the stage
 repairs setup and hold once more on the routed wires and routes the changed nets again
 (Top back end 09).
 
 The tile clock pins are balanced for the flat spread over both levels, which sign-off does
 not see, since it times each tile by its view. The tree builder balances each tile pin as
 one sink among thousands of registers, and the eight pins came in up to 45 ps apart. Each
-tile pin hangs alone on a leaf buffer. With nominal delays, each pin's target is the mean
-arrival of the top's registers less the tile's own mean insertion delay (the mean of the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its slow view). An early pin
-gets a smaller leaf buffer and a late one a larger, one step a round, until it lies within
-6 ps of the target or crosses it. A late pin whose leaf is already the largest gets the
-buffer above it sized up, where that buffer feeds tile leaves alone, and otherwise moves
-to the tree net within 60 um whose arrival brings it nearest the target.
+tile pin hangs alone on a leaf buffer. With nominal delays, each tile is placed by the mean
+rising arrival of its registers: its pin's arrival plus the mean of the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its slow view, read at the
+pin's slew. The target is the arrival at which the larger of the rising and the falling
+spread is least, over the top's registers and the span of every tile's registers between
+those two arcs on each edge. The tile's own tree spans 42 ps on the rising edge and 60 ps
+on the falling one, and the top's registers are clocked about 20 ps sooner on the
+falling edge, so a target from the rising edge alone left the falling spread 39 ps above
+the rising one (Top back end 13). An early pin gets a smaller leaf buffer and a late one a
+larger, one step a round, until it lies within 6 ps of the target or crosses it. A late
+pin whose leaf is already the largest gets the buffer above it sized up, where that buffer
+feeds tile leaves alone. A pin whose leaf is already the largest, or the smallest for an
+early pin, otherwise moves to the ungated tree net within 60 um whose arrival brings it
+nearest the target, other than its own nets and those of other tile pins; an early pin
+with no such net gets a ``BUFx2`` of its own ahead of it.
 
 Finish
 ------

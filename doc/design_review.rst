@@ -228,6 +228,17 @@ it. Bench runs are named by their plusarg (``+test=NAME``).
      - The tile manual's table is the mean over all distances and the plan's the worst
        band of distances, and each says so; the tile manual gives the present synthesis.
      - straddle-rate sweep (``model/sweep.py``)
+   * - T7
+     - The top's repairs leave out the layout tool's cures against switching neighbours on
+       nets into or over the tiles, which had added about 16,000 buffers on global routes
+       (Top back end 13). Nothing else looks at crosstalk: neither the specification's
+       limits nor sign-off analyse it, so a long top net over a tile is timed and its slew
+       checked without its neighbours switching.
+     - medium
+     - None yet; open. The long nets across the north tiles are driven from the band
+       buffers below their pins, and sign-off's extraction, which counts coupling as
+       load, holds their slew to 0.32 ns.
+     - none; sign-off ``electrical`` for the slew with coupling as load
 
 The budget part of the first review also corrected two figures: scan adds about 6% of tile
 area, not 12%, and the spine is about 65 um tall, so a 46.8 um SRAM keeps its halo.

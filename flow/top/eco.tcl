@@ -150,13 +150,118 @@ puts [format "eco: %d clock buffers sized up; port registers %+.1f to %+.1f ps a
 # tiles' own trees. The top's tree brought the eight tile clock pins in 45 ps apart,
 # since it balances them as single sinks against thousands of registers. Each tile pin
 # hangs alone on a leaf buffer. An early pin gets a smaller leaf buffer, a late one a
-# larger, one step a round, until it lies within 6 ps of the top registers' mean less
-# the tile's own mean insertion delay. A late pin whose buffer is already the largest
-# is moved to the tree net nearby whose arrival brings it closest to that target. The
-# arrivals are nominal, as the spread is judged.
+# larger, one step a round, until the mean rising arrival of its registers lies within
+# 6 ps of the target below. A pin whose buffer is already the largest, or the
+# smallest for an early pin, is moved to the tree net nearby whose arrival brings it
+# closest to that target; an early pin with no such net gets a smallest buffer of its own
+# ahead of it. On one build five early pins stayed 17 to 26 ps before the target on the
+# smallest buffer, and the spread over both levels reached 109.6 ps at SS. The arrivals
+# are nominal, as the spread is judged.
 set tile_liberty [lindex [lsearch -all -inline -glob $env(LIB_FILES) *btu_tile_SS.lib] 0]
-set tile_latency [expr {([tile_insertion_delay $tile_liberty max_clock_tree_path] + \
-    [tile_insertion_delay $tile_liberty min_clock_tree_path]) / 2}]
+# The tile's own tree spans 209 to 251 ps on the rising edge and 215 to 275 ps on the
+# falling one at the sharpest input slew, and up to 50 ps more at a slow one, while the
+# top's registers are clocked about 20 ps sooner on the falling edge than on the rising
+# one. Balanced on the rising pin arrival plus a fixed tile delay, one build's spread over
+# both levels was 58.6 ps rising and 97.7 ps falling. Each tile is therefore balanced on
+# its registers' mean rising arrival, its pin's arrival plus its own tree at the pin's
+# slew, and the target is the one at which the larger of the two spreads, over the top's
+# registers and every tile's span at both edges, is least.
+proc tile_table {liberty arc_type table} {
+    set file [open $liberty]
+    set text [read $file]
+    close $file
+    set arc [string first $arc_type $text [string first {pin("clk")} $text]]
+    if {$arc < 0} { error "$liberty: clk has no $arc_type" }
+    set start $arc
+    for {set index 0} {$index <= $table} {incr index} {
+        if {![regexp -start $start -indices {cell_(?:rise|fall)\(([A-Za-z0-9_]+)\)\s*\{\s*values\("([^"]+)"} $text match name values]} {
+            error "$liberty: unreadable $arc_type table $table"
+        }
+        set start [lindex $match 1]
+    }
+    set template [string range $text {*}$name]
+    set pattern [string map [list @ $template] {lu_table_template\(@\)\s*\{[^\}]*index_1\("([^"]+)"}]
+    if {![regexp $pattern $text -> slews]} {
+        error "$liberty: no index of $template"
+    }
+    return [list [split $slews ,] [split [string range $text {*}$values] ,]]
+}
+proc table_value {table slew} {
+    lassign $table slews values
+    set last [expr {[llength $slews] - 1}]
+    for {set index 0} {$index < $last - 1 && $slew > [lindex $slews [expr {$index + 1}]]} {incr index} {}
+    set x0 [lindex $slews $index]
+    set x1 [lindex $slews [expr {$index + 1}]]
+    set y0 [lindex $values $index]
+    set y1 [lindex $values [expr {$index + 1}]]
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+foreach edge {rise fall} table {0 1} {
+    set tile_tables($edge) [list [tile_table $tile_liberty min_clock_tree_path $table] \
+        [tile_table $tile_liberty max_clock_tree_path $table]]
+}
+set half_period [expr {[get_property [get_clocks gclk] period] / 2.0}]
+
+# the span of a tile's registers on each edge, and their mean rising arrival
+proc tile_spans {pin} {
+    set arrival(rise) [get_property $pin arrival_max_rise]
+    set arrival(fall) [expr {[get_property $pin arrival_max_fall] - $::half_period}]
+    set slew(rise) [get_property $pin slew_max_rise]
+    set slew(fall) [get_property $pin slew_max_fall]
+    set spans {}
+    foreach edge {rise fall} {
+        lassign $::tile_tables($edge) early late
+        dict set spans $edge [list [expr {$arrival($edge) + [table_value $early $slew($edge)]}] \
+            [expr {$arrival($edge) + [table_value $late $slew($edge)]}]]
+    }
+    lassign [dict get $spans rise] first last
+    dict set spans mean [expr {($first + $last) / 2.0}]
+    return $spans
+}
+
+proc spread_target {registers tile_pins} {
+    foreach edge {rise fall} {
+        set arrivals {}
+        dict for {name pin} $registers {
+            if {$edge eq "rise"} {
+                lappend arrivals [get_property $pin arrival_max_rise]
+            } else {
+                lappend arrivals [expr {[get_property $pin arrival_max_fall] - $::half_period}]
+            }
+        }
+        set low($edge) [tcl::mathfunc::min {*}$arrivals]
+        set high($edge) [tcl::mathfunc::max {*}$arrivals]
+    }
+    # each tile's span about its mean rising arrival
+    set offsets {}
+    foreach pin $tile_pins {
+        set spans [tile_spans $pin]
+        set mean [dict get $spans mean]
+        foreach edge {rise fall} {
+            lassign [dict get $spans $edge] first last
+            lappend offsets [list $edge [expr {$first - $mean}] [expr {$last - $mean}]]
+        }
+    }
+    set start [mean [port_arrivals $registers]]
+    set best $start
+    set best_spread 1e9
+    for {set step -240} {$step <= 240} {incr step} {
+        set target [expr {$start + 0.25 * $step}]
+        foreach edge {rise fall} { set top($edge) $high($edge); set bottom($edge) $low($edge) }
+        foreach offset $offsets {
+            lassign $offset edge first last
+            set top($edge) [expr {max($top($edge), $target + $last)}]
+            set bottom($edge) [expr {min($bottom($edge), $target + $first)}]
+        }
+        set spread [expr {max($top(rise) - $bottom(rise), $top(fall) - $bottom(fall))}]
+        if {$spread < $best_spread - 1e-6 || ($spread < $best_spread + 1e-6 && abs($target - $start) < abs($best - $start))} {
+            set best $target
+            set best_spread $spread
+        }
+    }
+    return [list $best $best_spread]
+}
+
 set leaf_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tile_pins [get_pins -of_objects [get_cells -filter "ref_name == btu_tile" *] -filter "name == clk"]
 set dbu [$block getDbUnitsPerMicron]
@@ -171,15 +276,17 @@ proc leaf_of {pin} {
     get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]
 }
 
-# the ungated tree net within 60 um whose arrival, plus the leaf's own delay, comes closest
-proc earlier_net {leaf wanted} {
+# the ungated tree net within 60 um whose arrival, plus the leaf's own delay, comes closest;
+# neither the leaf's own nets nor a net that clocks a tile pin, which must hang alone
+proc nearest_net {leaf wanted} {
     set input [get_pins [get_name $leaf]/A]
-    set own [get_nets -of_objects $input]
+    set own [list [get_name [get_nets -of_objects $input]] [get_name [get_nets -of_objects [get_pins [get_name $leaf]/Y]]]]
     lassign [[$::block findInst [get_name $leaf]] getLocation] x y
     set best ""
     set best_error 1e9
     foreach net [get_nets -quiet clknet_*_gclk] {
-        if {[get_name $net] eq [get_name $own]} continue
+        if {[get_name $net] in $own} continue
+        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input && name == clk"]]} continue
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {$driver eq ""} continue
         set db_driver [$::block findInst [get_name [get_cells -of_objects $driver]]]
@@ -213,12 +320,12 @@ proc tile_parent {leaf} {
 
 set moves {}
 for {set round 0} {$round < 8} {incr round} {
-    set target [expr {[mean [port_arrivals [dict merge $port_clock_pins $other_clock_pins]]] - $tile_latency}]
+    lassign [spread_target [dict merge $port_clock_pins $other_clock_pins] $tile_pins] target least_spread
     set steps 0
     set report {}
     foreach pin $tile_pins {
         set tile [get_name [get_cells -of_objects $pin]]
-        set late [expr {[get_property $pin arrival_max_rise] - $target}]
+        set late [expr {[dict get [tile_spans $pin] mean] - $target}]
         lappend report [format "%s %+.1f" $tile $late]
         if {abs($late) <= 6.0} continue
         set direction [expr {$late > 0 ? 1 : -1}]
@@ -236,20 +343,28 @@ for {set round 0} {$round < 8} {incr round} {
             set index [lsearch $leaf_sizes [get_property $parent ref_name]]
             replace_cell $parent [lindex $leaf_sizes [expr {$index + 1}]]
             set leaf $parent
-        } elseif {$direction > 0} {
+        } else {
             set input [get_pins [get_name $leaf]/A]
             set wanted [expr {[get_property $input arrival_max_rise] - $late}]
-            set net [earlier_net $leaf $wanted]
-            if {$net eq "" || abs([get_property [get_pins -of_objects $net -filter "direction == output"] arrival_max_rise] - $wanted) > $late} continue
-            disconnect_pin [get_nets -of_objects $input] $input
-            connect_pin $net $input
+            set net [nearest_net $leaf $wanted]
+            if {$net ne "" && abs([get_property [get_pins -of_objects $net -filter "direction == output"] arrival_max_rise] - $wanted) <= abs($late)} {
+                disconnect_pin [get_nets -of_objects $input] $input
+                connect_pin $net $input
+            } elseif {$direction < 0} {
+                # an early pin with no later net nearby gets a buffer of its own ahead of it
+                lassign [[$::block findInst [get_name $leaf]] getLocation] x y
+                set buffer [insert_buffer -buffer_cell [lindex $leaf_sizes 0] -load_pins [list [get_full_name $pin]] \
+                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                    -buffer_name clkbuf_tile_delay -net_name clknet_tile_delay]
+                set leaf [get_cells [$buffer getName]]
+            } else continue
             dict set moves $tile 0
-        } else continue
+        }
         dict set resized [get_name $leaf] [get_property $leaf ref_name]
         incr steps
     }
-    puts [format "eco tile round %d: target %.1f ps (tile tree %.1f ps), %s, %d leaf buffers changed" \
-        $round $target $tile_latency [join $report {, }] $steps]
+    puts [format "eco tile round %d: target %.1f ps (spread %.1f ps if all tiles met it), %s, %d leaf buffers changed" \
+        $round $target $least_spread [join $report {, }] $steps]
     if {!$steps} break
 }
 
@@ -261,7 +376,11 @@ for {set round 0} {$round < 8} {incr round} {
 # sign-off read +8.8 ps against the +14 ps that the block held before the result merge
 # change. Only the resized and new cells may move in the detailed
 # placement. Every net on such a cell loses its wires, and the router connects those nets
-# again around the rest. The timing is then read on a new extraction. Resized clock
+# again around the rest. The timing is then read on a new extraction. Each round first
+# and last repairs slew with 14% of the limit in hand, 275 ps of 320: sign-off read up to
+# 40 ps more than the flow on the long nets across the tiles, and on one build a hold
+# buffer that the round had put on such a net, 125 um long, drove it at 280.8 ps by the
+# flow and 320.5 ps by sign-off. Resized clock
 # buffers route anew, so a round can leave a few misses; a second round repairs them on
 # the routed wires.
 proc repair_round {round resized} {
@@ -269,8 +388,10 @@ proc repair_round {round resized} {
     uplevel #0 { source flow/common/constraints.tcl; set_propagated_clock [all_clocks] }
     set before {}
     foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+    repair_design -slew_margin $::slew_margin
     repair_timing -setup -setup_margin 5 -sequence "size,swap,vt_swap" -skip_last_gasp -max_passes 20
     repair_timing -hold -hold_margin 16 -max_buffer_percent 5 -warn_on_max_buffer_count
+    repair_design -slew_margin $::slew_margin
     set changed {}
     foreach name [dict keys $resized] { dict set changed $name 1 }
     set added 0
@@ -356,6 +477,23 @@ proc clock_slew_sizing {} {
     return $sized
 }
 
+# percent of the slew limit that the repair rounds keep in hand
+set slew_margin 14
+
+proc worst_data_slew {} {
+    set clock_pins {}
+    foreach pin [all_registers -clock_pins] { dict set clock_pins [get_full_name $pin] 1 }
+    set worst 0.0
+    foreach inst [get_cells *] {
+        foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+            set slew [get_property $pin slew_max]
+            if {$slew eq "" || $slew <= $worst || [dict exists $clock_pins [get_full_name $pin]]} continue
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
 proc worst_clock_slew {} {
     set worst 0.0
     foreach pin [all_registers -clock_pins] {
@@ -424,10 +562,11 @@ puts [format "eco: %d north input nets buffered in the band, their worst slew %.
 
 set resized [dict merge $resized [clock_slew_sizing]]
 repair_round a $resized
-if {[worst_slack -max -corner SS] < 0.0 || [worst_slack -min -corner FF] < 2.0 || [worst_clock_slew] > 60.0} {
+if {[worst_slack -max -corner SS] < 0.0 || [worst_slack -min -corner FF] < 2.0 || [worst_clock_slew] > 60.0 || \
+        [worst_data_slew] > 320.0 * (1.0 - $slew_margin / 100.0)} {
     repair_round b [clock_slew_sizing]
 }
-puts [format "eco: worst clock slew %.1f ps at SS" [worst_clock_slew]]
+puts [format "eco: worst clock slew %.1f ps, worst data slew %.1f ps at SS" [worst_clock_slew] [worst_data_slew]]
 
 set arrivals [port_arrivals $port_clock_pins]
 set average [mean $arrivals]
