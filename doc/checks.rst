@@ -136,10 +136,11 @@ to its own axis's step. The file also holds the directed cases and the passing c
 compare a straddle, because the bench requires every verdict in every tile and child
 position. Before those were added, no tile and child position of tiles 2, 3, 5 and 6
 compared a straddle, and no tile could have passed. Sixteen nodes on which the tile's entry
-code lies one step below the model's, because the tile rounds the entry bound twice, are
-in the file too. The target fails on the present tile and is listed in ``signoff/pending``
-as ``tile_resolution``. A straddle costs rate only, because replay settles every
-straddling child, and a code one step low is still a lower bound on the entry distance.
+code was one step below the model's, while the tile rounded the entry bound twice, are in
+the file too; the present tile sums that bound with twelve fraction bits below the
+distance grid and matches every code on them. The target fails on the present tile on its
+plane-rounding nodes alone and is listed in ``signoff/pending`` as ``tile_resolution``. A
+straddle costs rate only, because replay settles every straddling child.
 
 Result merge at the re-test ceiling
 -----------------------------------

@@ -141,11 +141,13 @@ Entry distance
 
 The distance of a child that hits or straddles is the larger of two lower bounds of the
 binary32 entry: ``t_min`` rounded down to the 12-bit code, and ``t0`` plus the outward
-entry times ``delta``. The second is summed on a 19-bit grid whose top lies above both
-terms, with both terms truncated downward, and is then truncated to the code. It is used
-only when it is positive, the node has not escaped, has an axis with products and the
-outward entry is not minus infinity. A negative entry is therefore reported through
-``t_min``. A miss reports ``12'h7F8``.
+entry times ``delta``. The second is summed on a grid whose top lies above both terms,
+with twelve fraction bits below the 19 bits that the code is taken from. ``t0`` is exact on
+that grid, so rounding the entry term down there gives the exact sum rounded down, and its
+truncation to the code is the design plan's rounding. It is used only when it is
+positive, the node has not escaped, has an axis with products and the outward entry is not
+minus infinity. A negative entry is therefore reported through ``t_min``. A miss reports
+``12'h7F8``.
 
 Error bound
 -----------

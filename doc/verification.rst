@@ -249,16 +249,18 @@ attempt of run record Tile resolution 01 (plane bounds rounded to the node step,
 18 bits) passes its resolution cases.
 
 The file also holds 16 nodes, found among the generator's own families with other seeds,
-on which the tile's entry code is one step below the model's (for example ``hit/446``
-against ``hit/447``), with either setting of ``replay_enable``. The tile forms the entry
+on which the tile's entry code was one step below the model's (for example ``hit/446``
+against ``hit/447``), with either setting of ``replay_enable``. The tile formed the entry
 bound ``t0 + L * delta`` on the distance grid with ``t0`` and the entry term each rounded
 down to that grid, where the design plan (section Reduced-precision test) rounds the exact
-sum once. The two roundings lose up to two grid steps once ``|t0|`` is 2^14 or more times
-``delta``, and a code step where the exact bound lies just above a code boundary. The code
-is still a lower bound on the entry distance, so the interface's rule holds, but it is
-not the plan's code. On these nodes the present tile fails 72 code compares. A fix that
-keeps 12 fraction bits below the grid is in run record Tile resolution 02, and it passes
-them.
+sum once. The two roundings lost up to two grid steps once ``|t0|`` was 2^14 or more times
+``delta``, and a code step where the exact bound lay just above a code boundary. The tile
+now keeps twelve fraction bits below the grid, on which ``t0`` is exact, and rounds only
+the entry term there (run record Tile resolution 02). With the ten-error stop of the bench
+raised in a scratch copy, the target's run on the present RTL compares 1,288 results,
+4,380 verdicts and 3,616 codes with the model, and its ten failures are all straddles of
+the plane-rounding nodes above; no code differs. Before the change, 72 code compares
+failed on these nodes.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

@@ -148,7 +148,7 @@ module btu_tile #(
   logic                 escape;
   logic                 reversed;
   logic                 has_products;
-  logic signed [16:0]   base_frame;
+  logic signed [28:0]   base_frame;
   logic [4:0]           entry_shift;
   logic signed [11:0]   frame_lsb;
   logic [11:0]          t_min_code;
@@ -299,7 +299,7 @@ module btu_tile #(
   logic                escape_9;
   logic                reversed_9;
   logic                usable_9;
-  logic signed [16:0]  base_frame_9;
+  logic signed [28:0]  base_frame_9;
   logic [4:0]          entry_shift_9;
   logic signed [11:0]  frame_lsb_9;
   logic [11:0]         t_min_code_9;
@@ -385,7 +385,7 @@ module btu_tile #(
   logic [1:0]          miss_10;
   logic signed [P+2:0] entry_10 [2];
   logic                usable_10;
-  logic signed [16:0]  base_frame_10;
+  logic signed [28:0]  base_frame_10;
   logic [4:0]          entry_shift_10;
   logic signed [11:0]  frame_lsb_10;
   logic [11:0]         t_min_code_10;

@@ -4,7 +4,7 @@ module btu_tile_distance #(
   input  logic                         miss,
   input  logic signed [PLANE_BITS+2:0] entry,
   input  logic                         usable,
-  input  logic signed [16:0]           base_frame,
+  input  logic signed [28:0]           base_frame,
   input  logic [4:0]                   entry_shift,
   input  logic signed [11:0]           frame_lsb,
   input  logic [11:0]                  t_min_code,
@@ -26,18 +26,22 @@ module btu_tile_distance #(
     code_key = value[11] ? -$signed({2'b0, value[10:0]}) : $signed({2'b0, value[10:0]});
   endfunction
 
-  // t0 + entry * delta on the distance grid, every step rounded down
-  logic signed [PLANE_BITS+6:0] entry_scaled;
-  logic signed [PLANE_BITS+6:0] entry_term;
-  logic signed [18:0]           sum;
-  logic [4:0]                   top_bit;
-  logic [17:0]                  aligned;
-  logic signed [11:0]           biased;
-  logic [11:0]                  entry_code;
+  // t0 + entry * delta on the distance grid, rounded down once
+  // t0 is exact on the fine grid, so only the entry term is rounded there, and the upper
+  // bits are the exact sum rounded down.
+  logic signed [PLANE_BITS+18:0] entry_scaled;
+  logic signed [PLANE_BITS+18:0] entry_term;
+  logic signed [30:0]            sum_fine;
+  logic signed [18:0]            sum;
+  logic [4:0]                    top_bit;
+  logic [17:0]                   aligned;
+  logic signed [11:0]            biased;
+  logic [11:0]                   entry_code;
 
-  assign entry_scaled = (PLANE_BITS+7)'(entry) <<< 4;
+  assign entry_scaled = (PLANE_BITS+19)'(entry) <<< 16;
   assign entry_term = entry_scaled >>> entry_shift;
-  assign sum = 19'(base_frame) + 19'(entry_term);
+  assign sum_fine = 31'(base_frame) + 31'(entry_term);
+  assign sum = sum_fine[30:12];
   assign top_bit = leading_one(sum[17:0]);
   assign aligned = sum[17:0] << (5'd17 - top_bit);
   assign biased = frame_lsb + $signed({7'd0, top_bit});

@@ -33,7 +33,7 @@ module btu_tile_setup #(
   output logic                                escape,
   output logic                                reversed,
   output logic                                has_products,
-  output logic signed [16:0]                  base_frame,
+  output logic signed [28:0]                  base_frame,
   output logic [4:0]                          entry_shift,
   output logic signed [11:0]                  frame_lsb,
   output logic [11:0]                         t_min_code
@@ -573,15 +573,15 @@ module btu_tile_setup #(
     assign interval_high[i] = units_plus_inf[3+i] ? PLUS_INF : (ceil_steps > (P+4)'(TOP)) ? PLUS_INF : (ceil_steps < (P+4)'(BOTTOM)) ? BOTTOM : (P+3)'(ceil_steps);
   end
 
-  // t0 on the distance grid, rounded down
+  // t0 on the distance grid with twelve fraction bits
+  // t0 has at most twelve mantissa bits below the grid, so it is exact here. Rounded down to
+  // the grid before the sum, it can take a code step off a sum just above a code boundary.
   logic [11:0] t0_right_sum;
   logic [25:0] t0_sum_magnitude;
-  logic        t0_sum_dropped;
   logic signed [11:0] entry_shift_full;
 
-  assign t0_right_sum = 12'(sum_top_7 - 12'sd14 - t0_exp_7 + 12'sd25);
+  assign t0_right_sum = 12'(sum_top_7 - t0_exp_7 - 12'sd1);
   assign t0_sum_magnitude = (t0_right_sum > 12'd25) ? 26'd0 : (t0_mant_7 >> t0_right_sum[4:0]);
-  assign t0_sum_dropped = (t0_right_sum > 12'd25) ? 1'b1 : ((t0_mant_7 & ((26'd1 << t0_right_sum[4:0]) - 26'd1)) != 26'd0);
   assign entry_shift_full = sum_top_7 - 12'sd14 - delta_exp_7 + 12'sd4;
 
   // binary32 t_min rounded down to the distance code
@@ -616,7 +616,7 @@ module btu_tile_setup #(
     escape <= escape_7;
     reversed <= reversed_7;
     has_products <= has_products_7;
-    base_frame <= (t0_zero_7 || (!t0_sign_7 && t0_sum_magnitude == 26'd0)) ? 17'sd0 : t0_sign_7 ? -$signed({1'b0, 16'(t0_sum_magnitude) + (t0_sum_dropped ? 16'd1 : 16'd0)}) : $signed({1'b0, 16'(t0_sum_magnitude)});
+    base_frame <= t0_zero_7 ? 29'sd0 : t0_sign_7 ? -$signed({3'b0, t0_sum_magnitude}) : $signed({3'b0, t0_sum_magnitude});
     entry_shift <= (entry_shift_full > 12'sd31) ? 5'd31 : 5'(entry_shift_full);
     frame_lsb <= sum_top_7 - 12'sd14 + 12'sd127;
     t_min_code <= (t_min_7[30:23] == 8'd0) ? 12'd0 : t_min_7[31] ? {1'b1, t_min_rounded} : t_min_7[31:20];

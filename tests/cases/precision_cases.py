@@ -530,9 +530,11 @@ RESOLUTION_MISSES = (
 )
 
 
-# nodes of the generator's own families (other seeds) on which the tile's entry code is
-# one step below the model's, hits with replay on among them. The tile sums t0 + L * delta
-# with each term rounded down to the distance grid instead of rounding the sum once.
+# nodes of the generator's own families (other seeds) on which the tile's entry code was
+# one step below the model's, hits with replay on among them, while the tile summed
+# t0 + L * delta with each term rounded down to the distance grid instead of rounding the
+# sum once. The tile now sums them with twelve fraction bits below the grid; the nodes stay
+# as cases that fail a tile which rounds twice.
 CODE_MISSES = (
     (0x4203118A000000003FE77501BFAA3288BFA3D233C7F866524181A7974196AA93,
      0x0097936E6B6F6D8482A49B7D798280A39E7F799C8798617C6B777678C7F85F64C06949A7C01BC245),
