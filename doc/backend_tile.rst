@@ -96,7 +96,9 @@ and hold at FF. The setup repair works through the failing ends by total slack a
 as by the worst path, because on its own it stops at a worst path that it cannot reach
 and leaves the near misses as they were. The stage runs at the layout tool's high
 repair effort (a hook in ``tools/``), which closed the distance stage's paths into the
-result store that normal effort left 18 ps short after the tree. Hold is repaired to a margin of 10 ps, because hold inside a block can
+result store that normal effort left 18 ps short after the tree. Setup is repaired to a
+margin of 15 ps, since the repair gives back slack above its aim and global routing takes 7
+to 9 ps off what this stage leaves (Tile back end 10). Hold is repaired to a margin of 10 ps, because hold inside a block can
 read several picoseconds worse in flat timing of the hierarchy than alone, and extraction
 takes a few more.
 
@@ -118,7 +120,9 @@ Routing
 Signal and clock nets route on M2 to M5, because the top owns M6 and above over the
 tiles. Global routing runs with a capacity adjustment of 0.25 on every layer, as the
 platform sets it. Setup and hold are repaired on the global routes in an incremental
-session, so only the nets that the repair changed are routed again.
+session, so only the nets that the repair changed are routed again; setup to a margin of
+10 ps, the ECO stage's own, so that a routed tile that keeps it passes that stage
+unchanged.
 
 Detailed routing starts only on a global route with no overflow, hold met at FF and a
 setup slack at SS of no less than a tenth of the period (-94.3 ps). The make variable

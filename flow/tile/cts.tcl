@@ -138,7 +138,12 @@ foreach scene {slow fast} {
 # own it stops at a worst path that it cannot reach and leaves near misses, such as the
 # output ports, as they were. Hold is repaired at the fast corner with a margin for the
 # few picoseconds that extraction and the top's flat timing take off.
-repair_timing -setup -phases {WNS TNS}
+# Setup is repaired to a margin of 15 ps. The repair gives back slack above its aim, and
+# global routing takes 7 to 9 ps off what this stage leaves, so with no margin the setup
+# stage's deepest paths (29 gates from the node registers to difference_1) left this
+# stage at +13 ps and were routed at +12 ps.
+set setup_margin 15
+repair_timing -setup -phases {WNS TNS} -setup_margin $setup_margin
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

@@ -18,8 +18,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on global routes
+# The repair sizes every cell for slack and area together, and gives back slack above its
+# aim. With no margin it took the worst setup slack from +22 to +12 ps. The margin equals
+# the ECO stage's, so that a routed tile which keeps it passes that stage unchanged.
+set setup_margin 10
 global_route -start_incremental
-repair_timing -setup -phases {WNS TNS}
+repair_timing -setup -phases {WNS TNS} -setup_margin $setup_margin
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
