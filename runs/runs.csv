@@ -132,3 +132,21 @@ top,tile_resolution_02,f726d4f-dirty,global_route,-200.6,-6584.3,-24.1,45556,,
 top,tile_resolution_02,f726d4f-dirty-floor300,eco,5.2,0,15.5,,,
 top,tile_resolution_02D,f726d4f-dirty-floor300,eco,,,,,1706,
 top,tile_resolution_02G,1baebea-dirty,global_route,-95.4,-7068.5,5.9,,,
+top,top_backend_13A-R,cd8b7e9-dirty,cts,30.0,0,10.0,,,
+top,top_backend_13A-R,cd8b7e9-dirty,global_route,-155.3,-10515.1,11.6,,,
+top,top_backend_13A-E,cd8b7e9-dirty,cts,42.7,0,10.0,,,
+top,top_backend_13A-E,cd8b7e9-dirty,global_route,-94.4,-1968.2,-2.9,,,
+top,top_backend_13B-R,cd8b7e9-dirty,cts,28.0,0,10.0,,,
+top,top_backend_13B-R,cd8b7e9-dirty,global_route,-45.1,-501.4,19.7,,,
+top,top_backend_13B-R,cd8b7e9-dirty,eco,17.5,0,8.3,,,129250
+top,top_backend_13B-E,cd8b7e9-dirty,cts,34.3,0,10.0,,,
+top,top_backend_13B-E,cd8b7e9-dirty,global_route,-81.0,-547.5,7.5,,,
+top,top_backend_13B-E,cd8b7e9-dirty,eco,14.7,0,6.6,,,129118
+tile,top_backend_13EM,cd8b7e9-dirty,cts,25.6,0,10.0,,,8708
+tile,top_backend_13EM,cd8b7e9-dirty,global_route,18.0,,10.0,,,8791
+tile,top_backend_13EM,cd8b7e9-dirty,eco,24.7,0,5.4,,0,8791
+top,top_backend_13B-EM,cd8b7e9-dirty,cts,23.2,0,10.0,,,
+top,top_backend_13B-EM,cd8b7e9-dirty,global_route,-23.4,-34.6,19.7,,,
+top,top_backend_13B-EM,cd8b7e9-dirty,eco,50.9,0,20.1,,,129434
+top,top_backend_13B-EM-2edge,cd8b7e9-dirty,eco,48.4,0,18.9,,,
+top,top_backend_13B-EM-slew,cd8b7e9-dirty,eco,49.6,0,18.0,,,129432

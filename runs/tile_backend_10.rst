@@ -142,3 +142,8 @@ scripts). The margins were therefore not taken, and the tile keeps Release 1.1's
 +17.6 ps. Taking them needs the top's tree and the column 0 gate enable closed on the new
 views first. Not run on these layouts: the top's sign-off, the flat timing check and the
 drop sum.
+
+Later, with the top's wire estimates priced by the extraction rules and the tiles balanced
+on both clock edges (Top back end 13), the top closed on the views of a tile with these
+margins and with the entry-bound fix of Tile resolution 02, and the margins were taken.
+That tile signed off its slack at +31.8 ps of setup at SS and +6.7 ps of hold at FF.

@@ -93,3 +93,11 @@ same as in Tile back end 10: its tree and ECO do not hold the port registers and
 gated branches against a placement that a new tile view reshuffles.
 
 Not run on the fix: the tile's sign-off, equivalence, gate-level runs and mutants.
+
+Later, with the top's wire estimates priced by the extraction rules and the tiles balanced
+on both clock edges (Top back end 13), the top closed on the views of the fixed tile with
+the setup margins of Tile back end 10 as well, and the fix was taken. That tile passed its
+equivalence, gate-level, bench and mutants checks (26 of 30, the same four survivors) in a
+whole sign-off run. With the bench's ten-error stop raised in a scratch copy, the tile
+resolution target on the fixed RTL compares 1,288 results, 4,380 verdicts and 3,616 codes
+with the model, and its ten failures are all straddles of plane-rounding nodes.
