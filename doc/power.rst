@@ -566,11 +566,13 @@ pictures show the figures that ``check-ir-sum`` judges.
 .. image:: images/ir_tile_VSS.png
 
 The pictures in ``doc/images`` come from the sign-off runs of the release run of Release
-1.1 (238.4 mW in the top's run, 22.1 mW in the tile's), drawn by ``make ir-pictures`` in
-that run's build. Scaled by 1.25, the top's worst points are 12.52 mV on VDD at
-``u_tile_3`` and 12.43 mV on VSS at ``u_tile_0``, and the worst tile instance drawn,
-``u_tile_3``, sums to 16.72 mV on VDD at the input buffers by its pin edge (2.65% of
-0.63 V). The figures in the rest of this section come from the runs on the previous virus
+1.3 (commit d99dfe8; 231.8 mW in the top's run, 21.8 mW in the tile's), drawn by ``make
+ir-pictures`` in that run's build. Scaled by 1.25, the top's worst points are 12.44 mV on
+VDD at ``u_tile_3`` and 12.36 mV on VSS at ``u_tile_0``, and the worst tile instance drawn,
+``u_tile_3``, sums to 15.31 mV on VDD at the buffers by its pin edge (2.43% of 0.63 V).
+In the same release run ``make check-virus-ratio`` read 248.9 mW for the virus, 175.2 mW
+sustained and 178.8 mW under stress (ratio 1.420); the tables above are those of Release
+1.1. The figures in the rest of this section come from the runs on the previous virus
 and the grid before the pin-edge and second centre-row straps.
 
 The top's worst points are the tiles' supply nodes. Sign-off's analysis draws each tile's

@@ -4,6 +4,123 @@ Releases
 Each release is built from a clean checkout of its commit and recorded here: the commit,
 the runs, the verdicts and the checksums of the hand-off package.
 
+Release 1.3
+-----------
+
+Commit
+    d99dfe8 (Release 1.2 with the top's wire estimates priced by the kit's extraction rules
+    and no cures against switching neighbours, the ECO's tile balancing on both clock edges
+    and its slew repair, the tile's entry bound summed with twelve fraction bits below the
+    distance grid, the tile's setup margins after the tree and on global routes, and the
+    committed views of both levels rebuilt from these layouts).
+
+Runs
+    In a fresh clone of that commit, with no build products and a ``build/`` folder of its
+    own::
+
+        make signoff THREADS=7 SIGNOFF_ARGS=--record
+        make handoff-table picture ir-pictures virus-activity pin-map THREADS=7
+
+    ``make signoff`` rebuilt both levels from their RTL to GDS (ECO stages included), ran
+    the sign-off command on both levels with ``--record``, built the hand-off package
+    and ran the project's checks; the second line wrote the package table, the layout
+    pictures, the drop maps, the virus's activity and the pin map from the same build. The
+    closing line of ``make signoff`` was ``15 passed, 1 failed``, the failed step being the tile
+    resolution check, which stays open. Logs of each step were under ``build/release/`` of
+    that clone and are not committed; the recorded figures are in ``runs/signoff.csv`` and
+    excerpts of both runs in ``runs/signoff_excerpts.rst``. The thread count is 7, that of
+    the builds of run record Top back end 13, so that the release rebuilt the same layouts.
+
+    A first release run, of commit 56cdc40, built the same layouts, but its tile run failed
+    ``rebuilt`` on the committed TT view of the tile: the views of that commit had been
+    copied from a scratch build in which older files had been kept. It was stopped during
+    the top's run, the views of its build were committed (d99dfe8, equal to the
+    views of this release), and the release run was repeated from a clean clone.
+
+Verdicts
+    .. list-table::
+       :header-rows: 1
+
+       * - Run
+         - Verdict
+         - Figures
+       * - sign-off ``btu_tile``
+         - SIGNOFF PASS, 28 checks passed
+         - setup +31.8 ps at SS, hold +6.7 ps at FF, port skew 19.1 ps, 21.8 mW, drop
+           0.36%, coverage 100% / 99.6%, mutants 26 of 30, DRC 0, LVS passed
+       * - sign-off ``btu_top``
+         - SIGNOFF PASS, 30 checks passed
+         - setup +53.8 ps at SS, hold +18.6 ps at FF, port skew 44.6 ps at SS, clock slew
+           27.4 ps at TT, worst slew 0.285 ns at SS (at most 0.32), 231.8 mW, drop 1.58%,
+           coverage 99.7% / 99.5%, mutants 28 of 30, DRC 0, LVS passed, goals passed
+           (16 box tests a cycle, latency 17, die area)
+       * - ``check-flat-timing``
+         - PASS
+         - ``gclk`` spread 81.5 ps at SS and 69.9 ps at FF; setup +24.7 ps and hold +31.0 ps
+           at SS, hold +7.0 ps at FF
+       * - ``check-ir-sum``
+         - PASS
+         - worst 2.43% (``u_tile_3``, VDD) against 3%
+       * - ``check-virus-ratio``
+         - PASS
+         - 1.420 (248.9 against 175.2 mW; stress 178.8 mW) against 1.3
+       * - ``check-tile-resolution``
+         - FAIL
+         - nodes with a wide spread of axis steps straddle (ten straddles of plane-rounding
+           nodes); no entry code differs from the model's
+       * - ``check-result-ceiling``
+         - PASS
+         - no node slot lost at the re-test ceiling
+       * - ``check-scan-tile``, ``check-scan-top``
+         - PASS
+         - 6 chains; 48 chains and the fill chain
+       * - ``check-reset``, ``check-reset-gates``
+         - PASS
+         - 390 checks each
+       * - ``check-slvt``
+         - PASS
+         - 24.15% of the tile's cells, 12.11% of the whole block's
+       * - ``check-floorplan``
+         - PASS
+         - tile 58.6% placed in its frozen outline; top channels, keep-outs, north band,
+           pins, scan
+       * - ``make handoff``
+         - built
+         - 23 files, below
+
+    ``signoff run --release`` was not run, so the release bars were not checked. The tile
+    resolution check is open, and the README lists it.
+
+Package
+    SHA-256, size in bytes and path under ``build/handoff/`` of each file of the package, as
+    ``make handoff-table`` wrote them into the Hand-off package document from this run.
+    Each GDS records the time it was streamed, so a rebuild gives other checksums for the
+    two GDS files while the layout stays the same::
+
+    3289e65a1f93ad2150753ab3fb10dbd27fbbb19d0141a3b711996c10e65bf00a     73,617,008  btu_tile/btu_tile.def
+    8d2e4025f688254a201aca923e884a18875bc5fb85b63d9d5c1131e236230bd5     81,000,484  btu_tile/btu_tile.gds
+    4b73906a5e5f63efc6cb9f087350f7e85e1fc6a651797a06a17eb12415f0213b        147,226  btu_tile/btu_tile.lef
+    d12690738604149cc0cf05ce4e45d90ccdd0df20a164415ae7ab1f04dec10c66    147,923,550  btu_tile/btu_tile.odb
+    f5694ebc6066aff97555e049fa3c1208d97cee4a95a44da33c79dd946a0ac8b5      7,555,579  btu_tile/btu_tile.v
+    9d9cb0da365a5df66d165a92935cec2e66b4fef51fb6b73320ac965d2b9781c4      2,409,735  btu_tile/btu_tile_FF.lib
+    fcddd6bd7e79a4393e9de27b53a0758f5e0c872e71e148718ec7ba568da5e07c     57,282,140  btu_tile/btu_tile_FF.spef
+    00d22351b5239f4cbb1274efa884b9c82b5a75a3ecb48a3b8d31c36119ed5d9c      2,381,642  btu_tile/btu_tile_SS.lib
+    fcddd6bd7e79a4393e9de27b53a0758f5e0c872e71e148718ec7ba568da5e07c     57,282,140  btu_tile/btu_tile_SS.spef
+    db2a97f71772cf597fc8bdb307133c8879b3a8741b9c81c090feb9df6534f942      2,393,942  btu_tile/btu_tile_TT.lib
+    fcddd6bd7e79a4393e9de27b53a0758f5e0c872e71e148718ec7ba568da5e07c     57,282,140  btu_tile/btu_tile_TT.spef
+    7caa4ee3d8e977088a94fdf5e9d9ffcf3e179a24d7463e7d0434080df7db7651     21,691,988  btu_tile/btu_tile_pg.v
+    37c624ef4ffd1ed52e0e7c546ddf648106d58a5051deaafcf0910cf9f7b588b4    147,866,596  btu_top/btu_top.def
+    de6cde5297190c6902a71a32e5568398bf3c0c87c632beb4fd284ec7a4e0c3f6    230,972,702  btu_top/btu_top.gds
+    b41147ac26a1225b03ac63857d3762b42555eb429bb456094addf197c5ce3158     10,962,451  btu_top/btu_top.lef
+    e64283c9333441522e861e6f985055401aa47e681270fb55fc88f6b01ede675e    311,708,215  btu_top/btu_top.odb
+    dc8e33497ce329c6e621cb6cd4f2432464b9734426ba20ddfe91e0cb65833b4a     32,503,465  btu_top/btu_top.v
+    81428d5d4f2d4d6f8ca7bb0ea7cf6a94f6eb310d5bbab91dca4856f4e67ebefd      6,406,925  btu_top/btu_top_FF.lib
+    7cfc72b7ccdd7140b17cf5c1c84f27617c32e96ae18882fa3385626df268b80c    157,320,462  btu_top/btu_top_FF.spef
+    c1aa826eec1b3cac36ebb8c5ff29a969811e618d7ea33e008b756bdcdcff6cff      6,470,087  btu_top/btu_top_SS.lib
+    7cfc72b7ccdd7140b17cf5c1c84f27617c32e96ae18882fa3385626df268b80c    157,320,462  btu_top/btu_top_SS.spef
+    5e14b0767446924a275267ad82cd4c2b773b38c93ac0df581ab27f0de7984b4f      6,453,833  btu_top/btu_top_TT.lib
+    7cfc72b7ccdd7140b17cf5c1c84f27617c32e96ae18882fa3385626df268b80c    157,320,462  btu_top/btu_top_TT.spef
+
 Release 1.2
 -----------
 

@@ -279,6 +279,19 @@ through the store's bypass and the tile's outputs are registered, so nothing cha
 its ports. No port-level test was found that can fail on any of them, so none was added.
 The search for the first is numerical, not a proof.
 
+Sign-off's mutants check on the top, in the release run of Release 1.3, leaves two of 30
+mutants alive, and one of 20 control mutants. The first holds bit 28 of the tile's 29-bit
+``base_frame`` at 0 where ``btu_tile_distance`` adds it to the entry term
+(``u_tile_5.g_distance[0]``); that bit is the sign of ``t0`` on the fine grid, so the mutant
+changes only a code whose ``t0`` is negative while the entry bound is positive, and no case
+of the bench has such a node. No test was added for it in this release; a directed case
+with the ray's origin past the node's frame origin and the child ahead of it is the test
+it asks for. This was reasoned from the RTL and not run. The second holds bit 4 of one
+operand of an extent sum's comparison at 1 (``u_tile_4``, ``u_extent_sum.b[4]``), a term of
+an axis's error bound of the same kind as the tile's first survivor above. The control
+survivor inverts a result hold's ``out_ready`` as the condition of the result merge's turn
+(``g_column[1]``). None of the three was run on a scratch copy.
+
 The design plan's own bound is also wider than the margin on some of these nodes. ``E`` of
 an axis grows with ``|p| |r|``, and on a near node whose coarse axis has a large ``|r|`` it
 reaches ``w / 16`` and more. On 3,000 nodes of camera rays 6 degrees across (below), the

@@ -13,89 +13,93 @@ block is built in ASAP7 for 1.06 GHz at SS, 0.63 V, 100 C.
 ## Status
 
 Both levels are signed off: the tile `btu_tile` and the top `btu_top` each reach SIGNOFF
-PASS in a whole sign-off run of Release 1.2 below, in every mode (`func` and `shift` at
+PASS in a whole sign-off run of Release 1.3 below, in every mode (`func` and `shift` at
 the tile, `func`, `shift` and `mbist` at the top) and corner (SS, TT, FF). Both levels are
 taken to GDS by `make`, each with a scripted ECO stage on its routed database. Of the
-project's own checks, one fails: the tile resolution check, which stays open in
-`signoff/pending` with its figure and cause. Two aims beyond the specification's limits,
-the 90 ps `gclk` spread over both levels and the tile's setup held before the RTL change
-30539f9, are also missed; each item is below with its attempts.
+project's own checks, one fails: the tile resolution check, on its plane-rounding nodes,
+which stays open in `signoff/pending` with its figure and cause. The two aims beyond the
+specification's limits, the 90 ps `gclk` spread over both levels and the tile's setup of
++24.7 ps held before the RTL change 30539f9, are met.
 
-The RTL was frozen at commit 0027e76. Four changes followed, each for a failing check or
+The RTL was frozen at commit 0027e76. Five changes followed, each for a failing check or
 goal: dc3d467 (ray loads applied at dispatch and the column's tiles served in turn after a
 re-test, for the sustained-rate goal), 30539f9 (the tile keeps nearly axis-parallel rays
 whose entry lies far away, for the tile resolution check), 23074d2 (a design assertion
-taken out that failed gate-level runs from an all-ones start; the netlist is unchanged)
-and 205b8af (each tile's result buffer in the top's result merge holds four entries in
+taken out that failed gate-level runs from an all-ones start; the netlist is unchanged),
+205b8af (each tile's result buffer in the top's result merge holds four entries in
 place of three, for the failing result ceiling check, design review T3; the tile is
-unchanged). The function checks and the equivalence proofs ran again after them in the
-sign-off runs, and the replay protocol models after the first and the last.
+unchanged) and 98ecf1c (the tile sums its entry bound with twelve fraction bits below the
+distance grid, so its entry code is the exact sum rounded once as the design plan says,
+for the tile resolution check; the top is unchanged). The function checks and the
+equivalence proofs ran again after them in the sign-off runs, and the replay protocol
+models after the first and the fourth.
 
-All figures below come from the release run of commit a0e9bde (Release 1.2). `btu_tile`
+All figures below come from the release run of commit d99dfe8 (Release 1.3). `btu_tile`
 SIGNOFF PASS, 28 checks passed; `btu_top` SIGNOFF PASS, 30 checks passed.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| clock `gclk` at SS, tile | 943.4 ps, setup and hold met | setup +17.6 ps at SS, hold +7.3 ps at FF | sign-off `btu_tile` | met |
-| clock `gclk` at SS, top | 943.4 ps, setup and hold met | setup +17.3 ps at SS, hold +17.8 ps at FF, every mode and corner | sign-off `btu_top` | met |
+| clock `gclk` at SS, tile | 943.4 ps, setup and hold met | setup +31.8 ps at SS, hold +6.7 ps at FF | sign-off `btu_tile` | met |
+| clock `gclk` at SS, top | 943.4 ps, setup and hold met | setup +53.8 ps at SS, hold +18.6 ps at FF, every mode and corner | sign-off `btu_top` | met |
 | sustained rate | 16 box tests a cycle | 16 on traversal traffic | bench `+test=sustained` in both sign-off runs | met |
 | node latency | at most 17 cycles | 17 | bench `+test=latency` | met |
 | result channel at the re-test ceiling | a re-test result never stops a tile | no node slot lost (bursts of 6 to 200 straddling nodes) | `make check-result-ceiling` | met |
-| tile utilization | 58% | 58.1% placed, 61.3% routed, in the frozen outline | `make check-floorplan`; sign-off `btu_tile` | met at placement |
+| tile utilization | 58% | 58.6% placed, 62.3% routed, in the frozen outline | `make check-floorplan`; sign-off `btu_tile` | met at placement (0.6 points over) |
 | outlines | tile at most 14,600 um2, block at most 159,500 um2 | 120.528 x 120.960 um (14,579 um2), 503.712 x 316.440 um (159,395 um2) | sign-off `goals` | met |
 | top channels | at most 10 um | 4.32 um | `make check-floorplan` | met |
-| SLVT share | at most 35% of cells | 29.6% of the tile's cells, 16.2% of the whole block's (26.6% of its logic cells) | `make check-slvt` | met |
-| `gclk` skew, both levels | within 100 ps | 96.5 ps at SS, 75.5 ps at FF, nominal insertion delays; setup +6.7 ps, hold +36.8 ps at SS and +8.0 ps at FF between registers | `make check-flat-timing` | met (6.5 ps over the 90 ps aimed at, see Open) |
-| port skew, top | at most 47.2 ps | 35.9 ps at SS, 33.1 ps at TT, 30.9 ps at FF, of 3,444 port registers | sign-off `btu_top` | met |
-| clock slew, top | at most 60 ps at TT | 28.8 ps | sign-off `btu_top` | met |
-| static IR drop, each tile instance | at most 3% at 1.25 x virus power | worst 2.68% (`u_tile_3`, VDD) | `make check-ir-sum` on both sign-off runs | met |
-| IR drop, top's share | 1.8% at virus power | 1.64% (10.3 mV, VSS at a band buffer by the north edge; VDD 1.61% at `u_tile_3`) with 242.5 mW | sign-off `btu_top` | met |
-| IR drop, tile's share | 0.6% at virus power | 0.53% (3.4 mV, at the input buffers by the pin edge) with 22.1 mW | sign-off `btu_tile` | met |
-| virus power | at least 1.3 x sustained | 1.431 (260.0 against 181.7 mW at SS, routed netlists with parasitics and clock trees; stress 185.4 mW) | `make check-virus-ratio` | met |
-| slew, top | at most 0.32 ns | within the limit on every pin, every mode and corner; the north input nets are driven from a buffer below each pin | sign-off `btu_top` | met |
-| cells, tile | 27,000 estimated | 50,661 after synthesis | synthesis | over the estimate |
-| cells, top | 18,000 estimated | 35,651 after synthesis | synthesis | over the estimate |
+| SLVT share | at most 35% of cells | 24.2% of the tile's cells, 12.1% of the whole block's (22.2% of its logic cells) | `make check-slvt` | met |
+| `gclk` skew, both levels | within 100 ps | 81.5 ps at SS, 69.9 ps at FF, nominal insertion delays; setup +24.7 ps, hold +31.0 ps at SS and +7.0 ps at FF between registers | `make check-flat-timing` | met (also the 90 ps aimed at) |
+| port skew, top | at most 47.2 ps | 44.6 ps at SS, 41.2 ps at TT, 40.1 ps at FF, of 3,441 port registers | sign-off `btu_top` | met (2.7 ps in hand at SS) |
+| clock slew, top | at most 60 ps at TT | 27.4 ps | sign-off `btu_top` | met |
+| static IR drop, each tile instance | at most 3% at 1.25 x virus power | worst 2.43% (`u_tile_3`, VDD) | `make check-ir-sum` on both sign-off runs | met |
+| IR drop, top's share | 1.8% at virus power | 1.58% (9.95 mV, VDD at `u_tile_3`; VSS 1.57% at `u_tile_0`) with 231.8 mW | sign-off `btu_top` | met |
+| IR drop, tile's share | 0.6% at virus power | 0.36% (2.3 mV, at the buffers by the pin edge) with 21.8 mW | sign-off `btu_tile` | met |
+| virus power | at least 1.3 x sustained | 1.420 (248.9 against 175.2 mW at SS, routed netlists with parasitics and clock trees; stress 178.8 mW) | `make check-virus-ratio` | met |
+| slew, top | at most 0.32 ns | worst 0.285 ns at SS on every pin, every mode and corner; the north input nets are driven from a buffer below each pin | sign-off `btu_top` | met |
+| cells, tile | 27,000 estimated | 51,215 after synthesis | synthesis | over the estimate |
+| cells, top | 18,000 estimated | 35,748 after synthesis | synthesis | over the estimate |
 | coverage | 90% of lines and branches | tile 100% / 99.6%, top 99.7% / 99.5% | sign-off coverage, and CI | met |
 | mutants, tile | 85% | 86.7% (26 of 30), control 100% | sign-off `btu_tile` | met |
-| mutants, top | 85% | 96.7% (29 of 30), control 95% | sign-off `btu_top` | met |
+| mutants, top | 85% | 93.3% (28 of 30), control 95% | sign-off `btu_top` | met |
 | DRC and LVS | clean | 0 violations, LVS passed, both levels | both sign-off runs | met |
 | scan shift | every chain | tile 6 chains, top 48 and the fill chain | `make check-scan-tile`, `check-scan-top` | met |
-| tile resolution | no clear hit or miss of a near ray straddles | nodes with a wide spread of axis steps straddle; nearly axis-parallel rays are resolved; three fixes that resolve them place the tile at 61.5 to 62.8%; on 16 nodes the entry code is one step below the model's, because the tile rounds the entry bound twice (a fix places the tile at 58.6%, but the top does not close on its views) | `make check-tile-resolution` | open |
+| tile resolution | no clear hit or miss of a near ray straddles | nodes with a wide spread of axis steps straddle; nearly axis-parallel rays are resolved and every entry code matches the model's; three fixes that resolve the straddles place the tile at 61.5 to 62.8% | `make check-tile-resolution` | open |
 | four-state reset | no control output unknown | 390 checks, RTL and netlists | `make check-reset`, `check-reset-gates` | met |
 
 The outlines are frozen: the tile at 120.528 x 120.960 um, sized at the first synthesis for
 the specification's 58%, inside a top of 503.712 x 316.440 um. The whole block holds about
-439,000 logic cells after synthesis (eight tiles of 50,405 and the top's 35,648), against
-the requirements' 234,000. The virus ratio is taken on the routed netlists with their
-parasitics and clock trees, and each SRAM counts as the specification's 3 mW. The SRAM's
-timing rests on its typical view with derates, so those figures are estimates. Figures of
-the layout tool's own reports are in `runs/runs.csv`, with a record of each run that
-decided something under `runs/`, where Sign-off excerpts holds lines of the sign-off
-reports.
+444,000 logic cells after synthesis, against the requirements' 234,000. The virus ratio is
+taken on the routed netlists with their parasitics and clock trees, and each SRAM counts as
+the specification's 3 mW. The SRAM's timing rests on its typical view with derates, so
+those figures are estimates. Figures of the layout tool's own reports are in
+`runs/runs.csv`, with a record of each run that decided something under `runs/`, where
+Sign-off excerpts holds lines of the sign-off reports.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit a0e9bde, built from a clean checkout with `make signoff THREADS=8
+Release 1.3 is commit d99dfe8, built from a clean checkout with `make signoff THREADS=7
 SIGNOFF_ARGS=--record` (both levels to GDS, both sign-off runs, the hand-off package and the
 project's checks) and recorded in Releases with the package's checksums; the package's
 files are listed in Hand-off package, and Chip integration notes holds what chip
 integration needs beyond it (all three under `doc/`). `signoff run --release` was not run,
 so the release bars were not checked.
 
-Since Release 1.1 (commit 129d5ee), the top's input slew is closed (run record Top back end
-12). The core takes in the band between the north edge and the north tiles, whose six
-rows carry taps and stay blocked until the ECO, and the ECO puts a `BUFx4` below each of
-the 1,547 north input pins on the routed database. The specification's `BUFx2` then drives
-a stub of about 2 um, and the band buffer the 130 to 190 um across the north tile, where
-the `BUFx2` alone had reached 0.354 ns against 0.32 ns. The tile and the RTL are unchanged.
-The tile resolution check's case file gained ten nodes on which the tile's entry code is
-one step below the model's, and the cause is known (Tile resolution 02). The documents
-cite each other by title and section.
+Since Release 1.2 (commit a0e9bde), the top closes on new tile views (run record Top back
+end 13). Its placement, tree and route stages price wire estimates by the kit's extraction
+rules, where the platform's per-layer values had read a node column's dispatch path 100 ps
+better than the rules, and the repairs leave out the layout tool's cures against switching
+neighbours on nets over the tiles, which had added about 16,000 buffers on global routes.
+The ECO balances each tile by its registers' arrival at its pin's slew, on both clock
+edges, and mends slew with 14% of the limit in hand. With that the tile takes the
+entry-bound fix (Tile resolution 02) and the setup margins of its tree and global-route
+repairs (Tile back end 10): its setup at sign-off rose from +17.6 to +31.8 ps, and the
+`gclk` spread over both levels fell from 96.5 to 81.5 ps at SS.
 
 Closed in this release: both levels' timing in every mode and corner, slew, capacitance
 and fanout, the sustained rate, the result channel at the re-test ceiling, port skew,
-clock slew, the flat `gclk` spread, drop at both levels and summed per instance, the
-virus power ratio, DRC, LVS, coverage, mutants, scan, reset, SLVT share and floorplan.
+clock slew, the flat `gclk` spread and its 90 ps aim, the tile's setup aim, drop at both
+levels and summed per instance, the virus power ratio, DRC, LVS, coverage, mutants, scan,
+reset, SLVT share and floorplan.
 
 Open, in `signoff/pending` with its figure and cause:
 
@@ -104,32 +108,24 @@ Open, in `signoff/pending` with its figure and cause:
   resolve them and keep the sustained rate and the latency, but add 400 to 530 um2 and
   place the tile at 61.5 to 62.8% of its frozen outline against the specification's 58%
   (run record Tile resolution 01). The straddles cost 0 to 0.37% of children on camera-ray
-  workloads. On 16 further nodes the tile's entry code is one step below the model's,
-  because it rounds `t0` and the entry term each down to the distance grid where the
-  design plan rounds their exact sum once. The code stays a lower bound. A fix with 12
-  fraction bits below the grid passes those nodes and places the tile at 58.6%, but the
-  top built on its views did not close (run record Tile resolution 02).
+  workloads. The 16 nodes on which the entry code was one step low now match the model.
 
-Two aims beyond the specification's limits are also missed, each with its attempts on
-record:
+Weaknesses, listed and not closed:
 
-- The `gclk` spread over both levels is 96.5 ps against the 90 ps aimed at (limit 100 ps).
-  A symmetric tree of its own for the tile clock pins brought it to 70.5 ps (rise) and
-  87.4 ps (fall) on the layout of Release 1.1, but sign-off read the top's setup at
-  +2.3 ps and hold at +9.5 ps on node input paths (run record Top back end 11). On the
-  band layout the same tree stopped at global route at -145.1 ps (Top back end 12).
-- The tile's setup is +17.6 ps against the +24.7 ps it held before the RTL change 30539f9.
-  Setup margins in the tile's tree and global-route repairs took the tile alone to +32.5 ps
-  at sign-off (SIGNOFF PASS), but the top built on its new views ended 10.1 ps short of
-  setup with port registers 60 ps after their mean, so they were not taken (run record
-  Tile back end 10).
+- Nothing analyses crosstalk. The top's repairs no longer cure nets over the tiles against
+  switching neighbours, and neither the specification's limits nor sign-off time a net
+  with its neighbours switching (design review T7).
+- The top's port registers spread to 44.6 ps about their mean at SS against the limit of
+  47.2 ps, 9 ps more than in Release 1.2. The ECO's port rounds stop at a branch that sizing
+  does not move further.
 
-Every attempt on these three items that changed the tile's views or the top's tree
-reshuffled the top's placement, and the builds that failed did so on the enables of the
-node columns' dispatch gates and the replay gates, which end at clock gates clocked about
-190 ps before their registers (Top back end 12, Tile resolution 02).
+- The top's mutants check leaves two of 30 mutants alive (Denbigh-BTU verification,
+  section Surviving mutants). One holds the sign bit of the tile's new `t0` term at 0 in
+  the entry sum; no case of the bench has a negative `t0` under a positive entry bound,
+  and no test for it was added in this release.
 
-Releases 1.0 (commit 78b12a0) and 1.1 (commit 129d5ee) are recorded in Releases as well.
+Releases 1.0 (commit 78b12a0), 1.1 (commit 129d5ee) and 1.2 (commit a0e9bde) are recorded
+in Releases as well.
 
 ## Layout of the repository
 
@@ -172,7 +168,7 @@ line. Coverage runs in the tile's function step and in the top's mutant step.
 included, and runs the sign-off command on both levels with the project's own checks and
 the hand-off package, in four phases whose independent steps run side by side (logs under
 `build/release/`, a closing `N passed, N failed` line; `SIGNOFF_ARGS=--record` records both
-runs in `runs/signoff.csv`). Run it with `THREADS=8`, the thread count of the recorded
+runs in `runs/signoff.csv`). Run it with `THREADS=7`, the thread count of the recorded
 layouts.
 `make handoff` builds and collects the hand-off package of both levels (database, GDS,
 LEF, Liberty for SS, TT and FF, netlist, SPEF for each corner and SDC for each mode) under
