@@ -283,8 +283,8 @@ Sign-off's mutants check on the top, in the release run of Release 1.3, leaves t
 mutants alive, and one of 20 control mutants. The first holds bit 28 of the tile's 29-bit
 ``base_frame`` at 0 where ``btu_tile_distance`` adds it to the entry term
 (``u_tile_5.g_distance[0]``); that bit is the sign of ``t0`` on the fine grid, so the mutant
-changes only a code whose ``t0`` is negative while the entry bound is positive, and no case
-of the bench has such a node. No test was added for it in this release; a directed case
+changes only a code whose ``t0`` is negative while the entry bound is positive, so the
+bench's cases evidently hold no such node. No test was added for it in this release; a directed case
 with the ray's origin past the node's frame origin and the child ahead of it is the test
 it asks for. This was reasoned from the RTL and not run. The second holds bit 4 of one
 operand of an extent sum's comparison at 1 (``u_tile_4``, ``u_extent_sum.b[4]``), a term of

@@ -116,13 +116,14 @@ Weaknesses, listed and not closed:
   switching neighbours, and neither the specification's limits nor sign-off time a net
   with its neighbours switching (design review T7).
 - The top's port registers spread to 44.6 ps about their mean at SS against the limit of
-  47.2 ps, 9 ps more than in Release 1.2. The ECO's port rounds stop at a branch that sizing
-  does not move further.
-
-- The top's mutants check leaves two of 30 mutants alive (Denbigh-BTU verification,
+  47.2 ps, 9 ps more than in Release 1.2. The ECO's six rounds of clock-buffer sizing for
+  the port registers left them between +38.0 and +53.2 ps after their mean by the flow's
+  extraction and ended at +43.5 ps; the cause was not looked into.
+- The top's mutants check leaves two of 30 mutants alive (Testbench,
   section Surviving mutants). One holds the sign bit of the tile's new `t0` term at 0 in
-  the entry sum; no case of the bench has a negative `t0` under a positive entry bound,
-  and no test for it was added in this release.
+  the entry sum. It can change only a code whose `t0` is negative under a positive entry
+  bound, so the bench's cases evidently hold no such node (reasoned from the RTL, not run);
+  no test for it was added in this release.
 
 Releases 1.0 (commit 78b12a0), 1.1 (commit 129d5ee) and 1.2 (commit a0e9bde) are recorded
 in Releases as well.
