@@ -283,10 +283,13 @@ Sign-off's mutants check on the top, in the release run of Release 1.3, leaves t
 mutants alive, and one of 20 control mutants. The first holds bit 28 of the tile's 29-bit
 ``base_frame`` at 0 where ``btu_tile_distance`` adds it to the entry term
 (``u_tile_5.g_distance[0]``); that bit is the sign of ``t0`` on the fine grid, so the mutant
-changes only a code whose ``t0`` is negative while the entry bound is positive, so the
-bench's cases evidently hold no such node. No test was added for it in this release; a directed case
-with the ray's origin past the node's frame origin and the child ahead of it is the test
-it asks for. This was reasoned from the RTL and not run. The second holds bit 4 of one
+changes only a code whose ``t0`` is negative while the entry bound is positive, and the
+bench's cases held no such node with a compared code. The case generator now adds three
+directed rays whose origins lie inside the node, past its frame's origin on every axis, so
+that the far child's entry bound is positive above a negative ``t0``; each goes into both
+case files in every child position. On the RTL, ``+test=precision`` passes with them, and
+with the mutant applied to a scratch copy it fails at the first of them (``child 1
+hit/420 model hit/3ee``). The second holds bit 4 of one
 operand of an extent sum's comparison at 1 (``u_tile_4``, ``u_extent_sum.b[4]``), a term of
 an axis's error bound of the same kind as the tile's first survivor above. The control
 survivor inverts a result hold's ``out_ready`` as the condition of the result merge's turn

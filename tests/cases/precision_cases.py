@@ -304,6 +304,12 @@ def directed_cases():
     # a plane through the origin on an axis with products
     cases.append((make_ray((0.5, 0.0, 0.25), (1.0, 1.0, 1.0), -1.0), base))
 
+    # origins inside the node, past its frame's origin on every axis, so that t0 is negative
+    # while the far child's entry bound is positive and its code is compared
+    for origin, inv_dir in (((0.1, 0.1, 0.1), (1.0, 1.0, 1.0)), ((0.05, 0.2, 0.15), (1.0, 2.0, 1.5)),
+                            ((0.3, 0.05, 0.4), (0.5, 1.25, 3.0))):
+        cases.append((make_ray(origin, inv_dir), base))
+
     placed = []
     for ray, node in cases:
         for shift in range(4):

@@ -119,11 +119,11 @@ Weaknesses, listed and not closed:
   47.2 ps, 9 ps more than in Release 1.2. The ECO's six rounds of clock-buffer sizing for
   the port registers left them between +38.0 and +53.2 ps after their mean by the flow's
   extraction and ended at +43.5 ps; the cause was not looked into.
-- The top's mutants check leaves two of 30 mutants alive (Testbench,
-  section Surviving mutants). One holds the sign bit of the tile's new `t0` term at 0 in
-  the entry sum. It can change only a code whose `t0` is negative under a positive entry
-  bound, so the bench's cases evidently hold no such node (reasoned from the RTL, not run);
-  no test for it was added in this release.
+- The top's mutants check in the release run left two of 30 mutants alive (Testbench,
+  section Surviving mutants). One held the sign bit of the tile's new `t0` term at 0 in
+  the entry sum; the case files now hold directed nodes with a negative `t0` under a
+  positive entry bound, on which that mutant fails the bench (added after the release, so
+  the release's sign-off runs did not include them).
 
 Releases 1.0 (commit 78b12a0), 1.1 (commit 129d5ee) and 1.2 (commit a0e9bde) are recorded
 in Releases as well.
