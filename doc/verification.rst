@@ -257,8 +257,8 @@ sum once. The two roundings lost up to two grid steps once ``|t0|`` was 2^14 or 
 ``delta``, and a code step where the exact bound lay just above a code boundary. The tile
 now keeps twelve fraction bits below the grid, on which ``t0`` is exact, and rounds only
 the entry term there (run record Tile resolution 02). With the ten-error stop of the bench
-raised in a scratch copy, the target's run on the present RTL compares 1,288 results,
-4,380 verdicts and 3,616 codes with the model, and its ten failures are all straddles of
+raised in a scratch copy, the target's run on the present RTL compares 1,312 results,
+4,476 verdicts and 3,688 codes with the model (with the directed cases below), and its ten failures are all straddles of
 the plane-rounding nodes above; no code differs. Before the change, 72 code compares
 failed on these nodes.
 
