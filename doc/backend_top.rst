@@ -96,6 +96,11 @@ not analysed for it.
        enable's source. Copies of one to five stragglers were balanced coarsely too: on
        the first build with the four-entry result buffers, every port register more than
        45 ps after the mean hung below one of them. About 26 copies are made.
+   * - Every clock gate is held in place (``FIRM``) while the tree is built.
+     - The tree builder moves clock gates. It took three copies 120 to 160 um from their
+       registers towards the spine's centre, and the branch behind one of them ran 224 um
+       on a single net, so that its port registers came 44 ps after their mean at
+       sign-off (Top back end 14).
    * - The constraints are read again after the tree, with ``::clock_tree_built`` set.
      - The port budgets count from the mean clock arrival at the registers, which exists
        only once the tree stands.
@@ -135,15 +140,15 @@ registers see more than 60 ps of clock slew at SS (sign-off's limit is 60 ps at 
 then balances the tile clock pins (below) and puts a ``BUFx4`` below each north input pin
 in the north band (Denbigh-BTU floorplan, section North band), repairs setup to 5 ps at SS by
 sizing, pin swaps and threshold swaps alone (no buffer, no change to the tree), repairs
-hold to 16 ps at FF, and before and after those repairs mends slew with 14% of the limit
-in hand (275 ps, since sign-off read up to 40 ps more than the flow on the long nets
+hold to 16 ps at FF, and before and after those repairs mends slew with 18% of the limit
+in hand (262 ps, since sign-off read up to 15% more than the flow on the long nets
 across the tiles), locks every other
 cell for the detailed placement, removes the wires of each net on a changed cell and routes those nets again.
-Its report is timed on a second extraction. The resized clock buffers' nets route anew
-after the hold repair, so when that leaves setup below 0, hold below 2 ps, a clock slew
-above 60 ps or a data slew above 275 ps at SS the stage
-repairs setup and hold once more on the routed wires and routes the changed nets again
-(Top back end 09).
+Its report is timed on a second extraction. The resized clock buffers' nets and the new
+cells route anew after the repairs, so while setup is below 0, hold below 2 ps, a clock
+slew above 60 ps or a data slew above 262 ps at SS, the stage repairs slew, setup and hold
+once more on the routed wires and routes the changed nets again, in three further rounds
+at most (Top back end 09 and 14).
 
 The tile clock pins are balanced for the flat spread over both levels, which sign-off does
 not see, since it times each tile by its view. The tree builder balances each tile pin as

@@ -150,3 +150,9 @@ top,top_backend_13B-EM,cd8b7e9-dirty,global_route,-23.4,-34.6,19.7,,,
 top,top_backend_13B-EM,cd8b7e9-dirty,eco,50.9,0,20.1,,,129434
 top,top_backend_13B-EM-2edge,cd8b7e9-dirty,eco,48.4,0,18.9,,,
 top,top_backend_13B-EM-slew,cd8b7e9-dirty,eco,49.6,0,18.0,,,129432
+top,top_backend_14-m14,100b11e-dirty,cts,28.3,0,10.0,,,
+top,top_backend_14-m14,100b11e-dirty,global_route,-27.3,-86.8,20.0,,,
+top,top_backend_14-m14,100b11e-dirty,eco,26.5,0,20.4,,0,129578
+top,top_backend_14,100b11e-dirty,eco,26.3,0,20.2,,0,129556
+top,top_backend_14-pass2-new-target,100b11e-dirty,eco,26.5,0,20.4,,,
+top,top_backend_14-pass2-kept-target,100b11e-dirty,eco,26.3,0,20.4,,,

@@ -189,8 +189,18 @@ set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_A
 estimate_parasitics -placement
 set tree_options {}
 if {[info exists env(SKEW_OPTION)] && $env(SKEW_OPTION) ne ""} { set tree_options [list $env(SKEW_OPTION) 40] }
+# The tree builder moves clock gates, and on one build it took three of the copies above
+# 120 to 160 um from their registers, towards the spine's centre. The branch behind such
+# a gate ran 224 um on one net and its port registers came 44 ps after their mean. The
+# gates are therefore held in place while the tree is built.
+set clock_gates [lmap inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set inst
+}]
+foreach gate $clock_gates { $gate setPlacementStatus FIRM }
 clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx12f_ASAP7_75t_L \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 -apply_ndr root_only {*}$tree_options
+foreach gate $clock_gates { $gate setPlacementStatus PLACED }
 
 # srams on the register tree
 # Each SRAM clock pin gets a buffer of its own, fed from the net that feeds the ungated leaf

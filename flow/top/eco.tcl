@@ -377,12 +377,13 @@ for {set round 0} {$round < 8} {incr round} {
 # change. Only the resized and new cells may move in the detailed
 # placement. Every net on such a cell loses its wires, and the router connects those nets
 # again around the rest. The timing is then read on a new extraction. Each round first
-# and last repairs slew with 14% of the limit in hand, 275 ps of 320: sign-off read up to
-# 40 ps more than the flow on the long nets across the tiles, and on one build a hold
-# buffer that the round had put on such a net, 125 um long, drove it at 280.8 ps by the
-# flow and 320.5 ps by sign-off. Resized clock
-# buffers route anew, so a round can leave a few misses; a second round repairs them on
-# the routed wires.
+# and last repairs slew with 18% of the limit in hand, 262 ps of 320: sign-off read up to
+# 15% more than the flow on the long nets across the tiles. Hold buffers that the rounds
+# put in the north band drove such nets, 125 um long, at 280.8 and 276.2 ps by the flow,
+# and at 320.5 and 317.8 ps by sign-off. Resized clock buffers and new cells route anew, so a
+# round can leave a few misses, and further rounds, three at most, repair them on the
+# routed wires. On one build the router took a 57 um net of the second round round the
+# spine's congestion in 197 um, and its INVx2 drove it at 369 ps.
 proc repair_round {round resized} {
     global block env
     uplevel #0 { source flow/common/constraints.tcl; set_propagated_clock [all_clocks] }
@@ -478,7 +479,7 @@ proc clock_slew_sizing {} {
 }
 
 # percent of the slew limit that the repair rounds keep in hand
-set slew_margin 14
+set slew_margin 18
 
 proc worst_data_slew {} {
     set clock_pins {}
@@ -562,9 +563,10 @@ puts [format "eco: %d north input nets buffered in the band, their worst slew %.
 
 set resized [dict merge $resized [clock_slew_sizing]]
 repair_round a $resized
-if {[worst_slack -max -corner SS] < 0.0 || [worst_slack -min -corner FF] < 2.0 || [worst_clock_slew] > 60.0 || \
-        [worst_data_slew] > 320.0 * (1.0 - $slew_margin / 100.0)} {
-    repair_round b [clock_slew_sizing]
+foreach round {b c d} {
+    if {[worst_slack -max -corner SS] >= 0.0 && [worst_slack -min -corner FF] >= 2.0 && [worst_clock_slew] <= 60.0 && \
+            [worst_data_slew] <= 320.0 * (1.0 - $slew_margin / 100.0)} break
+    repair_round $round [clock_slew_sizing]
 }
 puts [format "eco: worst clock slew %.1f ps, worst data slew %.1f ps at SS" [worst_clock_slew] [worst_data_slew]]
 
