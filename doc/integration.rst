@@ -8,7 +8,7 @@ included. The LEF and Liberty views give its pins, obstructions and timing arcs.
 document gives what integration needs beyond them. The files of the package are listed in
 the Hand-off package document.
 
-Figures come from the release run of Release 1.3 (commit d99dfe8), which the Releases
+Figures come from the release run of Release 1.4 (commit 5d61047), which the Releases
 document records: both levels built from a clean checkout, signed off and packaged.
 
 Traffic
@@ -152,7 +152,7 @@ Clocks
 inside the block, from its pin to every register, tile registers included. The insertion
 delay below is the mean clock arrival at the block's registers, measured from the pin.
 
-.. list-table:: Insertion delay and port register spread, Release 1.3
+.. list-table:: Insertion delay and port register spread, Release 1.4
    :header-rows: 1
 
    * - Clock
@@ -163,22 +163,22 @@ delay below is the mean clock arrival at the block's registers, measured from th
      - Port registers from their mean, SS / TT / FF (ps)
    * - ``gclk``
      - 943.4 ps (10 ns in scan shift)
-     - 506.8
-     - 365.2
-     - 287.9
-     - 44.6 / 41.2 / 40.1
+     - 491.7
+     - 354.5
+     - 279.1
+     - 33.6 / 29.6 / 27.1
    * - ``fill_clk``
      - 1.0 ns (10 ns in scan shift)
-     - 218.0
-     - 168.2
-     - 139.9
-     - 3.0 / 3.0 / 3.0
+     - 222.2
+     - 172.2
+     - 143.8
+     - 3.2 / 2.8 / 3.1
    * - ``tck``
      - 20 ns
-     - 193.9
-     - 137.6
-     - 107.6
-     - 5.0 / 8.9 / 10.1
+     - 193.0
+     - 136.6
+     - 106.7
+     - 4.8 / 8.8 / 10.0
 
 Every port budget below counts from this mean arrival, not from the pin. The chip's tree
 must therefore deliver the clock to the block's pin earlier, by the block's insertion
@@ -187,10 +187,10 @@ the chip's register clock and the block's mean arrival comes out of the chip's s
 the port budget, because the block's budgets hold no allowance for it. Inside the block
 the specification bounds the ``gclk`` skew over the registers of both levels to 100 ps,
 and sign-off holds the port registers of every clock within 5% of the period of their mean
-(47.2 ps for ``gclk``). The release run meets both: 81.5 ps over both levels at SS
-(``make check-flat-timing``) and 44.6 ps at SS for the port registers.
+(47.2 ps for ``gclk``). The release run meets both: 90.0 ps over both levels at SS
+(``make check-flat-timing``) and 33.6 ps at SS for the port registers.
 
-The clock slew at the block's registers is 27.4 ps at TT in the release run, within the 60 ps that
+The clock slew at the block's registers is 26.6 ps at TT in the release run, within the 60 ps that
 sign-off allows. The clock pins are timed with a ``BUFx2_ASAP7_75t_R`` driver like every
 other input.
 
@@ -318,17 +318,17 @@ further straps beside the regular ones, so that each net lands within 2.4 um of 
 tile's pin edge and twice within 0.81 um of every tile's centre row. The nominal supply is
 0.63 V at SS.
 
-.. list-table:: Power and drop under the virus at SS, Release 1.3
+.. list-table:: Power and drop under the virus at SS, Release 1.4
    :header-rows: 1
 
    * - Figure
      - Value
    * - block power in the top's sign-off run (each tile at the 21.77 mW of its own run and
        the SRAMs at the power of their views, an estimate)
-     - 231.8 mW
+     - 231.5 mW
    * - block power in the project's power check, both levels' routed netlists with their
        parasitics and the virus's own activity (Power checks, section Power ratio)
-     - 248.9 mW
+     - 248.8 mW
    * - current of each rail, the larger power over 0.63 V
      - 395 mA
    * - mean current of one bump, rail current over 30 bumps

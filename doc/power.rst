@@ -566,12 +566,12 @@ pictures show the figures that ``check-ir-sum`` judges.
 .. image:: images/ir_tile_VSS.png
 
 The pictures in ``doc/images`` come from the sign-off runs of the release run of Release
-1.3 (commit d99dfe8; 231.8 mW in the top's run, 21.8 mW in the tile's), drawn by ``make
+1.4 (commit 5d61047; 231.5 mW in the top's run, 21.8 mW in the tile's), drawn by ``make
 ir-pictures`` in that run's build. Scaled by 1.25, the top's worst points are 12.44 mV on
 VDD at ``u_tile_3`` and 12.36 mV on VSS at ``u_tile_0``, and the worst tile instance drawn,
 ``u_tile_3``, sums to 15.31 mV on VDD at the buffers by its pin edge (2.43% of 0.63 V).
-In the same release run ``make check-virus-ratio`` read 248.9 mW for the virus, 175.2 mW
-sustained and 178.8 mW under stress (ratio 1.420); the tables above are those of Release
+In the same release run ``make check-virus-ratio`` read 248.8 mW for the virus, 175.3 mW
+sustained and 178.8 mW under stress (ratio 1.418); the tables above are those of Release
 1.1. The figures in the rest of this section come from the runs on the previous virus
 and the grid before the pin-edge and second centre-row straps.
 

@@ -4,6 +4,118 @@ Releases
 Each release is built from a clean checkout of its commit and recorded here: the commit,
 the runs, the verdicts and the checksums of the hand-off package.
 
+Release 1.4
+-----------
+
+Commit
+    5d61047 (Release 1.3 with every clock gate held in place while the top's tree is built,
+    the top's ECO repair round repeated up to three more times on the routed wires and its
+    slew repaired with 18% of the limit in hand, the directed negative-``t0`` nodes in both
+    precision case files, and the committed top views rebuilt from that layout; the tile's
+    RTL, flow and views as in Release 1.3).
+
+Runs
+    In a fresh clone of that commit, with no build products and a ``build/`` folder of its
+    own::
+
+        make signoff THREADS=7 SIGNOFF_ARGS=--record
+        make handoff-table picture ir-pictures virus-activity pin-map THREADS=7
+
+    ``make signoff`` rebuilt both levels from their RTL to GDS (ECO stages included), ran
+    the sign-off command on both levels with ``--record``, built the hand-off package
+    and ran the project's checks; the second line wrote the package table, the layout
+    pictures, the drop maps, the virus's activity and the pin map from the same build. The
+    closing line of ``make signoff`` was ``15 passed, 1 failed``, the failed step being the tile
+    resolution check, which stays open. Logs of each step were under ``build/release/`` of
+    that clone and are not committed; the recorded figures are in ``runs/signoff.csv`` and
+    excerpts of both runs in ``runs/signoff_excerpts.rst``. The tile's DEF and views came
+    out equal to those of Release 1.3, and the top's equal to those of the build of run
+    record Top back end 14, from which the committed top views were copied.
+
+Verdicts
+    .. list-table::
+       :header-rows: 1
+
+       * - Run
+         - Verdict
+         - Figures
+       * - sign-off ``btu_tile``
+         - SIGNOFF PASS, 28 checks passed
+         - setup +31.8 ps at SS, hold +6.7 ps at FF, port skew 19.1 ps, 21.8 mW, drop
+           0.36%, coverage 100% / 99.6%, mutants 26 of 30, DRC 0, LVS passed
+       * - sign-off ``btu_top``
+         - SIGNOFF PASS, 30 checks passed
+         - setup +38.3 ps at SS, hold +19.6 ps at FF, port skew 33.6 ps at SS, clock slew
+           26.6 ps at TT, worst slew 0.2835 ns at SS (at most 0.32), 231.5 mW, drop 1.58%,
+           coverage 99.7% / 99.5%, mutants 29 of 30, DRC 0, LVS passed, goals passed
+           (16 box tests a cycle, latency 17, die area)
+       * - ``check-flat-timing``
+         - PASS
+         - ``gclk`` spread 90.0 ps at SS (falling edge; rising 67.3 ps) and 54.7 ps at FF;
+           setup +24.7 ps and hold +31.0 ps at SS, hold +7.0 ps at FF
+       * - ``check-ir-sum``
+         - PASS
+         - worst 2.43% (``u_tile_3``, VDD) against 3%
+       * - ``check-virus-ratio``
+         - PASS
+         - 1.418 (248.8 against 175.3 mW; stress 178.8 mW) against 1.3
+       * - ``check-tile-resolution``
+         - FAIL
+         - nodes with a wide spread of axis steps straddle (ten straddles of plane-rounding
+           nodes); no entry code differs from the model's
+       * - ``check-result-ceiling``
+         - PASS
+         - no node slot lost at the re-test ceiling
+       * - ``check-scan-tile``, ``check-scan-top``
+         - PASS
+         - 6 chains; 48 chains and the fill chain
+       * - ``check-reset``, ``check-reset-gates``
+         - PASS
+         - 390 checks each
+       * - ``check-slvt``
+         - PASS
+         - 24.15% of the tile's cells, 11.65% of the whole block's
+       * - ``check-floorplan``
+         - PASS
+         - tile 58.6% placed in its frozen outline; top channels, keep-outs, north band,
+           pins, scan
+       * - ``make handoff``
+         - built
+         - 23 files, below
+
+    ``signoff run --release`` was not run, so the release bars were not checked. The tile
+    resolution check is open, and the README lists it.
+
+Package
+    SHA-256, size in bytes and path under ``build/handoff/`` of each file of the package, as
+    ``make handoff-table`` wrote them into the Hand-off package document from this run.
+    Each GDS records the time it was streamed, so a rebuild gives other checksums for the
+    two GDS files while the layout stays the same::
+
+    3289e65a1f93ad2150753ab3fb10dbd27fbbb19d0141a3b711996c10e65bf00a     73,617,008  btu_tile/btu_tile.def
+    ca5ce01e99e499e8bcf06659a5fca199615586c89ed074c394a20e232d2bcd54     81,000,484  btu_tile/btu_tile.gds
+    4b73906a5e5f63efc6cb9f087350f7e85e1fc6a651797a06a17eb12415f0213b        147,226  btu_tile/btu_tile.lef
+    d12690738604149cc0cf05ce4e45d90ccdd0df20a164415ae7ab1f04dec10c66    147,923,550  btu_tile/btu_tile.odb
+    f5694ebc6066aff97555e049fa3c1208d97cee4a95a44da33c79dd946a0ac8b5      7,555,579  btu_tile/btu_tile.v
+    9d9cb0da365a5df66d165a92935cec2e66b4fef51fb6b73320ac965d2b9781c4      2,409,735  btu_tile/btu_tile_FF.lib
+    fcddd6bd7e79a4393e9de27b53a0758f5e0c872e71e148718ec7ba568da5e07c     57,282,140  btu_tile/btu_tile_FF.spef
+    00d22351b5239f4cbb1274efa884b9c82b5a75a3ecb48a3b8d31c36119ed5d9c      2,381,642  btu_tile/btu_tile_SS.lib
+    fcddd6bd7e79a4393e9de27b53a0758f5e0c872e71e148718ec7ba568da5e07c     57,282,140  btu_tile/btu_tile_SS.spef
+    db2a97f71772cf597fc8bdb307133c8879b3a8741b9c81c090feb9df6534f942      2,393,942  btu_tile/btu_tile_TT.lib
+    fcddd6bd7e79a4393e9de27b53a0758f5e0c872e71e148718ec7ba568da5e07c     57,282,140  btu_tile/btu_tile_TT.spef
+    7caa4ee3d8e977088a94fdf5e9d9ffcf3e179a24d7463e7d0434080df7db7651     21,691,988  btu_tile/btu_tile_pg.v
+    331898d49466e83ce27abcf668e8fa74ac1b3444d006895312739ba945dea784    148,358,386  btu_top/btu_top.def
+    7bc5533b112b0b4a600004f88f97aae2dbd05d206669eb2f4a7811e547778d3b    231,717,052  btu_top/btu_top.gds
+    b41147ac26a1225b03ac63857d3762b42555eb429bb456094addf197c5ce3158     10,962,451  btu_top/btu_top.lef
+    7be5ebf987a34c2c8ed2ce96029e73e9237d9111bb4f8229941c1d7ff1d78329    311,503,604  btu_top/btu_top.odb
+    9d0fe0b910045b17c4fa6e84d686558f8bb6d6342f98b8ff8fdadae80aefa5d1     32,423,477  btu_top/btu_top.v
+    00e8ac96f4cce8ec978f1502d61ee04bffaf934f50b618722a50a2a4e4829e9e      6,400,090  btu_top/btu_top_FF.lib
+    dca4db7ba2693e28d4f6b4f1b67425014403f9bef639614e8ec12172939ff0f3    159,143,806  btu_top/btu_top_FF.spef
+    99f82f5aad7459b707545c450aa4e8776dc44b42f73200e69f6e43d72357ee21      6,456,452  btu_top/btu_top_SS.lib
+    dca4db7ba2693e28d4f6b4f1b67425014403f9bef639614e8ec12172939ff0f3    159,143,806  btu_top/btu_top_SS.spef
+    11e2e92dc9e5d4f88800f4356be38416a61dd2e9d8512ac7ff8cbbc3af917f5c      6,503,873  btu_top/btu_top_TT.lib
+    dca4db7ba2693e28d4f6b4f1b67425014403f9bef639614e8ec12172939ff0f3    159,143,806  btu_top/btu_top_TT.spef
+
 Release 1.3
 -----------
 

@@ -279,8 +279,8 @@ through the store's bypass and the tile's outputs are registered, so nothing cha
 its ports. No port-level test was found that can fail on any of them, so none was added.
 The search for the first is numerical, not a proof.
 
-Sign-off's mutants check on the top, in the release run of Release 1.3, leaves two of 30
-mutants alive, and one of 20 control mutants. The first holds bit 28 of the tile's 29-bit
+Sign-off's mutants check on the top, in the release run of Release 1.3, left two of 30
+mutants alive, and one of 20 control mutants. The first held bit 28 of the tile's 29-bit
 ``base_frame`` at 0 where ``btu_tile_distance`` adds it to the entry term
 (``u_tile_5.g_distance[0]``); that bit is the sign of ``t0`` on the fine grid, so the mutant
 changes only a code whose ``t0`` is negative while the entry bound is positive, and the
@@ -289,11 +289,12 @@ directed rays whose origins lie inside the node, past its frame's origin on ever
 that the far child's entry bound is positive above a negative ``t0``; each goes into both
 case files in every child position. On the RTL, ``+test=precision`` passes with them, and
 with the mutant applied to a scratch copy it fails at the first of them (``child 1
-hit/420 model hit/3ee``). The second holds bit 4 of one
-operand of an extent sum's comparison at 1 (``u_tile_4``, ``u_extent_sum.b[4]``), a term of
-an axis's error bound of the same kind as the tile's first survivor above. The control
-survivor inverts a result hold's ``out_ready`` as the condition of the result merge's turn
-(``g_column[1]``). None of the three was run on a scratch copy.
+hit/420 model hit/3ee``). In the release run of Release 1.4, with these cases, sign-off
+caught that mutant, and two survivors remain (29 of 30, and 19 of 20 control mutants). The
+first holds bit 4 of one operand of an extent sum's comparison at 1 (``u_tile_4``,
+``u_extent_sum.b[4]``), a term of an axis's error bound of the same kind as the tile's
+first survivor above. The control survivor inverts a result hold's ``out_ready`` as the
+condition of the result merge's turn (``g_column[1]``). Neither was run on a scratch copy.
 
 The design plan's own bound is also wider than the margin on some of these nodes. ``E`` of
 an axis grows with ``|p| |r|``, and on a near node whose coarse axis has a large ``|r|`` it

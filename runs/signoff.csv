@@ -15,16 +15,16 @@ btu_tile,timed_endpoints,36034
 btu_tile,wire_length_um,286042
 btu_top,bench_box_tests_per_cycle,16
 btu_top,bench_node_latency_cycles,17
-btu_top,cell_area_um2,9593.25
+btu_top,cell_area_um2,9716.78
 btu_top,core_area_um2,93301.3
 btu_top,die_area_um2,159395
 btu_top,excepted_endpoints,658
 btu_top,exceptions,16
-btu_top,hold_slack_ns,0.018594
+btu_top,hold_slack_ns,0.019634
 btu_top,max_delays_ns,10.9434
 btu_top,period_ns,0.9434
-btu_top,power_mw,231.837
-btu_top,setup_slack_ns,0.053768
+btu_top,power_mw,231.5
+btu_top,setup_slack_ns,0.038323
 btu_top,synth_cells,35748
 btu_top,timed_endpoints,98123
-btu_top,wire_length_um,1.38939e+06
+btu_top,wire_length_um,1.38487e+06

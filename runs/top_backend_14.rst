@@ -136,7 +136,8 @@ moved them about 5 ps later again. Two attempts to balance the tiles once more a
 first repair round failed and were dropped. With the target found anew, that pass chose a
 target 29 ps later than the first pass, moved every tile later, and the spread rose to
 96.3 ps. With the first pass's target kept, the same pass read every tile 10 to 30 ps late
-after round a, where a fresh timing of the finished layout read them -1 to +14 ps, and it
-ended with a data slew of 393 ps. Why the ECO's timing after a round disagrees with a fresh
-read of the same wires on the tile pins was not found. The spread stays within the
+after round a, where a fresh timing of the finished layout without that pass read them -1
+to +14 ps, and it ended with a data slew of 393 ps. The cause of that difference was not
+found: the later rounds change the wires too, so the two timings are not of the same
+layout. The spread stays within the
 specification's 100 ps and at the 90 ps aimed at.
