@@ -139,5 +139,10 @@ target 29 ps later than the first pass, moved every tile later, and the spread r
 after round a, where a fresh timing of the finished layout without that pass read them -1
 to +14 ps, and it ended with a data slew of 393 ps. The cause of that difference was not
 found: the later rounds change the wires too, so the two timings are not of the same
-layout. The spread stays within the
-specification's 100 ps and at the 90 ps aimed at.
+layout. Two smaller changes to the
+first pass were tried on the same routed database and dropped, since neither changed the
+layout: a crossed tile moved to the tree net within 60 um that brings it nearest its target
+(no net gained 3 ps), and a crossed tile stepped back one size where that lowers the spread
+(the ECO's own estimate of the spread, 74.9 and 83.5 ps as they lay, preferred the crossed
+state for both). The spread stays within the specification's 100 ps and at the 90 ps aimed
+at.
