@@ -131,8 +131,9 @@ nodes on which the tiles must agree with the reference model's reduced-precision
 runs in every bench run of sign-off. Among them is a nearly axis-parallel ray whose ``t0``
 lies ``2^42`` units of its finest axis away, which the tile once escaped. ``precision_misses.hex``
 holds the kind of node that the tile is known to straddle against the interface's resolution
-rule: a node whose ``|s * r|`` differs by 2^6 or more between axes, where each plane is rounded
-to its own axis's step. The file also holds the directed cases and the passing cases that
+rule: a node where the exponents of ``|s * r|`` of two axes with products differ by 6 or
+more, where each plane is rounded to its own axis's step. The file also holds the
+directed cases and the passing cases that
 compare a straddle, because the bench requires every verdict in every tile and child
 position. Before those were added, no tile and child position of tiles 2, 3, 5 and 6
 compared a straddle, and no tile could have passed. Sixteen nodes on which the tile's entry

@@ -510,5 +510,6 @@ These are open in the release run and stand in the project's open list.
      - Figure
      - What it means for integration
    * - tile resolution
-     - nodes whose axis steps spread by 2^6 or more straddle clear hits and misses
+     - nodes where the exponents of ``|s * r|`` of two axes with products differ by 6 or
+       more straddle clear hits and misses
      - none at the ports; such children go to the binary32 re-test

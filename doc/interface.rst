@@ -265,17 +265,26 @@ The straddle mask is free within one bound: the tiles decide every child that th
 reference test decides by a clear margin. Let ``w`` be the smallest ``255 * |fl(s * r)|``
 over the axes that take products (the node's shortest extent in distance), and let the
 ray and node be near, meaning that on every axis ``|o|``, ``|p|`` and ``|p - o|`` are at
-most ``1024 * 255 * s`` of the axis with the smallest ``255 * s``, and ``|t_min|`` and
-``|t_max|`` are at most ``1024 * w``. A node that escapes to straddle (Denbigh-BTU design plan,
-section Reduced-precision test: ``A``, ``t0`` or ``|p| + 255 * s`` near ``2^125``, or a ``q * s``
-that can overflow) is never near, and the testbench leaves out every node where one of
-these reaches ``2^124``. For a near ray and node, a non-empty child whose
-axes without products each have ``o`` at least four offset steps (``4 * s``) inside or
-outside both planes is never in the straddle mask when its reference ``exit - entry`` is
-above ``w / 16`` (a clear hit), or below ``-w / 16`` (a clear miss), or when an axis
-without products has ``o`` at least four offset steps outside a plane (a clear miss). The
-tile's rounding and error bound are far inside this margin for near rays, so a wider
-straddle band shows a fault. An empty child is never in the straddle mask, for any ray.
+most ``1024 * 255 * s`` of the axis with the smallest ``255 * s``, ``|t_min|`` and
+``|t_max|`` are at most ``1024 * w``, and the error bound ``E`` in the reference model's
+form, rounded up to a power of two (Denbigh-BTU design plan, section Reduced-precision
+test), is below ``w / 64`` on every axis with products. For a near ray and node, a
+non-empty child whose axes without products each have ``o`` at least four offset steps
+(``4 * s``) inside or outside both planes is never in the straddle mask when its reference
+``exit - entry`` is above ``w / 16`` (a clear hit), or below ``-w / 16`` (a clear miss), or
+when an axis without products has ``o`` at least four offset steps outside a plane (a
+clear miss). The tile's rounding and error bound must fit inside this margin for near
+rays, so a wider straddle band shows a fault. A child of a near ray and node that the
+tiles decide as a hit, with a reference entry above ``w / 16``, has an entry distance of at
+least the reference entry less ``w / 16``, rounded down to a code. An empty child is never
+in the straddle mask, for any ray.
+
+The rule leaves out every node on which the tile escapes (Tile, section Escape), even when
+it is near. These are the nodes where, on any axis, ``r`` is zero after flushing, ``|p|`` or
+``|o|`` is ``2^124`` or more or ``s`` is ``2^117`` or more, and the nodes where, on an axis
+with products, ``A`` has an exponent of 123 or more or ``s * r`` has one of 116 or more.
+Here ``A`` is the parent box's near plane, ``(p - o) * r`` for a positive ``r`` and
+``(p + 255 * s - o) * r`` for a negative ``r``.
 
 Ordering rules
 --------------

@@ -232,12 +232,13 @@ Open misses
 
 The tile straddles clear hits and misses of some near rays, against the resolution rule.
 It rounds each plane bound to its own axis step, and takes ``|B|`` to ``PLANE_BITS`` bits
-of ``r``. Where one axis has ``|s * r|`` 2^6 or more times the smallest, the tile fails in
-two ways. A bound of the coarse axis can be off by two of its steps, wider than the rule's
-margin (a clear hit by 0.139 ``w`` straddles at a spread of 2^8). Where ``t_max`` lies far
-below the window it is clamped up to the window's bottom, and a near bound of the coarse
-axis rounded down to its step can land on the bottom too, so the outward interval is one
-point wide instead of empty (a clear miss by 263 ``w`` straddles at a spread of 2^12).
+of ``r``. Where the exponents of ``|s * r|`` of two axes with products differ by 6 or
+more, the tile fails in two ways. A bound of the coarse axis can be off by two of its
+steps, wider than the rule's margin (a clear hit by 0.139 ``w`` straddles at a spread of
+2^8). Where ``t_max`` lies far below the window it is clamped up to the window's bottom,
+and a near bound of the coarse axis rounded down to its step can land on the bottom too,
+so the outward interval is one point wide instead of empty (a clear miss by 263 ``w``
+straddles at a spread of 2^12).
 
 Such nodes are kept out of the case file. ``tests/cases/precision_misses.hex`` holds them,
 with the directed cases and the passing cases that compare a straddle, so that every tile

@@ -65,7 +65,7 @@ SIGNOFF PASS, 28 checks passed; `btu_top` SIGNOFF PASS, 30 checks passed.
 | mutants, top | 85% | 96.7% (29 of 30), control 95% | sign-off `btu_top` | met |
 | DRC and LVS | clean | 0 violations, LVS passed, both levels | both sign-off runs | met |
 | scan shift | every chain | tile 6 chains, top 48 and the fill chain | `make check-scan-tile`, `check-scan-top` | met |
-| tile resolution | no clear hit or miss of a near ray straddles | nodes with a wide spread of axis steps straddle; nearly axis-parallel rays are resolved and every entry code matches the model's; three fixes that resolve the straddles place the tile at 61.5 to 62.8% | `make check-tile-resolution` | open |
+| tile resolution | no clear hit or miss of a near ray straddles | nodes with a wide spread of axis steps straddle, nearly axis-parallel near rays among them; every entry code matches the model's; three fixes that resolve the straddles place the tile at 61.5 to 62.8% | `make check-tile-resolution` | open |
 | four-state reset | no control output unknown | 390 checks, RTL and netlists | `make check-reset`, `check-reset-gates` | met |
 
 The outlines are frozen: the tile at 120.528 x 120.960 um, sized at the first synthesis for
@@ -106,8 +106,9 @@ mutants, scan, reset, SLVT share and floorplan.
 
 Open, in `signoff/pending` with its figure and cause:
 
-- Tile resolution (`tile_resolution`): nodes whose axis steps spread by 2^6 or more
-  straddle clear hits and misses. Three fixes that round every plane bound to the node step
+- Tile resolution (`tile_resolution`): nodes where the exponents of `|s * r|` of two axes
+  with products differ by 6 or more straddle clear hits and misses. Three fixes that round
+  every plane bound to the node step
   resolve them and keep the sustained rate and the latency, but add 400 to 530 um2 and
   place the tile at 61.5 to 62.8% of its frozen outline against the specification's 58%
   (run record Tile resolution 01). The straddles cost 0 to 0.37% of children on camera-ray
