@@ -155,17 +155,17 @@ axis one unit wide and its other axes a quarter to one unit. Children split the 
 a BVH builder would: in 70% of nodes across the two longest axes at 30% to 70% of their
 extent, otherwise along the longest axis at three random cuts. Each child then shrinks by
 up to a quarter of its cell on each side and is quantized outward, and one node in ten has
-an empty fourth child. A ray starts at the stated distance from a random point of the
-parent box enlarged by half, in a uniformly random direction, with ``t_min`` at zero and
-``t_max`` either ``1e30`` or 0.8 to 1.5 times the distance. Nodes lie at coordinates up
-to 1,000 node widths from the origin.
+an empty fourth child. Node centres are uniform in the cube of plus and minus 1,000 node
+widths around the origin. Each ray is aimed at a random point of the parent box enlarged
+by half, from the stated distance in a uniformly random direction, with ``t_min`` at zero
+and ``t_max`` either ``1e30`` or 0.8 to 1.5 times the distance.
 
 The rate is the share of non-empty children that straddle. Every cell has 15,585
 children, so a rate near 0.4% is known to about 0.1% (two standard deviations).
 
 ``python3 model/sweep.py --nodes 4000 --radius 1000`` (about 4 minutes):
 
-.. list-table:: Straddle rate, nodes up to 1,000 node widths from the origin
+.. list-table:: Straddle rate of the reference model, nodes up to 1,000 node widths from the origin
    :header-rows: 1
 
    * - ``PLANE_BITS``
@@ -229,16 +229,19 @@ children, so a rate near 0.4% is known to about 0.1% (two standard deviations).
      - 0.26%
      - 0.40%
 
-The specification's limit is 0.5%. ``PLANE_BITS`` of 11 meets it at every distance, with
-0.46% at 1,000 widths. ``PLANE_BITS`` of 12 is the recommended width: it meets the limit
-with a little more margin, and wider planes gain almost nothing. Above 12 bits the rate is
-set by the error bound ``E`` and not by the plane width, because ``E`` grows with
-``|p| * |r|`` while the children shrink with the node.
+The specification's limit is 0.5%. The tile rounds each plane bound to the step of its
+own axis and not to the node step, so its rates differ from the model's. On this workload
+(about 780,000 children a run, standard error 0.01 point) the tile at ``PLANE_BITS`` 11
+straddles 0.55 to 0.57% of non-empty children at 1,000 widths and 0.45 to 0.50% at 10 to
+300 widths. At ``PLANE_BITS`` 12, the delivered width, it straddles 0.09 to 0.15% at every
+distance. In the model wider planes gain almost nothing. Above 12 bits its rate is set by
+the error bound ``E`` and not by the plane width, because ``E`` grows with ``|p| * |r|``
+while the children shrink with the node.
 
 The scene size therefore matters more than the distance. The same sweep with
 ``--radius 100`` and ``--radius 10000`` gives these worst rates over the five distances.
 
-.. list-table:: Worst straddle rate against node position
+.. list-table:: Worst straddle rate of the reference model against node position
    :header-rows: 1
 
    * - ``PLANE_BITS``

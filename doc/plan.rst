@@ -61,22 +61,27 @@ straddle rate, the sustained rate. Synthesized at the SS corner with the project
      - Cells
      - Flops
      - Cell area (um\ :sup:`2`)
-     - Worst straddle rate, rays 10 to 1,000 node widths away
+     - Worst straddle rate, reference model
+     - Worst straddle rate, tile
    * - 11
      - 49,809
      - 8,726
      - 6,927.8
      - 0.46%
+     - 0.55 to 0.57%
    * - 12
      - 50,870
      - 8,787
      - 7,055.4
      - 0.44%
+     - 0.09 to 0.15%
 
-Ten bits exceeds the straddle limit of 0.5% (0.54%). Eleven and twelve bits both stay
-below it, each within the sweep's uncertainty of about 0.1%. Eleven bits would save 1,061
-cells (2.1%), which leaves the tile near 50,000 cells either way, so twelve bits is kept
-for its larger margin on the straddle rate.
+The straddle rates are the worst over rays 10 to 1,000 node widths away, on the workload
+of Denbigh-BTU models, section Straddle rate. The reference model rounds each plane bound
+to the node step and the tile to the step of its own axis, so their rates differ. Ten bits
+exceeds the straddle limit of 0.5% in the model (0.54%), and the tile at eleven bits
+exceeds it at 1,000 widths. Twelve bits is therefore used, at 1,061 cells (2.1%) more
+than eleven.
 
 Reduced-precision test
 ----------------------
