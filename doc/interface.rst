@@ -343,6 +343,10 @@ Shared resources
    * - straddle chain merges
      - entries of two tiles or columns
      - a grant is held until the entry with the last flag
+   * - re-test
+     - straddling children of every column
+     - in queue order, and a result that waits for its result channel holds the results of
+       other columns behind it
 
 Throughput and latency
 ----------------------

@@ -34,14 +34,19 @@ register. Bits 255:237 of an entry are zero and are not carried.
 
 A merge takes an entry only while its output register is empty, so every ``ready`` in the
 chain, ``str_ready`` included, is a function of registers and no handshake path runs along
-the spine. Each stage therefore passes one entry every two cycles, which is three times the
-re-test's rate. A tile must accept ``str_ready`` low in every other cycle.
+the spine. A tile must accept ``str_ready`` low in every other cycle.
 
 Each merge offers its register to one input at a time. After an entry without the last flag
 it stays with that input until the entry with the last flag has passed, so the entries of
 one node stay together and in child order. After a last entry, or in an idle cycle, the
 offer moves to the other input. An entry that arrives at an idle merge waits at most one
 cycle for the offer.
+
+Because a stage takes an entry only into an empty register, it passes the entries of one
+node one every two cycles. After an entry with the last flag the offer returns to the same
+input only after an idle cycle, so nodes with one straddling child sent back to back by
+one tile pass one every three cycles (2.85 to 3.0 cycles a node, measured). Either rate is
+at least twice the re-test's rate of one child every six cycles.
 
 Straddle queue
 --------------

@@ -232,8 +232,9 @@ costs far less than an entry of the tile's store, which holds a whole node, and 
 keeps its eight entries.
 
 Above the ceiling, or when a node with several straddling children waits at the head of a
-tile's store for the straddle chain, which takes one entry every two cycles, a tile can
-still stop.
+tile's store for the straddle chain, a tile can still stop. The chain passes the entries
+of one node one every two cycles, and nodes with one straddling child from one tile one
+every three cycles.
 
 Latency
 -------
