@@ -300,6 +300,8 @@ holds across all four node channels.
 * A configuration packet applies in the same way to every node on every channel.
 * Results leave in any order. The ray id and tag identify them. Every accepted node gets
   exactly one result.
+* Nodes with the same ray id and tag may be in flight together. Their results carry the
+  same id and tag and leave in any order.
 * Within one column, a result of the FP32 re-test leaves ahead of tile results that are
   ready with it. Results of tile k and tile k+4 that are ready together leave in turn:
   the tile whose result left last goes second. The order is otherwise free.
@@ -387,15 +389,19 @@ later, like any other.
 
 ``trst_n`` resets the TAP controller to Test-Logic-Reset asynchronously, with its
 instruction register at IDCODE, and clears the MBIST start level and the held MBIST
-status. A run that is going when ``trst_n`` arrives finishes, but its status is not
-captured, so the held status reads zero until the next start. ``trst_n`` must be pulsed at power-up, because a TMS reset leaves the start level
-as it is.
+status. A run that is going when ``trst_n`` arrives finishes, and its status is captured
+when ``done`` rises after ``trst_n`` has ended. Only a ``done`` that is already high at the
+output of its ``tck`` synchronizer when ``trst_n`` ends is not copied again. ``trst_n`` must
+be pulsed at power-up, because a TMS reset leaves the start level as it is.
 
 Test access port
 ----------------
 
 The TAP follows IEEE 1149.1 with a four-bit instruction register. The block has no chip
 pins, so it has no boundary-scan register, and EXTEST and SAMPLE/PRELOAD select BYPASS.
+The instruction and the start level are updated on the rising edge of ``tck`` that leaves
+Update-IR or Update-DR, not on the falling edge in those states as the standard has it. At
+the ports this only makes the start level change half a ``tck`` cycle later.
 
 .. list-table::
    :header-rows: 1
@@ -436,9 +442,10 @@ pins, so it has no boundary-scan register, and EXTEST and SAMPLE/PRELOAD select 
    * - 3
      - work in flight was discarded at entry
    * - 9:4
-     - first failing address
+     - first failing address, zero when no SRAM failed
    * - 10
-     - first failing SRAM: 0 for the ray mirror, 1 for the straddle queue
+     - first failing SRAM: 0 for the ray mirror, 1 for the straddle queue, zero when no
+       SRAM failed
    * - 15:11
      - zero
 
@@ -450,10 +457,15 @@ A rising edge of the start level, synchronized to ``gclk``, starts MBIST. Counti
 level), ``ray_ready`` and every ``nodeK_ready`` are low after edge 3, so edge 3 is the last
 at which a transfer can happen. The start level
 must be written low and then high again to start another run, and a start level that is
-already high when ``rst_n`` ends starts nothing. On entry ``ray_ready`` and every
-``nodeK_ready`` fall. Work in flight may finish for 256 cycles, after which what remains is
-discarded and status bit 3 is set. Results offered in those 256 cycles follow the normal
-rules, and a result held back by ``resultK_ready`` past them is dropped. MBIST then runs
+already high when ``rst_n`` ends starts nothing. Counting the start level's edges as above
+and those of the rise of ``rst_n`` as in Resets, the start level counts as already high
+when its edge 1 is at or before edge 1 of the rise of ``rst_n``. A start level whose
+edge 1 is edge 2 of the rise of ``rst_n`` closes ``ray_ready`` and every ``nodeK_ready``
+at edge 4 of that rise, where they would open after reset. The closing takes precedence,
+so they stay low. On entry ``ray_ready`` and every ``nodeK_ready`` fall. Work in flight
+may finish for 256 cycles, after which what remains is discarded and status bit 3 is
+set. Results offered in those 256 cycles follow the normal rules, and a result held back
+by ``resultK_ready`` past them is dropped. MBIST then runs
 March C- over both SRAMs, with a solid and then a checkerboard background, one SRAM after
 the other. When it ends, ``done`` is synchronized to ``tck`` and the status is copied into
 ``tck``-domain registers, which hold it until the next start or ``trst_n``. The ``gclk``

@@ -225,7 +225,7 @@ The order between ray writes and nodes is set by the column dispatch in the top.
 
 A node accepted at the edge where ``rst_n`` is first sampled low is dropped, and a result
 transferred at that edge is delivered. ``in_ready`` and ``ray_ready`` are cleared by
-``rst_n`` and rise one cycle after it is sampled high.
+``rst_n`` and are high after the first edge that samples it high.
 
 A node whose children all resolve gives one tile result. A node with straddling children
 gives no tile result. It gives one straddle entry for each straddling child, back to back
@@ -252,7 +252,7 @@ sent, and the node's result reports straddling children as hits.
    * - 179:176
      - tag
    * - 183:180
-     - hit mask of the children that the tile decided
+     - hit mask of the children that the tile decided, zero for straddling children
    * - 187:184
      - straddle mask of the node
    * - 188

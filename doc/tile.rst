@@ -315,7 +315,7 @@ their hit bit and straddle bit set.
 
 ``rst_n`` clears the stage valids, the waiting flag, the store pointers and flags,
 ``in_ready``, ``ray_ready``, ``res_valid`` and ``str_valid``. ``in_ready`` and
-``ray_ready`` rise one cycle after ``rst_n`` is sampled high.
+``ray_ready`` are high after the first edge that samples ``rst_n`` high.
 
 Size
 ----
