@@ -231,7 +231,8 @@ children, so a rate near 0.4% is known to about 0.1% (two standard deviations).
 
 The specification's limit is 0.5%. The tile rounds each plane bound to the step of its
 own axis and not to the node step, so its rates differ from the model's. On this workload
-(about 780,000 children a run, standard error 0.01 point) the tile at ``PLANE_BITS`` 11
+(about 780,000 children a run, standard error 0.01 point, in runs of the tile's rounding
+whose script is not kept in the repository) the tile at ``PLANE_BITS`` 11
 straddles 0.55 to 0.57% of non-empty children at 1,000 widths and 0.45 to 0.50% at 10 to
 300 widths. At ``PLANE_BITS`` 12, the delivered width, it straddles 0.09 to 0.15% at every
 distance. In the model wider planes gain almost nothing. Above 12 bits its rate is set by

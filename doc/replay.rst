@@ -45,7 +45,7 @@ cycle for the offer.
 Because a stage takes an entry only into an empty register, it passes the entries of one
 node one every two cycles. After an entry with the last flag the offer returns to the same
 input only after an idle cycle, so nodes with one straddling child sent back to back by
-one tile pass one every three cycles (2.85 to 3.0 cycles a node, measured). Either rate is
+one tile pass one every three cycles. Either rate is
 at least twice the re-test's rate of one child every six cycles.
 
 Straddle queue
