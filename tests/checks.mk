@@ -6,10 +6,6 @@ CHECK_TOP_LAYOUT ?= build/btu_top/layout/final
 CHECK_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_MODELS := sim/btu_sram_fault_pkg.sv sim/fakeram7_64x256.sv
 
-# the simulation models that the checks share, built once before they run side by side
-.PHONY: check-cells
-check-cells: $(CELL_COPIES)
-
 .PHONY: check-reset check-reset-gates check-scan-tile check-scan-top check-slvt check-tile-resolution \
   check-result-ceiling
 
@@ -21,6 +17,10 @@ CELL_SOURCES := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/
 CELL_COPIES := $(foreach flavour,LVT SLVT,$(patsubst $(CELL_MODEL_DIR)/%,$(CHECKS)/cells/$(flavour)/%,$(CELL_SOURCES)))
 CELL_MODELS := $(CELL_SOURCES) $(CELL_COPIES)
 CELL_LIBRARIES = $(foreach model,$(CELL_MODELS),$(SIM_LIBRARY) $(model))
+
+# the simulation models that the checks share, built once before they run side by side
+.PHONY: check-cells
+check-cells: $(CELL_COPIES)
 
 $(CHECKS)/cells/LVT/%.v: $(CELL_MODEL_DIR)/%.v
 	@mkdir -p $(@D)
