@@ -4,9 +4,15 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_timing_derate -cell_delay -net_delay -early 0.95
 set_timing_derate -cell_delay -net_delay -late 1.05
 
-# the sram has a typical view only, so its arcs are scaled by the kit's median tt to ss and tt to ff ratios for sram-vt cells
-set_timing_derate -cell_delay -late 1.50 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -cell_delay -early 0.72 [get_lib_cells */fakeram7_64x256]
+# the sram has a typical view only. A derate on its library cell replaces the 5% above
+# rather than adding to it, so its clock to output arcs take the kit's median tt to ss and
+# tt to ff ratios for sram-vt cells times that 5%. Its setup and hold times take the slow
+# ratio times 5% in both directions, because a larger check is the pessimistic one and one
+# file serves every corner.
+set_timing_derate -cell_delay -late 1.575 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_delay -early 0.684 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_check -late 1.575 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -cell_check -early 1.575 [get_lib_cells */fakeram7_64x256]
 
 source /opt/signoff/sdc.tcl
 

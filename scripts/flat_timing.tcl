@@ -63,6 +63,35 @@ foreach delay {max min} {
 }
 lassign $slacks setup hold
 puts [format "flat timing: %s %s setup %.1f ps, hold %.1f ps" $mode $corner $setup $hold]
+
+# paths into and out of each sram, which rest on its typical view with derates
+set srams [get_cells * -filter "ref_name == fakeram7_64x256"]
+if {[llength $srams] != 2} {
+    puts "flat timing: FAIL, [llength $srams] srams found where two are placed"
+    exit 1
+}
+foreach sram $srams {
+    set name [get_full_name $sram]
+    set figures {}
+    foreach {direction pins} [list into [get_pins -of_objects $sram -filter "direction == input"] \
+                                   out [get_pins -of_objects $sram -filter "direction == output"]] {
+        foreach delay {max min} {
+            if {$direction eq "into"} {
+                set paths [find_timing_paths -to $pins -path_delay $delay -corner $corner -sort_by_slack]
+            } else {
+                set paths [find_timing_paths -through $pins -path_delay $delay -corner $corner -sort_by_slack]
+            }
+            if {![llength $paths]} {
+                puts "flat timing: FAIL, no $delay path $direction $name"
+                exit 1
+            }
+            lappend figures [get_property [lindex $paths 0] slack]
+        }
+    }
+    puts [format "flat timing: %s %s sram %s, into setup %.1f ps, hold %.1f ps, out setup %.1f ps, hold %.1f ps" \
+        $mode $corner $name {*}$figures]
+}
+
 report_checks -path_delay max -corner $corner -format end -group_path_count 5
 report_checks -path_delay min -corner $corner -format end -group_path_count 5
 report_checks -path_delay max -corner $corner -digits 1
