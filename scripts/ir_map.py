@@ -9,6 +9,8 @@ import zlib
 
 import numpy as np
 
+from ir_sum import drop_factors
+
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 UNITS = re.compile(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)")
 DIE = re.compile(r"^\s*DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
@@ -239,8 +241,11 @@ def main():
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--ground", nargs="*", default=["VSS"])
     parser.add_argument("--supply", type=float, required=True, help="volts")
-    parser.add_argument("--factor-top", type=float, required=True)
-    parser.add_argument("--factor-tile", type=float, required=True)
+    parser.add_argument("--scale", type=float, required=True,
+                        help="power the maps are drawn at over the virus's power in its window")
+    parser.add_argument("--window-levels", required=True)
+    parser.add_argument("--top-report", required=True)
+    parser.add_argument("--tile-report", required=True)
     parser.add_argument("--bin-um", type=float, default=1.08)
     parser.add_argument("--zoom", type=int, default=2, help="pixels a bin in the top's picture")
     parser.add_argument("--tile-zoom", type=int, default=4)
@@ -253,13 +258,15 @@ def main():
         fail(f"{' '.join(missing)} not placed in {args.def_path}")
     os.makedirs(args.out, exist_ok=True)
 
+    factor_top, factor_tile = drop_factors(args.scale, args.window_levels, args.top_report, args.tile_report,
+                                           args.instances, "ir_map")
     top, tile, instance_drop = {}, {}, {}
     for net in args.nets:
         ground = net in args.ground
         names, points = read_voltages(os.path.join(args.top, f"{net}.voltage.csv"))
-        top[net] = (names, points, args.factor_top * to_drop(points[:, 2], args.supply, ground))
+        top[net] = (names, points, factor_top * to_drop(points[:, 2], args.supply, ground))
         _, tile_points = read_voltages(os.path.join(args.tile, f"{net}.voltage.csv"))
-        tile[net] = (tile_points, args.factor_tile * to_drop(tile_points[:, 2], args.supply, ground))
+        tile[net] = (tile_points, to_drop(tile_points[:, 2], args.supply, ground))
         rows = {name: index for index, name in enumerate(names)}
         for name in list(args.instances) + [name for name in macros if name not in args.instances]:
             if name not in rows:
@@ -267,7 +274,7 @@ def main():
             instance_drop[(name, net)] = float(top[net][2][rows[name]])
 
     def total(name, net):
-        return instance_drop[(name, net)] + float(tile[net][1].max())
+        return instance_drop[(name, net)] + factor_tile[name] * float(tile[net][1].max())
 
     worst = max(args.instances, key=lambda name: max(total(name, net) for net in args.nets))
     print(f"ir_map: worst tile instance {worst}")
@@ -286,7 +293,7 @@ def main():
             grid[row0:row1, column0:column1] = instance_drop[(name, net)]
         worst_index = int(np.argmax(drops))
         x, y = points[worst_index, 0], points[worst_index, 1]
-        lines = [f"{net} drop x {args.factor_top:g}, worst {drops[worst_index] * 1e3:.2f} mV "
+        lines = [f"{net} drop x {factor_top:.3f}, worst {drops[worst_index] * 1e3:.2f} mV "
                  f"at {names[worst_index]} ({x:.1f}, {y:.1f})",
                  "macros drawn at their pin node"]
         path = os.path.join(args.out, f"ir_top_{net}.png")
@@ -297,6 +304,7 @@ def main():
     _, x0, y0, x1, y1, orientation = macros[worst]
     for net in args.nets:
         points, drops = tile[net]
+        drops = factor_tile[worst] * drops
         placed = points.copy()
         tile_width, tile_height = x1 - x0, y1 - y0
         if orientation in ("FS", "S"):
@@ -306,8 +314,8 @@ def main():
         summed = drops + instance_drop[(worst, net)]
         grid = raster(placed, summed, 0.0, 0.0, tile_width, tile_height, args.bin_um)
         worst_index = int(np.argmax(summed))
-        lines = [f"top x {args.factor_top:g}: {instance_drop[(worst, net)] * 1e3:.2f} mV, "
-                 f"tile x {args.factor_tile:g}: up to {drops.max() * 1e3:.2f} mV",
+        lines = [f"top x {factor_top:.3f}: {instance_drop[(worst, net)] * 1e3:.2f} mV, "
+                 f"tile x {factor_tile[worst]:.3f}: up to {drops.max() * 1e3:.2f} mV",
                  f"sum {summed[worst_index] * 1e3:.2f} mV ({100 * summed[worst_index] / args.supply:.2f}%), "
                  f"as placed ({orientation})"]
         path = os.path.join(args.out, f"ir_tile_{net}.png")

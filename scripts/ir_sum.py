@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import json
 import os
 import re
 import sys
@@ -45,6 +46,50 @@ def read_voltages(path):
         except (IndexError, ValueError):
             raise SystemExit(f"ir_sum: FAIL, line {number} of {path} cannot be read: {row}")
     return entries
+
+
+def read_levels(path, instances):
+    if not os.path.isfile(path):
+        raise SystemExit(f"ir_sum: FAIL, {path} is missing")
+    levels = {}
+    with open(path, newline="") as table:
+        for number, row in enumerate(csv.DictReader(table), start=2):
+            try:
+                levels[row["level"]] = float(row["power_mw"])
+            except (KeyError, TypeError, ValueError):
+                raise SystemExit(f"ir_sum: FAIL, line {number} of {path} cannot be read: {row}")
+    missing = [level for level in ["top", *instances] if level not in levels]
+    if missing or any(value <= 0.0 for value in levels.values()):
+        raise SystemExit(f"ir_sum: FAIL, {path} lacks a power for {missing or 'a level'}")
+    return levels
+
+
+def run_power(path):
+    if not os.path.isfile(path):
+        raise SystemExit(f"ir_sum: FAIL, {path} is missing")
+    with open(path) as report:
+        figures = json.load(report).get("figures", {})
+    power = figures.get("power_mw")
+    if not isinstance(power, (int, float)) or power <= 0.0:
+        raise SystemExit(f"ir_sum: FAIL, {path} gives no power_mw")
+    return float(power)
+
+
+# Each drop is scaled from its run's power to the scale times the virus's power in its
+# window: the top's by the whole block, each tile instance's by its own. A run that drew
+# more than the window is never scaled down.
+def drop_factors(scale, levels_path, top_report, tile_report, instances, name):
+    window = read_levels(levels_path, instances)
+    top_run = run_power(top_report)
+    tile_run = run_power(tile_report)
+    block = sum(window.values())
+    factor_top = scale * max(1.0, block / top_run)
+    factor_tile = {instance: scale * max(1.0, window[instance] / tile_run) for instance in instances}
+    print(f"{name}: top run {top_run:.3f} mW against {block:.3f} mW in the virus's window, drop x {factor_top:.4f}")
+    for instance in instances:
+        print(f"{name}: {instance} {window[instance]:.3f} mW in the window against {tile_run:.3f} mW in the "
+              f"tile's run, drop x {factor_tile[instance]:.4f}")
+    return factor_top, factor_tile
 
 
 def drop(entries, supply, ground):
@@ -92,10 +137,12 @@ def main():
     parser.add_argument("--ground", nargs="*", default=["VSS"])
     parser.add_argument("--supply", type=float, required=True, help="volts")
     parser.add_argument("--limit-pct", type=float, required=True)
-    parser.add_argument("--factor-top", type=float, required=True,
-                        help="power the limit is judged at over the power of the top's run")
-    parser.add_argument("--factor-tile", type=float, required=True,
-                        help="power the limit is judged at over the power of the tile's run")
+    parser.add_argument("--scale", type=float, required=True,
+                        help="power the limit is judged at over the virus's power in its window")
+    parser.add_argument("--window-levels", required=True,
+                        help="virus power in its window by level (top, each tile instance), mW")
+    parser.add_argument("--top-report", required=True, help="the top's sign-off report, for its run's power")
+    parser.add_argument("--tile-report", required=True, help="the tile's sign-off report, for its run's power")
     parser.add_argument("--def", dest="def_path", help="top DEF, for dumps without instance names")
     parser.add_argument("--lef", help="tile LEF, for dumps without instance names")
     parser.add_argument("--pin-layers", nargs="*", default=["M5", "M6"])
@@ -104,8 +151,10 @@ def main():
     limit = args.supply * args.limit_pct / 100.0
     outlines = None
     failures = 0
-    print(f"ir_sum: limit {limit * 1e3:.2f} mV ({args.limit_pct}% of {args.supply} V), "
-          f"top drop x {args.factor_top}, tile drop x {args.factor_tile}")
+
+    factor_top, factor_tile = drop_factors(args.scale, args.window_levels, args.top_report, args.tile_report,
+                                           args.instances, "ir_sum")
+    print(f"ir_sum: limit {limit * 1e3:.2f} mV ({args.limit_pct}% of {args.supply} V)")
     print(f"{'instance':10} {'net':4} {'top mV':>8} {'tile mV':>8} {'sum mV':>8} {'% supply':>9}")
     for net in args.nets:
         ground = net in args.ground
@@ -127,7 +176,7 @@ def main():
             if not pins:
                 raise SystemExit(f"ir_sum: FAIL, no {net} pin of {instance} in the top's dump")
             top_drop = drop(pins, args.supply, ground)
-            total = args.factor_top * top_drop + args.factor_tile * tile_drop
+            total = factor_top * top_drop + factor_tile[instance] * tile_drop
             verdict = "ok" if total <= limit else "FAIL"
             failures += verdict == "FAIL"
             print(f"{instance:10} {net:4} {top_drop * 1e3:8.2f} {tile_drop * 1e3:8.2f} "

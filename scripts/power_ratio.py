@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import os
 import re
 import subprocess
@@ -233,10 +234,14 @@ def main():
         print(f"power_ratio: {name} macros {liberty_macro * 1e3:.3f} mW from Liberty, taken as "
               f"{macros} x {args.macro_mw} mW")
         print(f"{'level':<10} " + " ".join(f"{group:>13}" for group in GROUPS) + f" {'total':>9}")
-        for level in ["top", *args.tile_instances]:
-            row = sums.get(level, dict.fromkeys(GROUPS, 0.0))
-            print(f"{level:<10} " + " ".join(f"{row[group] * 1e3:13.3f}" for group in GROUPS) +
-                  f" {sum(row.values()) * 1e3:9.3f}")
+        with open(os.path.join(args.work, f"{name}_levels.csv"), "w", newline="") as table:
+            writer = csv.writer(table)
+            writer.writerow(["level", "power_mw"])
+            for level in ["top", *args.tile_instances]:
+                row = sums.get(level, dict.fromkeys(GROUPS, 0.0))
+                print(f"{level:<10} " + " ".join(f"{row[group] * 1e3:13.3f}" for group in GROUPS) +
+                      f" {sum(row.values()) * 1e3:9.3f}")
+                writer.writerow([level, f"{sum(row.values()) * 1e3:.3f}"])
         timer = groups[name]
         print(f"power_ratio: {name} groups of the timer, clock {timer['Clock'] * 1e3:.3f}, sequential "
               f"{timer['Sequential'] * 1e3:.3f}, combinational {timer['Combinational'] * 1e3:.3f}, macro "

@@ -6,6 +6,11 @@ synth = "build/btu_tile/synth/btu_tile.v"
 def = "build/btu_tile/layout/final.def"
 gds = "build/btu_tile/layout/final.gds"
 
+# power over the virus's chosen window, which the bench prints from the vectors' header
+[power]
+from_ns = "virus_window_from_ns"
+to_ns = "virus_window_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/btu_tile_func.sdc"]

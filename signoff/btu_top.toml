@@ -12,6 +12,11 @@ synth = "$top/synth/btu_top.v"
 def = "$top/layout/final.def"
 gds = "$top/layout/final.gds"
 
+# power over the virus's chosen window, which the bench prints from the vectors' header
+[power]
+from_ns = "virus_window_from_ns"
+to_ns = "virus_window_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/btu_top_func.sdc"]

@@ -805,6 +805,25 @@ module btu_tb;
     return -1;
   endfunction
 
+  // the window of the chosen node vectors, from their header, so that power is taken over it
+  task automatic report_vector_window(input string path);
+    int file;
+    int first_cycle;
+    int last_cycle;
+    real from_ns;
+    real to_ns;
+    string line;
+    file = $fopen(path, "r");
+    if (file == 0)
+      return;
+    while ($fgets(line, file) != 0)
+      if ($sscanf(line, "// cycles %d to %d, %f to %f ns", first_cycle, last_cycle, from_ns, to_ns) == 4) begin
+        $display("FIGURE virus_window_from_ns %0.3f", from_ns);
+        $display("FIGURE virus_window_to_ns %0.3f", to_ns);
+      end
+    $fclose(file);
+  endtask
+
   function automatic node_item_t next_stream_item(input int channel);
     node_item_t item;
     item.fixed_tag = 1'b0;
@@ -2217,6 +2236,7 @@ module btu_tb;
       path = "tests/cases/virus_nodes.hex";
     read_node_vectors(path);
     header_percent = vector_ray_percent(path);
+    report_vector_window(path);
     if (!$value$plusargs("ray_vectors=%s", path))
       path = "tests/cases/virus_rays.hex";
     read_ray_vectors(path);

@@ -12,7 +12,7 @@ POWER_CANDIDATES := $(shell python3 tests/cases/virus_candidates.py --list)
 GCLK_PERIOD_NS := 0.9434
 TILE_INSTANCES := u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
 
-.PHONY: virus-vectors virus-activity check-virus-ratio check-ir-sum check-flat-timing ir-pictures
+.PHONY: virus-vectors virus-activity check-virus-ratio check-virus-sram check-ir-sum check-flat-timing ir-pictures
 
 # routed netlists for simulation, without the filler and tap cells that the top places
 # over its whole outline
@@ -91,6 +91,12 @@ check-virus-ratio: $(foreach workload,$(POWER_WORKLOADS),$(POWER)/ratio/$(worklo
 	  --timer "$(PNR)" --macro fakeram7_64x256 --macro-mw 3 --min-annotated 0.999 --ratio 1.3 --work $(POWER)/ratio | tee $(POWER)/ratio/ratio.log
 	grep -q '^power_ratio: PASS' $(POWER)/ratio/ratio.log
 
+# sram accesses over the virus's window: each sram's enable at every rising edge of gclk
+check-virus-sram: $(POWER)/ratio/virus.sim.log scripts/sram_access.py
+	python3 scripts/sram_access.py $(POWER)/ratio/virus.vcd $(VIRUS_WINDOW) --netlist $(POWER_TOP_NETLIST) \
+	  --macro fakeram7_64x256 --scope btu_tb/dut --clock gclk | tee $(POWER)/sram_access.log
+	grep -q '^sram_access: PASS' $(POWER)/sram_access.log
+
 # the virus's activity over its window for each level: the top with its tiles, and each
 # tile instance on its own
 virus-activity: $(POWER)/ratio/virus.sim.log scripts/virus_activity.py
@@ -99,16 +105,20 @@ virus-activity: $(POWER)/ratio/virus.sim.log scripts/virus_activity.py
 	  --instances $(TILE_INSTANCES) --out $(POWER)/activity
 
 # drop of each tile instance, top and tile added
-# Both sign-off runs take the virus as their workload, so each drop is scaled by 1.25.
+# Both sign-off runs take the virus over its window. Each drop is scaled from its run's
+# power to 1.25 times the window's power of check-virus-ratio: the top's by the whole
+# block, each tile instance's by its own.
 IR_TOP_RUN ?= build/signoff/btu_top
 IR_TILE_RUN ?= build/signoff/btu_tile
-IR_TOP_FACTOR ?= 1.25
-IR_TILE_FACTOR ?= 1.25
+IR_SCALE ?= 1.25
+IR_WINDOW_LEVELS ?= $(POWER)/ratio/virus_levels.csv
+IR_POWER = --scale $(IR_SCALE) --window-levels $(IR_WINDOW_LEVELS) --top-report $(IR_TOP_RUN)/report.json \
+  --tile-report $(IR_TILE_RUN)/report.json
 
 check-ir-sum: scripts/ir_sum.py
 	@mkdir -p $(POWER)
 	python3 scripts/ir_sum.py --top $(IR_TOP_RUN)/ir --tile $(IR_TILE_RUN)/ir --instances $(TILE_INSTANCES) \
-	  --supply 0.63 --limit-pct 3 --factor-top $(IR_TOP_FACTOR) --factor-tile $(IR_TILE_FACTOR) \
+	  --supply 0.63 --limit-pct 3 $(IR_POWER) \
 	  --def $(TOP)/layout/final.def --lef $(TILE)/views/btu_tile.lef | tee $(POWER)/ir_sum.log
 	grep -q '^ir_sum: PASS' $(POWER)/ir_sum.log
 
@@ -118,7 +128,7 @@ IR_PICTURES := $(foreach net,VDD VSS,ir_top_$(net).png ir_tile_$(net).png)
 ir-pictures: scripts/ir_map.py
 	python3 scripts/ir_map.py --top $(IR_TOP_RUN)/ir --tile $(IR_TILE_RUN)/ir --def $(TOP)/layout/final.def \
 	  --lef $(TILE)/views/btu_tile.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef --instances $(TILE_INSTANCES) \
-	  --supply 0.63 --factor-top $(IR_TOP_FACTOR) --factor-tile $(IR_TILE_FACTOR) --out build/pictures
+	  --supply 0.63 $(IR_POWER) --out build/pictures
 	cp $(addprefix build/pictures/,$(IR_PICTURES)) doc/images/
 
 # flat timing of both levels, every mode at SS and FF
