@@ -13,24 +13,17 @@ SLOTS = 16
 RAY_ROUNDS = 8
 
 # Replay is filled by escape nodes, one straddling child in about 24 nodes at four nodes
-# a cycle. Odd periods spread them over all eight tiles. A ray percentage above the
-# bench's 6 reloads every slot about once in 64 cycles.
+# a cycle. Odd periods spread them over all eight tiles. Every candidate offers a ray load
+# in every cycle, so the ray mirror is written in every cycle in which the re-test does
+# not read it, and each slot is reloaded about once in 16 cycles.
+RAY_PERCENT = 100
 CANDIDATES = {
-    "random": {"rays": "random", "nodes": "random", "escape_period": 23, "ray_percent": 6, "seed": 21},
-    "complement": {"rays": "complement", "nodes": "complement", "escape_period": 23, "ray_percent": 6,
-                   "seed": 22},
-    "complement_reload": {"rays": "complement", "nodes": "complement", "escape_period": 23, "ray_percent": 25,
-                          "seed": 23},
-    "complement_dense": {"rays": "complement", "nodes": "complement", "escape_period": 19, "ray_percent": 25,
-                         "seed": 24},
-    "aimed": {"rays": "complement", "nodes": "aimed", "escape_period": 23, "ray_percent": 6, "seed": 25},
-    "aimed_reload": {"rays": "complement", "nodes": "aimed", "escape_period": 23, "ray_percent": 25,
-                     "seed": 26},
-    "paired": {"rays": "complement", "nodes": "paired", "escape_period": 23, "ray_percent": 6, "seed": 27},
-    "paired_reload": {"rays": "complement", "nodes": "paired", "escape_period": 23, "ray_percent": 25,
-                      "seed": 28},
-    "paired_half_reload": {"rays": "complement", "nodes": "paired", "escape_period": 23, "ray_percent": 12,
-                           "seed": 29},
+    "random": {"rays": "random", "nodes": "random", "escape_period": 23, "seed": 21},
+    "complement": {"rays": "complement", "nodes": "complement", "escape_period": 23, "seed": 23},
+    "complement_dense": {"rays": "complement", "nodes": "complement", "escape_period": 19, "seed": 24},
+    "aimed": {"rays": "complement", "nodes": "aimed", "escape_period": 23, "seed": 26},
+    "paired": {"rays": "complement", "nodes": "paired", "escape_period": 23, "seed": 28},
+    "paired_dense": {"rays": "complement", "nodes": "paired", "escape_period": 19, "seed": 29},
 }
 
 # operand patterns of the two phases: mantissas 1.0101... and 1.1010..., biased exponents
@@ -233,7 +226,7 @@ def ray_path(node_path):
 
 
 def plusargs(name):
-    return f"+ray_percent={CANDIDATES[name]['ray_percent']}"
+    return f"+ray_percent={RAY_PERCENT}"
 
 
 # the candidate whose worst window of weighted switching is highest
