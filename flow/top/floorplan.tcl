@@ -10,6 +10,17 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / $::dbu} }
 
+# reset bypass
+# The setup repair rebuilds cones of logic, and one rebuild of the bypass let rst_n reach
+# the port registers beside its synchronizer with test_mode low. Its cells are kept as
+# instantiated, as in synthesis.
+set bypass [lmap inst [$block getInsts] {
+    if {![string match "u_reset_sync.u_*" [$inst getName]] || [[$inst getMaster] isSequential]} continue
+    $inst setDoNotTouch 1
+    $inst getName
+}]
+if {[llength $bypass] != 2} { error "floorplan: reset bypass cells [list $bypass], expected two" }
+
 # macros
 set tiles [lsort -dictionary [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "btu_tile"} continue
