@@ -1,12 +1,13 @@
 Sign-off excerpts
 =================
 
-Short excerpts of the whole sign-off runs of both levels in the release run of Release 1.4
-(commit 5d61047, built from a clean checkout with ``make signoff THREADS=7
-SIGNOFF_ARGS=--record``), as ``signoff run`` printed them, with the time of each line left
-out, and a few items of each run's report under the check they belong to. The figures
-that the runs record stand in ``runs/signoff.csv``; the open items in ``signoff/pending``;
-the release in ``doc/releases.rst``.
+Short excerpts of the whole sign-off runs of both levels in the release run of Release 1.5
+(commit 051b6f0), built from a clean checkout with ``make signoff THREADS=7
+SIGNOFF_ARGS=--record``, as ``signoff run`` printed them with the time of each line left
+out, and a few items of each run's report under the check they belong to. The figures that
+the runs record stand in ``runs/signoff.csv``; the open items in ``signoff/pending``; the
+release in ``doc/releases.rst``. Written by ``scripts/signoff_excerpts.py`` from that run's
+logs and reports.
 
 btu_tile
 --------
@@ -25,47 +26,51 @@ Run ``signoff run signoff/btu_tile.toml -j 7 --record``:
     PASS  structure    7 of 7 items passed
     PASS  design       14 of 14 items passed
     PASS  lvs          7 of 7 items passed
+    PASS  equiv        5 of 5 items passed
     PASS  grid         7 of 7 items passed
     PASS  parasitics   3 of 3 items passed
     PASS  electrical   13 of 13 items passed
+            slew/func/SS 0 pins over; worst _057458_/Y 0.2101 ns (at most 0.32)
             slew/func/TT 0 pins over; worst _073281_/A1 0.1373 ns (at most 0.32)
+    PASS  corners      11 of 11 items passed
     PASS  slack        30 of 30 items passed
             setup/func/SS 0.031833 ns (at least 0), u_setup.base_shift_6[0][0]$_DFF_P_/QN to
             u_setup.diff_low_7[0][30]$_DFF_P_/D
             hold/func/FF 0.006737 ns (at least 0), u_setup.below_7[2][5]$_DFF_P_/QN to
             u_setup.below_limit[1]$_DFF_P_/SI
-    PASS  corners      11 of 11 items passed
-    PASS  equiv        5 of 5 items passed
     PASS  crossings    2 of 2 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
     PASS  routing      6 of 6 items passed
     PASS  exceptions   3 of 3 items passed
     PASS  constrained  19 of 19 items passed
     PASS  clocks       10 of 10 items passed
-            port_skew/func/SS/gclk 0.019116 ns (at most 0.04717), u_store.str_data[144]$_DFF_P_/CLK
-            at 0.2593, mean 0.2402; 0 of 3589 port registers over
-            slew/func/TT 24.683 ps (at most 60), u_store.g_entry[5].result_q[37]$_DFF_P_/CLK; 0 of
-            8831 pins over
+            port_skew/func/SS/gclk 0.019116 ns (at most 0.04717),
+            u_store.str_data[144]$_DFF_P_/CLK at 0.2593, mean 0.2402; 0 of 3589 port registers
+            over
+            slew/func/TT 24.683 ps (at most 60), u_store.g_entry[5].result_q[37]$_DFF_P_/CLK; 0
+            of 8831 pins over
     PASS  sdc          20 of 20 items passed
-    PASS  bench        15 of 15 items passed
     PASS  drc          3 of 3 items passed
-    PASS  coverage     3 of 3 items passed
     PASS  gatesim      24 of 24 items passed
-    PASS  power        3 of 3 items passed
-    PASS  ir           2 of 2 items passed
-            drop/VDD 0.3646 % (at most 0.6), 2.3 mV at hold51728 (71.361, 119.61)
-            drop/VSS 0.33762 % (at most 0.6), 2.13 mV at port_buffer_138 (58.131, 119.34)
     PASS  mutants      2 of 2 items passed
             all 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent); see
             build/signoff/btu_tile/mutants/mutants.csv
-            control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 3 set aside)
+            control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 3 set
+            aside)
     PASS  rtl          6 of 6 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+            drop/VDD 0.51016 % (at most 0.6), 3.21 mV at port_buffer_102 (60.615, 119.61)
+            drop/VSS 0.50968 % (at most 0.6), 3.21 mV at port_buffer_536 (58.509, 119.34)
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        1 of 1 items passed
     N/A   faults       no [[fault]] is listed for this run
-    N/A   record       14 figures were written to runs/signoff.csv, not compared
-    figures: bench_box_tests_per_cycle=16 bench_node_latency_cycles=17 synth_cells=51215
-                 die_area_um2=14579 core_area_um2=14113 cell_area_um2=8739.7
-                 wire_length_um=2.8604e+05 power_mw=21.774 period_ns=0.9434
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_box_tests_per_cycle=16 bench_node_latency_cycles=17
+                 bench_virus_window_from_ns=139.24 bench_virus_window_to_ns=328.04
+                 synth_cells=51215 die_area_um2=14579 core_area_um2=14113 cell_area_um2=8739.7
+                 wire_length_um=2.8604e+05 power_mw=24.248 period_ns=0.9434
                  setup_slack_ns=0.031833 hold_slack_ns=0.006737 timed_endpoints=36034
                  exceptions=2 excepted_endpoints=0
     SIGNOFF PASS btu_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults,
@@ -78,46 +83,46 @@ Run ``signoff run signoff/btu_top.toml -j 7 -D tileviews=build/btu_tile/views --
 
 .. code-block:: text
 
-    PASS  lock         2 of 2 items passed
     N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
     PASS  rebuilt      4 of 4 items passed
     PASS  size         2 of 2 items passed
     PASS  structure    7 of 7 items passed
-    PASS  design       14 of 14 items passed
     N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed
     PASS  crossings    12 of 12 items passed
     PASS  equiv        6 of 6 items passed
     PASS  bench        17 of 17 items passed
     PASS  placement    4 of 4 items passed
-    PASS  grid         7 of 7 items passed
     PASS  coverage     3 of 3 items passed
-    PASS  power        5 of 5 items passed
+    PASS  grid         7 of 7 items passed
     PASS  gatesim      24 of 24 items passed
-    PASS  rtl          7 of 7 items passed
     PASS  parasitics   3 of 3 items passed
     PASS  electrical   19 of 19 items passed
-            slew/func/SS 0 pins over; worst load_slew35329/A 0.2835 ns (at most 0.32)
-            slew/func/TT 0 pins over; worst rebuffer23295/A 0.2104 ns (at most 0.32)
+            slew/func/SS 0 pins over; worst u_replay_path.u_replay.u_datapath_gate.u_icg/SE
+            0.2473 ns (at most 0.32)
+            slew/func/TT 0 pins over; worst rebuffer17963/A 0.22 ns (at most 0.32)
     PASS  slack        63 of 63 items passed
-            setup/func/SS 0.038323 ns (at least 0),
-            u_replay_path.u_replay.u_plane_sub.sum[18]$_DFF_P_/QN to
-            u_replay_path.u_replay.u_plane_mul.s1_partial[2][27]$_DFF_P_/D
-            hold/func/FF 0.019634 ns (at least 0),
-            u_replay_path.u_replay.u_plane_add.s1_y_mantissa[0]$_DFF_P_/QN to
-            u_replay_path.u_replay.u_plane_add.s1_x_mantissa[0]$_DFF_P_/SI
+            setup/func/SS 0.038313 ns (at least 0), node1_valid to
+            g_column[1].u_node_input.u_skid.g_entry[1].u_gate.u_icg/ENA
+            hold/func/FF 0.010194 ns (at least 0), node0_data[39] to
+            g_column[0].u_node_input.u_skid.entry_data[361]$_DFF_P_/D
     PASS  corners      14 of 14 items passed
+    PASS  rtl          7 of 7 items passed
     PASS  macros       11 of 11 items passed
+    PASS  power        5 of 5 items passed
     PASS  lvs          7 of 7 items passed
     PASS  ir           2 of 2 items passed
-            drop/VDD 1.58 % (at most 1.8), 9.95 mV at u_tile_3 (439.614, 251.64)
-            drop/VSS 1.5694 % (at most 1.8), 9.89 mV at u_tile_0 (62.37, 251.64)
+            drop/VDD 1.7592 % (at most 1.8), 11.1 mV at u_tile_3 (439.614, 251.64)
+            drop/VSS 1.7492 % (at most 1.8), 11 mV at u_tile_0 (62.37, 251.64)
     PASS  routing      6 of 6 items passed
     PASS  exceptions   3 of 3 items passed
     PASS  clocks       33 of 33 items passed
-            port_skew/func/SS/gclk 0.033567 ns (at most 0.04717),
-            g_column[0].u_node_input.u_skid.entry_data[634]$_DFF_P_/CLK at 0.5253, mean 0.4917; 0 of
-            3441 port registers over
-            slew/func/TT 26.551 ps (at most 60), u_replay_path.u_replay.buffer[8]$_DFF_P_/CLK; 0 of
+            port_skew/func/SS/gclk 0.032421 ns (at most 0.04717),
+            g_column[0].u_node_input.u_skid.entry_data[320]$_DFF_P_/CLK at 0.4851, mean 0.4527;
+            0 of 3445 port registers over
+            slew/func/TT 25.942 ps (at most 60),
+            u_replay_path.u_straddle_chain.g_column[3].u_merge.out_data[55]$_DFF_P_/CLK; 0 of
             13406 pins over
     PASS  constrained  26 of 26 items passed
     PASS  sdc          31 of 31 items passed
@@ -130,13 +135,14 @@ Run ``signoff run signoff/btu_top.toml -j 7 -D tileviews=build/btu_tile/views --
     PASS  levels       1 of 1 items passed
     PASS  goals        3 of 3 items passed
     N/A   faults       no [[fault]] is listed for this run
-    N/A   record       15 figures were written to runs/signoff.csv, not compared
-    figures: bench_box_tests_per_cycle=16 bench_node_latency_cycles=17 synth_cells=35748
-                 die_area_um2=1.5939e+05 core_area_um2=93301 cell_area_um2=9716.8
-                 wire_length_um=1.3849e+06 power_mw=231.5 period_ns=0.9434
-                 setup_slack_ns=0.038323 hold_slack_ns=0.019634 timed_endpoints=98123
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: bench_box_tests_per_cycle=16 bench_node_latency_cycles=17
+                 bench_virus_window_from_ns=139.24 bench_virus_window_to_ns=328.04
+                 synth_cells=35801 die_area_um2=1.5939e+05 core_area_um2=93301
+                 cell_area_um2=9549.9 wire_length_um=1.3563e+06 power_mw=260.54 period_ns=0.9434
+                 setup_slack_ns=0.038313 hold_slack_ns=0.010194 timed_endpoints=98126
                  exceptions=16 excepted_endpoints=658 max_delays_ns=10.943
     SIGNOFF PASS btu_top: 30 passed; not applicable: frozen, antenna, faults, record
 
-The release run rebuilt the tile of Release 1.3 bit for bit (the same DEF and views), so
-the tile's figures are those of Release 1.3.
+The release run rebuilt the tile of Release 1.4 bit for bit (the same DEF and views); its
+power and drop are taken over the virus's window.
