@@ -240,22 +240,44 @@ the ratio of each corner to TT over the 200 cells present in all three.
      - Median
      - Decile towards the bound
      - Extreme
-     - Derate
    * - SS / TT
      - 1.504
      - 1.562
      - 1.639
-     - ``-late 1.50``
    * - FF / TT
      - 0.716
      - 0.689
      - 0.667
-     - ``-early 0.72``
 
 The median is used, because the SRAM's read path is a mix of gates and a sense stage
-rather than any one cell. Both derates apply at every corner, which errs towards
-pessimism at the corner where they do not belong. Every figure that rests on the SRAM's
-timing is therefore an estimate.
+rather than any one cell. A derate on the library cell replaces the global 5% OCV for
+that cell instead of adding to it, so each derate carries the OCV too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - Derate
+     - Value
+   * - clock to ``rd_out``, late
+     - ``-cell_delay -late``
+     - 1.50 x 1.05 = 1.575
+   * - clock to ``rd_out``, early
+     - ``-cell_delay -early``
+     - 0.72 x 0.95 = 0.684
+   * - setup of ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``
+     - ``-cell_check -late``
+     - 1.50 x 1.05 = 1.575
+   * - hold of the same pins
+     - ``-cell_check -early``
+     - 1.50 x 1.05 = 1.575
+
+A larger setup or hold time is the pessimistic one, and the slow corner's is the largest,
+so both checks take the slow ratio. Every derate applies at every corner, because one
+constraint file serves them all, which errs towards pessimism at the corner where a
+derate does not belong. Every figure that rests on the SRAM's timing is therefore an
+estimate. ``make check-flat-timing`` prints the slack of the paths into and out of each
+SRAM in every mode at SS and FF.
 
 Scan
 ----

@@ -2,13 +2,17 @@ Power checks
 ============
 
 Denbigh-BTU is signed off under a power virus, the testbench run ``+test=virus``. It keeps
-every tile busy, holds replay at its ceiling of one re-test every six cycles, toggles all
-288 bits of the fill bus in every ``fill_clk`` cycle and reloads rays while it runs. Its
+every tile at or near full rate, holds replay at its ceiling of one re-test every six
+cycles, toggles all 288 bits of the fill bus in every ``fill_clk`` cycle and offers a ray
+load in every cycle, so the ray mirror is written or read at every edge. Its
 nodes are read from ``tests/cases/virus_nodes.hex`` (``+node_vectors=``) and its rays from
-``tests/cases/virus_rays.hex`` (``+ray_vectors=``). Four project scripts judge what sign-off
+``tests/cases/virus_rays.hex`` (``+ray_vectors=``). Project scripts judge what sign-off
 does not: the vectors' weighted switching, the virus's power against the sustained
-workload's, the drop of each tile instance summed over both levels, and timing of both
-levels as one design.
+workload's, the SRAM accesses, the drop of each tile instance summed over both levels, and
+timing of both levels as one design. Both sign-off runs take their power over the virus's
+chosen window, which the testbench prints from the header of the node file
+(``FIGURE virus_window_from_ns`` and ``virus_window_to_ns``) and which ``power.from_ns``
+and ``power.to_ns`` of each level's sign-off configuration name.
 
 .. list-table::
    :header-rows: 1
@@ -24,13 +28,17 @@ levels as one design.
      - ``scripts/power_ratio.py``, ``scripts/power_ratio.tcl``
      - every cell output of the routed netlists takes its activity from the simulation,
        and the virus draws at least 1.3 times the sustained workload's power at SS
+   * - ``check-virus-sram``
+     - ``scripts/sram_access.py``
+     - both SRAMs are enabled at every rising edge of ``gclk`` in the virus's window, read
+       from the enables' nets in the virus's dump (fails, see section Virus vectors)
    * - ``virus-activity``
      - ``scripts/virus_activity.py``
      - writes the virus's activity over its window for the top and for each tile instance
    * - ``check-ir-sum``
      - ``scripts/ir_sum.py``
-     - the top's drop at each tile instance's pins plus the tile's own drop, at 1.25 times
-       the virus's power, is at most 3% of 0.63 V (18.9 mV) on each rail
+     - the top's drop at each tile instance's pins plus the tile's own drop, each at 1.25
+       times the virus's power in its window, is at most 3% of 0.63 V (18.9 mV) on each rail
    * - ``check-flat-timing``
      - ``scripts/flat_timing.tcl``
      - setup and hold are met in every mode at SS and FF, and the ``gclk`` insertion delay
@@ -105,60 +113,38 @@ are emptied, so each escape node sends exactly one child to the binary32 re-test
 nodes a cycle, one escape node in 23 (or 19) gives about 0.17 straddles a cycle, at or
 above the ceiling of 1/6, so the queue stays filled.
 
-.. list-table:: Candidates
+.. list-table:: Candidates, each offering a ray load in every cycle
    :header-rows: 1
 
    * - Candidate
      - Rays
      - Regular nodes
      - Escape nodes
-     - Ray loads offered
    * - ``random``
      - random directions and origins
      - every field drawn at random
      - one in 23
-     - 6%
    * - ``complement``
      - two phases
      - complement offsets
      - one in 23
-     - 6%
-   * - ``complement_reload``
-     - two phases
-     - complement offsets
-     - one in 23
-     - 25%
    * - ``complement_dense``
      - two phases
      - complement offsets
      - one in 19
-     - 25%
    * - ``aimed``
      - two phases
      - a node of the phase's scale on the ray's path, 20 to 200 widths away, so
        children hit and the distance stage works
      - one in 23
-     - 6%
-   * - ``aimed_reload``
-     - two phases
-     - as ``aimed``
-     - one in 23
-     - 25%
    * - ``paired``
      - two phases
      - an ``aimed`` parent, one child pair that hits and one that holds its complement
      - one in 23
-     - 6%
-   * - ``paired_reload``
+   * - ``paired_dense``
      - two phases
      - as ``paired``
-     - one in 23
-     - 25%
-   * - ``paired_half_reload``
-     - two phases
-     - as ``paired``
-     - one in 23
-     - 12%
+     - one in 19
 
 Each candidate runs the virus on the routed netlists of top and tile, with the PDK's cell
 models and no delays, and the bench module ``tests/cases/virus_dump.sv`` dumps every net of
@@ -170,7 +156,7 @@ that enters one). A cycle runs from one rising edge of ``gclk`` to the next, and
 counts cycles the same way. The candidate with the highest worst 200-cycle window is kept,
 and its window is named in the file's header.
 
-.. list-table:: Weighted switching, routed netlists of the release run of Release 1.0 (commit 78b12a0), ``make virus-vectors``
+.. list-table:: Weighted switching, routed netlists of commit 83dac05, ``make virus-vectors``
    :header-rows: 1
 
    * - Candidate
@@ -181,78 +167,58 @@ and its window is named in the file's header.
      - Ray loads
      - Children hit
    * - ``random``
-     - 297,520
-     - 325,274
-     - 443 to 642
-     - 1.00
-     - 112
-     - 118
+     - 300,982
+     - 334,500
+     - 125 to 324
+     - 0.93 to 0.95
+     - 1,152
+     - 116
    * - ``complement``
-     - 304,203
-     - 332,054
-     - 957 to 1156
-     - 1.00
-     - 112
-     - 0
-   * - ``complement_reload``
-     - 307,031
-     - 334,910
-     - 388 to 587
-     - 1.00
-     - 393
+     - 314,940
+     - 343,330
+     - 142 to 341
+     - 0.94 to 0.98
+     - 1,200
      - 0
    * - ``complement_dense``
-     - 260,128
-     - 333,411
-     - 406 to 605
-     - 0.87 to 0.95
-     - 358
+     - 264,178
+     - 326,555
+     - 56 to 255
+     - 0.78 to 0.84
+     - 801
      - 0
    * - ``aimed``
-     - 274,911
-     - 347,399
-     - 171 to 370
-     - 1.00
-     - 102
-     - 15,071
-   * - ``aimed_reload``
-     - 273,893
-     - 352,301
-     - 388 to 587
-     - 0.88 to 0.94
-     - 361
-     - 14,043
+     - 276,367
+     - 341,694
+     - 45 to 244
+     - 0.79 to 0.83
+     - 809
+     - 12,525
    * - ``paired``
-     - 370,261
-     - 403,807
-     - 1043 to 1242
-     - 1.00
-     - 112
-     - 11,738
-   * - ``paired_reload``
-     - 373,301
-     - 408,139
-     - 387 to 586
-     - 1.00
-     - 393
-     - 11,734
-   * - ``paired_half_reload``
-     - 371,401
-     - 405,645
-     - 899 to 1098
-     - 1.00
-     - 204
-     - 11,738
+     - 384,898
+     - 419,714
+     - 148 to 347
+     - 0.94 to 0.98
+     - 1,200
+     - 11,382
+   * - ``paired_dense``
+     - 322,421
+     - 398,993
+     - 56 to 255
+     - 0.78 to 0.84
+     - 801
+     - 9,737
 
 Every run ended with ``BENCH PASS`` and replay at 0.167 a cycle, its ceiling, over the
 bench's window of 1,200 cycles (cycles 300 to 1500), in which the acceptance above is
-measured. ``paired_reload`` was kept. Its window runs from 364.856 to 553.656 ns (cycles 387
-to 586) and lies 15.8% above that of ``aimed_reload``, and its mean 36% above. The three
-``paired`` candidates lie within 1.1% of each other and accept 1.00 node a cycle on each
-channel at every reload rate, where ``aimed_reload`` accepts 0.88 to 0.94 with the same
-rate of loads. Among the earlier candidates, nodes on the ray's path switch about 5% more
-than the bit patterns, whose children all miss, and the bit patterns (``complement``) add
-about 2% over random fields (``random``).
+measured. ``paired`` was kept. Its window runs from 139.240 to 328.040 ns (cycles 148 to
+347) and lies 5.2% above that of ``paired_dense`` and 22% above the other patterns. A ray
+load waits for the nodes of its slot that are still in flight and holds the slot's next
+nodes meanwhile (Top-level control, section Ordering), so with a load offered in every
+cycle the channels accept 0.94 to 0.98 nodes a cycle with escape nodes one in 23, and
+0.78 to 0.84 with one in 19, where the same nodes with loads in a quarter of the cycles
+were accepted at 1.00. The virus therefore trades about 4% of the tiles' node rate for a
+ray mirror access at every edge.
 
 The ``paired`` candidates are the third attempt at the virus, after rays flat in y and the
 six candidates above. They follow from the power run of Release 1.0 on the ``aimed_reload``
@@ -346,9 +312,7 @@ so the 320-bit node bus and the store entries changed in about as many bits per 
 with random fields. The ``paired`` layout flips the offsets at the plane products in every
 cycle, on the node channel with every node and in each store entry with every write, while
 keeping the parents, rays and escape nodes of ``aimed_reload``. The slab and distance
-stages were not targeted, because they draw only 7.3 mW in the sustained workload. Reloads
-at 25% already raised the ray path about five-fold, so the reload rate (6%, 12% and 25%) is
-the only difference between the three ``paired`` candidates.
+stages were not targeted, because they draw only 7.3 mW in the sustained workload.
 
 Power ratio
 -----------
@@ -379,7 +343,7 @@ Each SRAM counts as the specification's 3 mW in every workload, in place of the 
 its Liberty view gives (about 6 mW for both, nearly all internal power, which depends little
 on the workload). The Liberty figure is printed beside it.
 
-.. list-table:: Power at SS, routed netlists of the release run of Release 1.1 (commit 129d5ee) with parasitics and clock trees, ``make check-virus-ratio`` (mW)
+.. list-table:: Power at SS, routed netlists of the release run of Release 1.5 (commit 051b6f0) with parasitics and clock trees, ``make check-virus-ratio`` (mW)
    :header-rows: 1
 
    * - Workload
@@ -390,26 +354,26 @@ on the workload). The Liberty figure is printed beside it.
      - SRAMs
      - Total
    * - virus
-     - 364.856 to 553.656 ns
-     - 22.48
-     - 66.00
-     - 161.09
+     - 139.240 to 328.040 ns
+     - 23.68
+     - 68.65
+     - 160.67
      - 6.00
-     - 255.57
+     - 259.00
    * - sustained
      - 377.36 to 1698.12 ns
-     - 21.79
-     - 49.92
-     - 101.38
+     - 22.71
+     - 50.67
+     - 95.38
      - 6.00
-     - 179.10
+     - 174.77
    * - stress
      - 377.36 to 1698.12 ns
-     - 21.90
-     - 51.13
-     - 104.23
+     - 22.82
+     - 51.87
+     - 97.65
      - 6.00
-     - 183.25
+     - 178.34
 
 .. list-table:: Power by level at SS, same run (mW)
    :header-rows: 1
@@ -419,41 +383,37 @@ on the workload). The Liberty figure is printed beside it.
      - Sustained
      - Stress
    * - top's own cells, SRAMs included
-     - 60.33
-     - 38.57
-     - 39.68
+     - 61.90
+     - 36.10
+     - 36.39
    * - each tile instance, lowest to highest
-     - 24.33 (``u_tile_6``) to 24.49 (``u_tile_4``)
-     - 17.38 (``u_tile_6``) to 17.74 (``u_tile_3``)
-     - 17.87 (``u_tile_6``) to 18.05 (``u_tile_1``)
+     - 24.50 (``u_tile_0``) to 24.73 (``u_tile_2``)
+     - 17.15 (``u_tile_6``) to 17.51 (``u_tile_3``)
+     - 17.67 (``u_tile_6``) to 17.83 (``u_tile_1``)
    * - one tile, clock / sequential / combinational
-     - 2.24 / 6.76 / 15.35 (``u_tile_0``)
-     - 2.24 / 5.16 / 10.21 (``u_tile_0``)
-     - 2.24 / 5.29 / 10.39 (``u_tile_0``)
+     - 2.36 / 6.90 / 15.24 (``u_tile_0``)
+     - 2.35 / 5.20 / 9.83 (``u_tile_0``)
+     - 2.35 / 5.33 / 10.03 (``u_tile_0``)
    * - top, clock / sequential / combinational
-     - 4.55 / 11.84 / 37.94
-     - 3.90 / 8.53 / 20.14
-     - 4.01 / 8.85 / 20.81
+     - 4.78 / 13.31 / 37.81
+     - 3.96 / 9.00 / 17.15
+     - 4.06 / 9.30 / 17.03
 
-Every cell output took its activity from the dump in all three runs (584,995 of 584,995),
-and the cells summed to the timer's total. The SRAMs' Liberty power was 6.09 mW in the
-virus, 5.98 mW in the sustained workload and 5.99 mW in the stress run.
-``runs/power_01.rst`` holds lines of the reports of the first run of the check, on the netlists that the flow of commit ffd0ca2 built, which gave
-1.207. The layouts of commit 7d18ef6 gave 1.227 and those of Release 1.0 gave 1.232, all on
-the ``aimed_reload`` vectors, which were chosen on the layouts of 7d18ef6. The
-``paired_reload`` vectors and their window were chosen on the routed netlists of Release 1.0,
-on which they gave 1.424 (253.5 against 178.0 mW). The figures above were taken with the
-same vectors and window on the routed netlists of Release 1.1, whose top was rebuilt on the
-grid of section Drop sum and with the ECO's larger hold margin.
+Every cell output took its activity from the dump in all three runs (577,236 of 577,236),
+and the cells summed to the timer's total. The SRAMs' Liberty power was 6.10 mW in the
+virus, 5.98 mW in the sustained workload and 5.99 mW in the stress run. The check also
+writes each level's total of each workload to ``build/power/ratio/NAME_levels.csv``, from
+which the drop sum takes the virus's window power. ``runs/power_01.rst`` holds lines of
+the reports of the first run of the check, on the netlists that the flow of commit ffd0ca2
+built, which gave 1.207.
 
-The virus draws 1.427 times the sustained power and 1.395 times the stress power, and the
-check passes. The clock group (21.8 to 22.5 mW), the SRAMs (6.0 mW) and the leakage of the
-other cells do not follow the data and make up about 38 mW of the sustained 179.1 mW.
-The clock group differs by only 0.7 mW between the runs, as all three keep every tile at
-full rate. In the tiles, where most of the power lies, the virus adds 50% to the
-combinational power of traversal traffic (15.4 against 10.2 mW a tile), against 22% with
-the ``aimed_reload`` vectors. The top's combinational power rises 88% (37.9 against
-20.1 mW) with replay at its ceiling, the fill bus, the SRAM traffic and the node channels.
+The virus draws 1.482 times the sustained power and 1.452 times the stress power, and the
+check passes. The clock group (22.7 to 23.7 mW), the SRAMs (6.0 mW) and the leakage of the
+other cells do not follow the data and make up about 38 mW of the sustained 174.8 mW. In
+the tiles, where most of the power lies, the virus adds 55% to the combinational power of
+traversal traffic (15.2 against 9.8 mW a tile). The top's combinational power rises 120%
+(37.8 against 17.1 mW) with replay at its ceiling, the fill bus, a ray load at every edge,
+the SRAM traffic and the node channels.
 
 On the netlists of Release 1.0, the change from ``aimed_reload`` to ``paired_reload`` added
 34.1 mW, summed by block as in section Virus vectors. The plane stage took 16.8 mW of it (38.1 to 54.9 mW over the eight
@@ -462,11 +422,16 @@ tiles, 1.42 times the sustained workload), the store's node entries 7.9 mW (8.3 
 The setup stage, the ray path, the fill stages and replay stayed within 0.9 mW of their
 earlier figures.
 
-The SRAMs cannot be accessed in every cycle at replay's ceiling. The queue is pushed once
-for each straddling child and popped once for each re-test. The mirror is read once for
-each re-test and written in every cycle in which a ray write is offered and no re-test
-reads. Over the virus's window (199 rising edges of ``gclk``), the mirror's enable was
-high at 95 edges (62 writes, 33 reads) and the queue's at 67 (34 pushes, 33 pops).
+The straddle queue cannot be accessed in every cycle at replay's ceiling, as the
+specification asks of both SRAMs. It is pushed once for each straddling child and popped
+once for each re-test. The mirror is read once for each re-test and written in every cycle
+in which a ray write is offered and no re-test reads, so with a load offered in every cycle
+it is accessed at every edge. ``make check-virus-sram`` (``scripts/sram_access.py``) reads
+the nets on each SRAM's ``ce_in`` and ``we_in`` pins from the top's netlist, and samples
+them in the virus's dump just before each rising edge of ``gclk`` in the window. Over the
+window of Release 1.5 (200 rising edges) the mirror was enabled at 200 (167 writes, 33
+reads) and the queue at 68 (35 pushes, 33 pops, 34.0%). The check fails on the queue, and
+the miss stands in ``signoff/pending``.
 
 ``make virus-activity`` cuts the virus's dump to its window once more and writes one file
 for the top with its tiles (``build/power/activity/btu_top.vcd``) and one for each tile
@@ -476,7 +441,10 @@ timer on the tile alone with the tile's parasitics and constraints
 20.64 mW (clock 2.63, sequential 6.05, combinational 11.97), against 20.59 mW for that
 instance in the run of both levels. Both figures are from the layouts of 7d18ef6 and the
 ``aimed_reload`` vectors, and were not taken again on either release (``u_tile_0`` drew
-24.35 mW on the ``paired_reload`` vectors in the run of both levels of Release 1.1).
+24.35 mW on the ``paired_reload`` vectors in the run of both levels of Release 1.1). In
+Release 1.5 the tile's own sign-off run, whose bench places the tile's netlist at
+``u_tile_0`` and takes the same window, drew 24.25 mW, against 24.50 mW for that instance
+in ``check-virus-ratio``.
 
 On the synthesized netlists without parasitics or clock tree, and with every gated clock
 taken as running, the previous virus (rays flat in y) drew 122.8 mW against 116.2 mW for the
@@ -490,15 +458,32 @@ for each instance pin with its layer, place and voltage. For every tile instance
 ``scripts/ir_sum.py`` takes the top's worst voltage at that instance's supply pins (the
 points where the top's M6 straps land on the tile's M5 straps) and the worst voltage of the
 tile's own run, turns each into a drop (0.63 V less the voltage on VDD, the voltage itself
-on VSS), scales each drop from the power of its run to 1.25 times the virus's power, and
-adds them. Static drop is linear in current, so the factor is 1.25 when both runs take the
-virus as their workload. Where a dump names no instances, the pins are found on M5 and M6
-inside the instance's outline, read from the top's DEF and the tile's LEF.
+on VSS), scales each drop from the power of its run to 1.25 times the virus's power in its
+window, and adds them. Static drop is linear in current. Both sign-off runs take their
+power over the virus's window, so the factors stay near 1.25, and they correct what the two
+measurements of that window differ by:
 
-The script was first run on hand-made dumps in the sign-off format: it passed with a worst
-instance at 2.44%, and failed with one instance raised to 3.53% (``ir_sum: FAIL, 2
-instance rails above 3.0% of the supply``), with one instance deleted from the top's dump,
-with a missing tile dump and with a line that cannot be read.
+* the top's drop is scaled by 1.25 times the whole block's window power from
+  ``check-virus-ratio`` over the power of the top's run, in which every tile instance
+  draws the tile run's power;
+* the tile's drop, for each instance, by 1.25 times that instance's own window power from
+  ``check-virus-ratio`` (``build/power/ratio/virus_levels.csv``) over the power of the
+  tile's run, which is that of ``u_tile_0``.
+
+A ratio below one is taken as one, so no drop is scaled below 1.25 times its run. The
+runs' powers are read from the ``power_mw`` figure of each level's ``report.json``. Where
+a dump names no instances, the pins are found on M5 and M6 inside the instance's outline,
+read from the top's DEF and the tile's LEF.
+
+The script was run on hand-made dumps in the sign-off format. With window powers equal to
+the runs' it passed with a worst instance at 2.44%, and failed with one instance raised to
+3.53% (``ir_sum: FAIL, 2 instance rails above 3.0% of the supply``), with one instance
+deleted from the top's dump, with a missing tile dump and with a line that cannot be read.
+With a top run of 231.5 mW against 248.75 mW in the window and a tile run of 21.8 mW
+against 24.45 mW for ``u_tile_3``, a ``u_tile_3`` VDD rail of 11.4 mV at the top and
+3.0 mV in the tile, which a flat factor of 1.25 passes at 2.857%, fails at 3.098%
+(``ir_sum: FAIL, 1 instance rails above 3.0% of the supply``). It also fails without the
+window powers, without a level in them and without a run's ``power_mw``.
 
 On the grid of Release 1.0 the ``paired_reload`` virus raised the top's drop at the tile
 centre rows to 1.80% on VDD and 1.89% on VSS, and the tile's own drop at its pin edge, where
@@ -507,35 +492,41 @@ further M6 straps over the tiles. Each net lands twice within 0.81 um of every t
 row, and within 2.4 um of every tile's pin edge, and the tile's own run is fed at that
 pin-edge row too (``signoff/btu_tile.power.toml``).
 
-.. list-table:: Drop at SS, release run of Release 1.1 (commit 129d5ee), tile sign-off run 22.1 mW, top run 238.4 mW
+.. list-table:: Drop at SS over the virus's window, release run of Release 1.5 (commit 051b6f0), tile sign-off run 24.25 mW, top run 260.5 mW
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - top, VDD (worst point)
-     - 10.01 mV, 1.59% (``u_tile_3``)
+     - 11.08 mV, 1.76% (``u_tile_3``)
      - 1.8%
    * - top, VSS (worst point)
-     - 9.94 mV, 1.58% (``u_tile_0``)
+     - 11.02 mV, 1.75% (``u_tile_0``)
      - 1.8%
    * - tile, own run, VDD (worst point)
-     - 3.36 mV, 0.53% (``port_buffer_113``, 1.35 um from the pin edge)
+     - 3.21 mV, 0.51% (``port_buffer_102``, by the pin edge)
      - 0.6%
    * - tile, own run, VSS (worst point)
-     - 3.08 mV, 0.49% (``port_buffer_163``, 1.62 um from the pin edge)
+     - 3.21 mV, 0.51% (``port_buffer_536``, by the pin edge)
      - 0.6%
-   * - sum, worst instance at 1.25 times the power
-     - 16.72 mV, 2.65% (``u_tile_3``, VDD)
+   * - sum, worst instance at 1.25 times its window power
+     - 17.94 mV, 2.85% (``u_tile_3``, VDD)
      - 3%
-   * - sum, worst instance on VSS at 1.25 times the power
-     - 16.28 mV, 2.58% (``u_tile_0``)
+   * - sum, worst instance on VSS at 1.25 times its window power
+     - 17.83 mV, 2.83% (``u_tile_0``)
      - 3%
 
-Every instance passes. On VDD the sums lie between 2.56% (``u_tile_7``) and 2.65%, the
-north tiles (``u_tile_0`` to ``u_tile_3``) being the higher, and on VSS between 2.14%
-(``u_tile_6``) and 2.58%. Release 1.0, on the ``aimed_reload`` virus at 182.4 mW in the
-top's run and 16.4 mW in the tile's, gave 2.13% at most.
+Every instance passes. The top's run (260.5 mW) drew more than the block's window power in
+``check-virus-ratio`` (259.0 mW), so its drops are scaled by 1.25, and the tile's by 1.264
+(``u_tile_0``) to 1.275 (``u_tile_2``), the instances drawing 24.50 to 24.73 mW against
+the tile run's 24.25 mW. On VDD the sums lie between 2.72% (``u_tile_6``) and 2.85%, the
+north tiles (``u_tile_0`` to ``u_tile_3``) being the higher, and on VSS between 2.31%
+(``u_tile_6``) and 2.83%. Release 1.4, on the earlier virus averaged over its whole run
+(231.5 mW in the top's run, 21.8 mW in the tile's) and a flat factor of 1.25, gave 2.43% at
+most. The margins are small at every level: 0.04 point at the top, 0.09 in the tile and
+0.15 in the sum. A ray load in every cycle raised the tile's own drop at its port buffers
+from 0.36% to 0.51%.
 
 Drop maps
 ---------
@@ -557,8 +548,8 @@ least to the largest drop in its own picture.
      - the instance with the largest sum, as placed: the tile's own drop in each square plus
        the top's drop at that instance
 
-Drops are scaled by the factors of the drop sum (1.25 unless given), so the tile's
-pictures show the figures that ``check-ir-sum`` judges.
+Drops are scaled by the factors of the drop sum, so the tile's pictures show the figures
+that ``check-ir-sum`` judges.
 
 .. image:: images/ir_top_VDD.png
 .. image:: images/ir_top_VSS.png
@@ -566,14 +557,12 @@ pictures show the figures that ``check-ir-sum`` judges.
 .. image:: images/ir_tile_VSS.png
 
 The pictures in ``doc/images`` come from the sign-off runs of the release run of Release
-1.4 (commit 5d61047; 231.5 mW in the top's run, 21.8 mW in the tile's), drawn by ``make
-ir-pictures`` in that run's build. Scaled by 1.25, the top's worst points are 12.44 mV on
-VDD at ``u_tile_3`` and 12.36 mV on VSS at ``u_tile_0``, and the worst tile instance drawn,
-``u_tile_3``, sums to 15.31 mV on VDD at the buffers by its pin edge (2.43% of 0.63 V).
-In the same release run ``make check-virus-ratio`` read 248.8 mW for the virus, 175.3 mW
-sustained and 178.8 mW under stress (ratio 1.418); the tables above are those of Release
-1.1. The figures in the rest of this section come from the runs on the previous virus
-and the grid before the pin-edge and second centre-row straps.
+1.5 (commit 051b6f0; 260.5 mW in the top's run, 24.25 mW in the tile's, both over the
+virus's window), drawn by ``make ir-pictures`` in that run's build. Scaled, the top's worst
+points are 13.85 mV on VDD at ``u_tile_3`` and 13.78 mV on VSS at ``u_tile_0``, and the
+worst tile instance drawn, ``u_tile_3``, sums to 17.94 mV on VDD at the port buffers by
+its pin edge (2.85% of 0.63 V). The figures in the rest of this section come from the runs
+on the previous virus and the grid before the pin-edge and second centre-row straps.
 
 The top's worst points are the tiles' supply nodes. Sign-off's analysis draws each tile's
 whole current (21.8 mA at 13.7 mW) at one node on each of the tile's M5 straps, on the row
@@ -620,7 +609,9 @@ one mode with propagated clocks. It runs once for each of ``func``, ``shift`` an
 insertion delay above 100 ps. The spread is the difference between the latest and the
 earliest register on either clock edge, from nominal delays (the derates set to 1.0), since
 with the 5% derates a single register's early and late arrivals already lie about 50 ps
-apart, which the setup and hold checks carry with their reconvergence credit.
+apart, which the setup and hold checks carry with their reconvergence credit. It also
+prints the worst setup and hold slack of the paths into and out of each SRAM, whose timing
+rests on a typical view with derates and is an estimate.
 
 The latency from node to result (17 cycles) is a property of the RTL, which the bench's
 ``+test=latency`` measures. The flat run reports the insertion spread in its place.

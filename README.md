@@ -12,16 +12,18 @@ block is built in ASAP7 for 1.06 GHz at SS, 0.63 V, 100 C.
 
 ## Status
 
-Both levels are signed off: the tile `btu_tile` and the top `btu_top` each reach SIGNOFF
-PASS in a whole sign-off run of Release 1.4 below, in every mode (`func` and `shift` at
+Both levels pass their sign-off: the tile `btu_tile` and the top `btu_top` each reach SIGNOFF
+PASS in a whole sign-off run of Release 1.5 below, in every mode (`func` and `shift` at
 the tile, `func`, `shift` and `mbist` at the top) and corner (SS, TT, FF). Both levels are
 taken to GDS by `make`, each with a scripted ECO stage on its routed database. Of the
-project's own checks, one fails: the tile resolution check, on its plane-rounding nodes,
-which stays open in `signoff/pending` with its figure and cause after three measured
-attempts. The aims beyond the specification's limits are met: the top's port registers
-within 42 ps of their mean (33.6 ps), the tile's setup of +24.7 ps held before the RTL
-change 30539f9 (+31.8 ps), and the 90 ps `gclk` spread over both levels (90.0 ps at SS, with
-no margin to the report's 0.1 ps).
+project's own checks, three fail and stay open in `signoff/pending` with their figures and
+causes: the tile resolution check, on its plane-rounding nodes, after three measured
+attempts; the virus's SRAM accesses, since the straddle queue cannot be accessed in every
+cycle at replay's ceiling; and the flat `gclk` spread over both levels, 103.7 ps at SS
+against the specification's 100 ps, on the top rebuilt in this release. The block is
+therefore not signed off as a whole, though each level's sign-off passes. The top's port
+registers lie within 42 ps of their mean (32.4 ps), and the tile's setup of +24.7 ps
+held before the RTL change 30539f9 is kept (+31.8 ps); the 90 ps spread aimed at is missed.
 
 The RTL was frozen at commit 0027e76. Five changes followed, each for a failing check or
 goal: dc3d467 (ray loads applied at dispatch and the column's tiles served in turn after a
@@ -36,28 +38,29 @@ for the tile resolution check; the top is unchanged). The function checks and th
 equivalence proofs ran again after them in the sign-off runs, and the replay protocol
 models after the first and the fourth.
 
-All figures below come from the release run of commit 5d61047 (Release 1.4). `btu_tile`
+All figures below come from the release run of commit 051b6f0 (Release 1.5). `btu_tile`
 SIGNOFF PASS, 28 checks passed; `btu_top` SIGNOFF PASS, 30 checks passed.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | clock `gclk` at SS, tile | 943.4 ps, setup and hold met | setup +31.8 ps at SS, hold +6.7 ps at FF | sign-off `btu_tile` | met |
-| clock `gclk` at SS, top | 943.4 ps, setup and hold met | setup +38.3 ps at SS, hold +19.6 ps at FF, every mode and corner | sign-off `btu_top` | met |
+| clock `gclk` at SS, top | 943.4 ps, setup and hold met | setup +38.3 ps at SS, hold +10.2 ps at FF, every mode and corner; paths into and out of the SRAMs, whose view is typical only, are estimates | sign-off `btu_top` | met |
 | sustained rate | 16 box tests a cycle | 16 on traversal traffic | bench `+test=sustained` in both sign-off runs | met |
 | node latency | at most 17 cycles | 17 | bench `+test=latency` | met |
 | result channel at the re-test ceiling | a re-test result never stops a tile | no node slot lost (bursts of 6 to 200 straddling nodes) | `make check-result-ceiling` | met |
 | tile utilization | 58% | 58.6% placed, 62.3% routed, in the frozen outline | `make check-floorplan`; sign-off `btu_tile` | met at placement (0.6 points over) |
 | outlines | tile at most 14,600 um2, block at most 159,500 um2 | 120.528 x 120.960 um (14,579 um2), 503.712 x 316.440 um (159,395 um2) | sign-off `goals` | met |
 | top channels | at most 10 um | 4.32 um | `make check-floorplan` | met |
-| SLVT share | at most 35% of cells | 24.2% of the tile's cells, 11.7% of the whole block's (21.9% of its logic cells) | `make check-slvt` | met |
-| `gclk` skew, both levels | within 100 ps | 90.0 ps at SS (falling edge; rising 67.3 ps), 54.7 ps at FF, nominal insertion delays; setup +24.7 ps, hold +31.0 ps at SS and +7.0 ps at FF between registers | `make check-flat-timing` | met (at the 90 ps aimed at) |
-| port skew, top | at most 47.2 ps | 33.6 ps at SS, 29.6 ps at TT, 27.1 ps at FF, of 3,441 port registers | sign-off `btu_top` | met (also the 42 ps aimed at) |
-| clock slew, top | at most 60 ps at TT | 26.6 ps | sign-off `btu_top` | met |
-| static IR drop, each tile instance | at most 3% at 1.25 x virus power | worst 2.43% (`u_tile_3`, VDD) | `make check-ir-sum` on both sign-off runs | met |
-| IR drop, top's share | 1.8% at virus power | 1.58% (9.95 mV, VDD at `u_tile_3`; VSS 1.57% at `u_tile_0`) with 231.5 mW | sign-off `btu_top` | met |
-| IR drop, tile's share | 0.6% at virus power | 0.36% (2.3 mV, at the buffers by the pin edge) with 21.8 mW | sign-off `btu_tile` | met |
-| virus power | at least 1.3 x sustained | 1.418 (248.8 against 175.3 mW at SS, routed netlists with parasitics and clock trees; stress 178.8 mW) | `make check-virus-ratio` | met |
-| slew, top | at most 0.32 ns | worst 0.284 ns at SS on every pin, every mode and corner; the north input nets are driven from a buffer below each pin | sign-off `btu_top` | met |
+| SLVT share | at most 35% of cells | 24.2% of the tile's cells, 11.7% of the whole block's (21.8% of its logic cells) | `make check-slvt` | met |
+| `gclk` skew, both levels | within 100 ps | 103.7 ps at SS (falling edge; rising 76.0 ps), 76.6 ps at FF, nominal insertion delays; setup +24.7 ps, hold +31.0 ps at SS and +7.0 ps at FF between registers | `make check-flat-timing` | not met |
+| port skew, top | at most 47.2 ps | 32.4 ps at SS, 31.7 ps at TT, 30.0 ps at FF, of 3,441 port registers | sign-off `btu_top` | met (also the 42 ps aimed at) |
+| clock slew, top | at most 60 ps at TT | 25.9 ps | sign-off `btu_top` | met |
+| static IR drop, each tile instance | at most 3% at 1.25 x virus power | worst 2.85% (`u_tile_3`, VDD, 17.94 mV) at 1.25 times each level's window power | `make check-ir-sum` on both sign-off runs | met |
+| IR drop, top's share | 1.8% at virus power | 1.76% (11.1 mV, VDD at `u_tile_3`; VSS 1.75% at `u_tile_0`) with 260.5 mW over the virus's window | sign-off `btu_top` | met |
+| IR drop, tile's share | 0.6% at virus power | 0.51% (3.21 mV, at the port buffers by the pin edge) with 24.25 mW over the virus's window | sign-off `btu_tile` | met |
+| virus power | at least 1.3 x sustained | 1.482 (259.0 against 174.8 mW at SS, routed netlists with parasitics and clock trees; stress 178.3 mW) | `make check-virus-ratio` | met |
+| virus activity | every tile busy, replay at its ceiling, fill bus toggling, both SRAMs accessed every cycle | replay at 0.167 a cycle, fill bus toggling; a ray load offered every cycle holds 0.94 to 0.98 nodes a cycle on each channel; ray mirror accessed at 200 of 200 edges of the window, straddle queue at 68 (34.0%) | `make check-virus-sram`, bench `+test=virus` | open (queue) |
+| slew, top | at most 0.32 ns | worst 0.247 ns at SS on every pin, every mode and corner; the north input nets are driven from a buffer below each pin | sign-off `btu_top` | met |
 | cells, tile | 27,000 estimated | 51,215 after synthesis | synthesis | over the estimate |
 | cells, top | 18,000 estimated | 35,748 after synthesis | synthesis | over the estimate |
 | coverage | 90% of lines and branches | tile 100% / 99.6%, top 99.7% / 99.5% | sign-off coverage, and CI | met |
@@ -77,65 +80,93 @@ those figures are estimates. Figures of the layout tool's own reports are in
 `runs/runs.csv`, with a record of each run that decided something under `runs/`, where
 Sign-off excerpts holds lines of the sign-off reports.
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit 5d61047, built from a clean checkout with `make signoff THREADS=7
+Release 1.5 is commit 051b6f0, built from a clean checkout with `make signoff THREADS=7
 SIGNOFF_ARGS=--record` (both levels to GDS, both sign-off runs, the hand-off package and the
 project's checks) and recorded in Releases with the package's checksums; the package's
 files are listed in Hand-off package, and Chip integration notes holds what chip
 integration needs beyond it (all three under `doc/`). `signoff run --release` was not run,
-so the release bars were not checked. The tile is that of Release 1.3, rebuilt bit for
+so the release bars were not checked. The tile is that of Release 1.4, rebuilt bit for
 bit.
 
-Since Release 1.3 (commit d99dfe8), the top's tree stage holds every clock gate in place
-while the tree is built (run record Top back end 14). The tree builder had moved three
-clock gate copies of the node columns 120 to 160 um from their registers, and the branch
-behind one of them ran 224 um on one net, so that its port registers came 44 ps after the
-mean. The port registers' spread fell from 44.6 to 33.6 ps at SS and the clock slew at the
-registers from 72.5 to 50.6 ps at SS by the flow. The ECO repeats its repair round on
-the routed wires up to three more times while setup, hold or slew misses its bound, and
-repairs slew with 18% of the limit in hand, since sign-off read a north-band net 15% slower
-than the flow. The case files also hold the directed negative-`t0` nodes of commit 6dd03a9,
-on which the top's former surviving mutant now fails.
+Since Release 1.4 (commit 5d61047), three sign-off figures are taken at their specified
+targets (run record Power 02):
+
+- Drop is judged at the virus's power in its chosen window. Both sign-off runs take their
+  power over that window, which the testbench prints from the vectors' header, and the drop
+  sum scales the top's drop by 1.25 times the block's window power over the top run's and
+  each instance's tile drop by 1.25 times its own window power over the tile run's.
+- The SRAM's clock-to-output arcs carry the 5% OCV on top of the corner ratios (late 1.575,
+  early 0.684), and its setup and hold times are derated too (1.575). The top was rebuilt
+  from synthesis on these constraints and met them without further repair; the SRAM paths'
+  worst slacks are +61.3 ps setup at SS and +28.2 ps hold at FF (flat timing). On that
+  rebuild the setup repair had remade the reset bypass so that `rst_n` reached the port
+  registers beside its synchronizer, which sign-off's crossings check failed in a first
+  release run; the floorplan stage now keeps the bypass cells as instantiated.
+- The virus offers a ray load in every cycle, so the ray mirror is accessed at every edge.
+  The straddle queue, pushed for each straddling child and popped for each re-test, is
+  accessed at 34% of edges at replay's ceiling, which stays open.
 
 Closed in this release: both levels' timing in every mode and corner, slew, capacitance
 and fanout, the sustained rate, the result channel at the re-test ceiling, port skew and
-its 42 ps aim, clock slew, the flat `gclk` spread and its 90 ps aim, the tile's setup aim,
-drop at both levels and summed per instance, the virus power ratio, DRC, LVS, coverage,
-mutants, scan, reset, SLVT share and floorplan.
+its 42 ps aim, clock slew, the tile's setup aim, drop at both levels and summed per
+instance at the window's power, the virus power ratio, the top's crossings, DRC, LVS,
+coverage, mutants, scan, reset, SLVT share and floorplan.
 
 Open, in `signoff/pending` with its figure and cause:
 
 - Tile resolution (`tile_resolution`): nodes where the exponents of `|s * r|` of two axes
   with products differ by 6 or more straddle clear hits and misses. Three fixes that round
-  every plane bound to the node step
-  resolve them and keep the sustained rate and the latency, but add 400 to 530 um2 and
+  every plane bound to the node step resolve them and keep the sustained rate and the
+  latency, but add 400 to 530 um2 and
   place the tile at 61.5 to 62.8% of its frozen outline against the specification's 58%
   (run record Tile resolution 01). The straddles cost 0 to 0.37% of children on camera-ray
   workloads. The 16 nodes on which the entry code was one step low now match the model.
+- Flat `gclk` spread (`flat_gclk_spread`): 103.7 ps at SS on the falling edge over the
+  registers of both levels, against the specification's 100 ps (rising 76.0 ps, 76.6 ps at
+  FF). The top was rebuilt from synthesis for the SRAM derates. The ECO balances each tile
+  clock pin in leaf buffer size steps of about 17 ps, and ended with `u_tile_0`, `u_tile_4`
+  and `u_tile_6` 17 to 18 ps after its target, where its own model gave 64.6 ps had every
+  tile met it. The first build of these constraints, whose reset bypass the repairs had
+  rebuilt, read 87.2 ps (run record Power 02). No fix was attempted in this release.
+- Virus SRAM accesses (`virus_sram_access`): the specification has the virus access both
+  SRAMs in every cycle. The ray mirror is enabled at all 200 rising edges of `gclk` in the
+  virus's window, but the straddle queue only at 68 (35 pushes, 33 pops, 34.0%), because
+  it is pushed once for each straddling child and popped once for each re-test, and
+  replay's ceiling of one re-test every six cycles bounds both (`make check-virus-sram`).
 
 Weaknesses, listed and not closed:
 
 - Nothing analyses crosstalk. The top's repairs no longer cure nets over the tiles against
   switching neighbours, and neither the specification's limits nor sign-off time a net
   with its neighbours switching (design review T7).
-- The flat `gclk` spread is 90.0 ps at SS, on the falling edge, 8.5 ps more than in
-  Release 1.3. One leaf size step moves a tile by about 17 ps, so the ECO left `u_tile_3`
-  and `u_tile_7` about 8 ps after its target, and the repair rounds moved them about 5 ps
-  later again. Two attempts to balance the tiles again after the first repair round made it
-  worse (96.3 ps, and a 393 ps slew). After the first round the ECO's timing read the
-  tiles 10 to 30 ps after the target, where a fresh timing of the finished layout without
-  that pass read them -1 to +14 ps; the cause was not found (Top back end 14).
-- The ECO's repair rounds end on a count, not on a proof of convergence: in both attempts
-  above the last round left a data pin above 370 ps of slew where the router detoured a
-  net of that round. Sign-off's electrical check catches such a pin.
-- The top's setup at SS fell from +53.8 to +38.3 ps; the worst path is now a replay
-  plane-multiplier path whose full adders the repairs left at RVT, since it met its margin.
+- The drops have little margin at the window's power: the top's share 1.76% against
+  1.8%, the tile's 0.51% against 0.6%, and the worst instance sum 2.85% against 3%.
+  With a ray load in every cycle the tile's worst point is its port buffers by the pin edge.
+- The virus's worst window lies early in the run (cycles 148 to 347), while the nodes of
+  the first loads are still in flight, and a ray load in every cycle holds the nodes of its
+  slot, so the channels accept 0.94 to 0.98 nodes a cycle rather than every cycle. The
+  specification's "every tile busy" and "both SRAMs every cycle" cannot both be held; the
+  window is chosen by weighted switching, as specified.
+- Two attempts of Top back end 14 to balance the tiles again after the ECO's first repair
+  round made the flat spread worse (96.3 ps, and a 393 ps slew).
+- The ECO's repair rounds end on a count, not on a proof of convergence: in two attempts
+  of Top back end 14 the last round left a data pin above 370 ps of slew where the router
+  detoured a net of that round. Sign-off's electrical check catches such a pin.
 - The top's mutants check left one of 30 mutants alive and one of 20 control mutants
   (Testbench, section Surviving mutants).
+- The interface's lower bound on a decided hit's entry distance (Resolution) is compared
+  through the entry codes of the precision cases, which match the model. On the nodes of
+  the open spread miss, reasoning gives plane bounds up to about two coarse axis steps low,
+  about `w / 16` at an exponent difference of 6, so the bound may not hold there; this was
+  not measured.
+- The tile's straddle rates in Denbigh-BTU models (Straddle rate) and in the design plan
+  (Size) come from runs of the tile's rounding whose script is not kept, and were not
+  repeated.
 
-Releases 1.0 (commit 78b12a0), 1.1 (commit 129d5ee), 1.2 (commit a0e9bde) and 1.3 (commit
-d99dfe8) are recorded in Releases as well.
+Releases 1.0 (commit 78b12a0), 1.1 (commit 129d5ee), 1.2 (commit a0e9bde), 1.3 (commit
+d99dfe8) and 1.4 (commit 5d61047) are recorded in Releases as well.
 
 ## Layout of the repository
 
