@@ -195,6 +195,38 @@ to 18 ps after its target::
     eco tile round 4: target 453.5 ps (spread 64.6 ps if all tiles met it), u_tile_0 +17.0,
     u_tile_1 +5.6, u_tile_2 -0.2, u_tile_3 +1.1, u_tile_4 +18.1, u_tile_5 +10.4, u_tile_6 +18.3, ...
 
-One leaf size step moves a tile by about 17 ps, and the first step of ``u_tile_0`` moved it
-from +15.7 to +26.5 ps. The miss was found in the release run and is listed in
-``signoff/pending`` (``flat_gclk_spread``); no fix was tried, so it has no attempt yet.
+The first step of ``u_tile_0`` sized its leaf up and moved it from +15.7 to +26.5 ps, the
+wrong way. Two changes to the balancing were run on the routed database of 051b6f0 as the
+ECO stage alone (``runs/power_02/eco_step_back.patch``, on the ECO of that commit), with the
+ECO's own reading of each tile against its target:
+
+.. list-table:: Tile balancing, ECO stage on the routed database of 051b6f0 (ps after the target)
+   :header-rows: 1
+
+   * - Balancing
+     - ``u_tile_0``
+     - ``u_tile_4``
+     - ``u_tile_6``
+     - ``u_tile_5``
+   * - as released, last round
+     - +17.0
+     - +18.1
+     - +18.3
+     - +10.4
+   * - a step that moved the pin further away is taken back
+     - +15.7
+     - +16.7
+     - +17.8
+     - +9.5
+   * - taken back and one step the other way (the patch as kept)
+     - +30.4
+     - +31.4
+     - +34.0
+     - +25.1
+
+Both a larger and a smaller leaf make these tiles later, so their leaves are already at
+the best size and the branch above them is late. The next step is to move each such pin
+to an earlier net of the tree nearby, which the ECO does today only for a pin whose leaf
+is at the end of its size range. Neither change was taken to the finished layout or the
+flat timing check, and neither is in the flow. The miss is listed in ``signoff/pending``
+(``flat_gclk_spread``).

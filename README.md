@@ -128,8 +128,10 @@ Open, in `signoff/pending` with its figure and cause:
   FF). The top was rebuilt from synthesis for the SRAM derates. The ECO balances each tile
   clock pin in leaf buffer size steps of about 17 ps, and ended with `u_tile_0`, `u_tile_4`
   and `u_tile_6` 17 to 18 ps after its target, where its own model gave 64.6 ps had every
-  tile met it. The first build of these constraints, whose reset bypass the repairs had
-  rebuilt, read 87.2 ps (run record Power 02). No fix was attempted in this release.
+  tile met it. On the ECO stage alone, both a larger and a smaller leaf made those tiles
+  later, so the branch above them is late and their pins need an earlier tree net, which
+  is not tried yet. The first build of these constraints, whose reset bypass the repairs
+  had rebuilt, read 87.2 ps (run record Power 02).
 - Virus SRAM accesses (`virus_sram_access`): the specification has the virus access both
   SRAMs in every cycle. The ray mirror is enabled at all 200 rising edges of `gclk` in the
   virus's window, but the straddle queue only at 68 (35 pushes, 33 pops, 34.0%), because
