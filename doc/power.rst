@@ -218,7 +218,9 @@ nodes meanwhile (Top-level control, section Ordering), so with a load offered in
 cycle the channels accept 0.94 to 0.98 nodes a cycle with escape nodes one in 23, and
 0.78 to 0.84 with one in 19, where the same nodes with loads in a quarter of the cycles
 were accepted at 1.00. The virus therefore trades about 4% of the tiles' node rate for a
-ray mirror access at every edge.
+ray mirror access at every edge. The vectors were chosen on the layout of commit 83dac05,
+whose setup repair had rebuilt the reset bypass; those of Release 1.5 keep it, and the
+candidates were not run again on them.
 
 The ``paired`` candidates are the third attempt at the virus, after rays flat in y and the
 six candidates above. They follow from the power run of Release 1.0 on the ``aimed_reload``
