@@ -149,13 +149,9 @@ puts [format "eco: %d clock buffers sized up; port registers %+.1f to %+.1f ps a
 # Sign-off times each tile by its view, but the spread over both levels takes in the
 # tiles' own trees. The top's tree brought the eight tile clock pins in 45 ps apart,
 # since it balances them as single sinks against thousands of registers. Each tile pin
-# hangs alone on a leaf buffer. An early pin gets a smaller leaf buffer, a late one a
-# larger, one step a round, until the mean rising arrival of its registers lies within
-# 6 ps of the target below. A pin whose buffer is already the largest, or the
-# smallest for an early pin, is moved to the tree net nearby whose arrival brings it
-# closest to that target; an early pin with no such net gets a smallest buffer of its own
-# ahead of it. On one build five early pins stayed 17 to 26 ps before the target on the
-# smallest buffer, and the spread over both levels reached 109.6 ps at SS. The arrivals
+# hangs alone on a leaf buffer, whose size and net are chosen below until the mean
+# rising arrival of the tile's registers lies within 6 ps of the target. An early pin
+# with nothing better gets a smallest buffer of its own ahead of its leaf. The arrivals
 # are nominal, as the spread is judged.
 set tile_liberty [lindex [lsearch -all -inline -glob $env(LIB_FILES) *btu_tile_SS.lib] 0]
 # The tile's own tree spans 209 to 251 ps on the rising edge and 215 to 275 ps on the
@@ -276,29 +272,49 @@ proc leaf_of {pin} {
     get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]
 }
 
-# the ungated tree net within 60 um whose arrival, plus the leaf's own delay, comes closest;
-# neither the leaf's own nets nor a net that clocks a tile pin, which must hang alone
-proc nearest_net {leaf wanted} {
-    set input [get_pins [get_name $leaf]/A]
-    set own [list [get_name [get_nets -of_objects $input]] [get_name [get_nets -of_objects [get_pins [get_name $leaf]/Y]]]]
+proc tile_late {pin target} {
+    expr {[dict get [tile_spans $pin] mean] - $target}
+}
+
+# the largest distance of a tile from the target, and their sum
+proc tile_cost {pins target} {
+    set errors [lmap pin $pins { expr {abs([tile_late $pin $target])} }]
+    list [tcl::mathfunc::max {*}$errors] [tcl::mathop::+ {*}$errors]
+}
+
+proc cost_below {cost best} {
+    lassign $cost largest sum
+    lassign $best best_largest best_sum
+    expr {$largest < $best_largest - 0.5 || ($largest < $best_largest + 0.5 && $sum < $best_sum - 0.5)}
+}
+
+# tree nets within 100 um of a leaf that drive only clock buffers and no tile pin
+proc leaf_sources {leaf} {
+    set own [get_name [get_nets -of_objects [get_pins [get_name $leaf]/Y]]]
     lassign [[$::block findInst [get_name $leaf]] getLocation] x y
-    set best ""
-    set best_error 1e9
+    set sources {}
     foreach net [get_nets -quiet clknet_*_gclk] {
-        if {[get_name $net] in $own} continue
-        if {[llength [get_pins -quiet -of_objects $net -filter "direction == input && name == clk"]]} continue
+        if {[get_name $net] eq $own} continue
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {$driver eq ""} continue
-        set db_driver [$::block findInst [get_name [get_cells -of_objects $driver]]]
-        lassign [$db_driver getLocation] dx dy
-        if {abs($dx - $x) + abs($dy - $y) > 60.0 * $::dbu} continue
-        set error [expr {abs([get_property $driver arrival_max_rise] - $wanted)}]
-        if {$error < $best_error} {
-            set best $net
-            set best_error $error
+        set buffers 1
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            if {![string match BUF* [get_property [get_cells -of_objects $load] ref_name]]} { set buffers 0 }
         }
+        if {!$buffers} continue
+        lassign [[$::block findInst [get_name [get_cells -of_objects $driver]]] getLocation] dx dy
+        if {abs($dx - $x) + abs($dy - $y) > 100.0 * $::dbu} continue
+        lappend sources $net
     }
-    return $best
+    return $sources
+}
+
+proc move_leaf {leaf net} {
+    set input [get_pins [get_name $leaf]/A]
+    set present [get_nets -of_objects $input]
+    if {[get_name $present] eq [get_name $net]} return
+    disconnect_pin $present $input
+    connect_pin $net $input
 }
 
 # the buffer above a tile leaf, if it can grow and drives only tile leaves
@@ -318,50 +334,62 @@ proc tile_parent {leaf} {
     return $parent
 }
 
-set moves {}
-for {set round 0} {$round < 8} {incr round} {
+# Each tile pin off its target by more than 6 ps takes, of every leaf size on its
+# present net and on each tree net nearby, the one that brings the tiles closest to the
+# target: the largest distance first, then the sum, since a leaf also loads the branch
+# of its neighbours. A leaf at the end of a long wire can come later with a larger
+# size, and on one build three tiles hung 130 um from their branch buffer stayed 17 ps
+# late on every size; one of them came within 6 ps on a branch 63 um away.
+set tile_buffers {}
+for {set round 0} {$round < 6} {incr round} {
     lassign [spread_target [dict merge $port_clock_pins $other_clock_pins] $tile_pins] target least_spread
     set steps 0
     set report {}
     foreach pin $tile_pins {
         set tile [get_name [get_cells -of_objects $pin]]
-        set late [expr {[dict get [tile_spans $pin] mean] - $target}]
-        lappend report [format "%s %+.1f" $tile $late]
-        if {abs($late) <= 6.0} continue
-        set direction [expr {$late > 0 ? 1 : -1}]
-        # a pin that has crossed its target stops where it is
-        if {[dict exists $moves $tile] && [dict get $moves $tile] == -$direction} continue
-        dict set moves $tile $direction
+        set late [tile_late $pin $target]
+        if {abs($late) <= 6.0} {
+            lappend report [format "%s %+.1f" $tile $late]
+            continue
+        }
         set leaf [leaf_of $pin]
-        set index [lsearch $leaf_sizes [get_property $leaf ref_name]]
-        if {$index < 0} continue
-        set index [expr {$index + $direction}]
-        if {$index >= 0 && $index < [llength $leaf_sizes]} {
-            replace_cell $leaf [lindex $leaf_sizes $index]
-        } elseif {$direction > 0 && [set parent [tile_parent $leaf]] ne ""} {
+        set input [get_pins [get_name $leaf]/A]
+        set home [get_nets -of_objects $input]
+        set master [get_property $leaf ref_name]
+        set best [list [tile_cost $tile_pins $target] $home $master]
+        foreach net [concat [list $home] [leaf_sources $leaf]] {
+            move_leaf $leaf $net
+            foreach size $leaf_sizes {
+                replace_cell $leaf $size
+                set cost [tile_cost $tile_pins $target]
+                if {[cost_below $cost [lindex $best 0]]} { set best [list $cost $net $size] }
+            }
+        }
+        lassign $best cost net size
+        move_leaf $leaf $net
+        replace_cell $leaf $size
+        set late [tile_late $pin $target]
+        if {[get_name $net] ne [get_name $home] || $size ne $master} {
+            puts [format "eco: %s leaf %s %s on %s" $tile [get_name $leaf] $size [get_name $net]]
+            dict set resized [get_name $leaf] $size
+            incr steps
+        } elseif {$late > 6.0 && [set parent [tile_parent $leaf]] ne ""} {
             # a buffer that feeds only tile leaves moves those tiles alone
             set index [lsearch $leaf_sizes [get_property $parent ref_name]]
             replace_cell $parent [lindex $leaf_sizes [expr {$index + 1}]]
-            set leaf $parent
-        } else {
-            set input [get_pins [get_name $leaf]/A]
-            set wanted [expr {[get_property $input arrival_max_rise] - $late}]
-            set net [nearest_net $leaf $wanted]
-            if {$net ne "" && abs([get_property [get_pins -of_objects $net -filter "direction == output"] arrival_max_rise] - $wanted) <= abs($late)} {
-                disconnect_pin [get_nets -of_objects $input] $input
-                connect_pin $net $input
-            } elseif {$direction < 0} {
-                # an early pin with no later net nearby gets a buffer of its own ahead of it
-                lassign [[$::block findInst [get_name $leaf]] getLocation] x y
-                set buffer [insert_buffer -buffer_cell [lindex $leaf_sizes 0] -load_pins [list [get_full_name $pin]] \
-                    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-                    -buffer_name clkbuf_tile_delay -net_name clknet_tile_delay]
-                set leaf [get_cells [$buffer getName]]
-            } else continue
-            dict set moves $tile 0
+            dict set resized [get_name $parent] [get_property $parent ref_name]
+            incr steps
+        } elseif {$late < -6.0 && ![dict exists $tile_buffers $tile]} {
+            # an early pin with no later net nearby gets a buffer of its own ahead of its leaf
+            lassign [[$::block findInst [get_name $leaf]] getLocation] x y
+            set buffer [insert_buffer -buffer_cell [lindex $leaf_sizes 0] -load_pins [list [get_full_name $input]] \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name clkbuf_tile_delay -net_name clknet_tile_delay]
+            dict set tile_buffers $tile [$buffer getName]
+            dict set resized [$buffer getName] [lindex $leaf_sizes 0]
+            incr steps
         }
-        dict set resized [get_name $leaf] [get_property $leaf ref_name]
-        incr steps
+        lappend report [format "%s %+.1f" $tile [tile_late $pin $target]]
     }
     puts [format "eco tile round %d: target %.1f ps (spread %.1f ps if all tiles met it), %s, %d leaf buffers changed" \
         $round $target $least_spread [join $report {, }] $steps]
@@ -581,5 +609,12 @@ puts [format "eco: routed, port registers %+.1f to %+.1f ps about their mean at 
 puts [format "eco: setup %.1f ps (tns %.1f) at SS, hold %.1f ps (tns %.1f) at FF" \
     [worst_slack -max -corner SS] [total_negative_slack -max -corner SS] \
     [worst_slack -min -corner FF] [total_negative_slack -min -corner FF]]
+
+# tile pins on the routed wires, nominal as the spread is judged
+set_timing_derate -cell_delay -net_delay -early 1.0
+set_timing_derate -cell_delay -net_delay -late 1.0
+lassign [spread_target [dict merge $port_clock_pins $other_clock_pins] $tile_pins] target least_spread
+set report [lmap pin $tile_pins { format "%s %+.1f" [get_name [get_cells -of_objects $pin]] [tile_late $pin $target] }]
+puts [format "eco: routed, tile target %.1f ps, %s" $target [join $report {, }]]
 
 write_db $env(BUILD)/eco.odb
