@@ -23,3 +23,5 @@ SIM_GATES = -nospecify
 SIM_FILES = -f
 SIM_LIBRARY = -v
 SIM_TOP = --top
+# a parameter of the tops, followed by NAME=VALUE
+SIM_PARAMETER = -G
