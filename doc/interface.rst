@@ -276,8 +276,9 @@ when an axis without products has ``o`` at least four offset steps outside a pla
 clear miss). The tile's rounding and error bound must fit inside this margin for near
 rays, so a wider straddle band shows a fault. A child of a near ray and node that the
 tiles decide as a hit, with a reference entry above ``w / 16``, has an entry distance of at
-least the reference entry less ``w / 16``, rounded down to a code. An empty child is never
-in the straddle mask, for any ray.
+least the reference entry less ``w / 16``, rounded down to a code, except on nodes where the
+exponents of ``|s * r|`` of two axes with products differ by 6 or more. An empty child is
+never in the straddle mask, for any ray.
 
 The rule leaves out every node on which the tile escapes (Tile, section Escape), even when
 it is near. These are the nodes where, on any axis, ``r`` is zero after flushing, ``|p|`` or

@@ -320,8 +320,9 @@ their hit bit and straddle bit set.
 Size
 ----
 
-The straddle rate was measured on 20,000 nodes (80,000 children) with rays aimed at
-random points of the node from 10 to 1,000 node widths away in random directions.
+The table gives the straddle rate of the tile's own rounding, each plane bound rounded to
+the step of its axis, on 20,000 nodes (80,000 children) with rays aimed at random points
+of the node from 10 to 1,000 node widths away in random directions.
 
 .. list-table::
    :header-rows: 1
@@ -344,7 +345,7 @@ random points of the node from 10 to 1,000 node widths away in random directions
      - 0.11%
 
 On average ten bits already stays below the 0.5% limit. The choice is made on the worst
-band of distances, where ten bits exceeds it (Plan, section Size). At twelve bits the
+band of distances, where the tile at eleven bits exceeds it (Plan, section Size). At twelve bits the
 tile measures as follows, by synthesis at the SS corner and by placement with scan
 flops, the 5% derates and the 28 ps setup uncertainty, with an ideal clock.
 

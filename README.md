@@ -159,13 +159,14 @@ Weaknesses, listed and not closed:
 - The top's mutants check left one of 30 mutants alive and one of 20 control mutants
   (Testbench, section Surviving mutants).
 - The interface's lower bound on a decided hit's entry distance (Resolution) is compared
-  through the entry codes of the precision cases, which match the model. On the nodes of
-  the open spread miss, reasoning gives plane bounds up to about two coarse axis steps low,
-  about `w / 16` at an exponent difference of 6, so the bound may not hold there; this was
-  not measured.
-- The tile's straddle rates in Denbigh-BTU models (Straddle rate) and in the design plan
-  (Size) come from runs of the tile's rounding whose script is not kept, and were not
-  repeated.
+  through the entry codes of the precision cases, which match the model. It does not hold
+  on the nodes of the open spread miss, which the interface leaves out of it: on one near
+  node whose axes' `|s * r|` lie 2^8 apart, the tile at `PLANE_BITS` 11 decides 98 of 324
+  hits one or two codes below it, over 81 ray origins along the ray, and none at the
+  delivered 12 bits (run record Tile resolution 03).
+- The tile's straddle rates in Denbigh-BTU models (Straddle rate), in the design plan
+  (Size) and in the tile document (Size) come from runs of the tile's rounding whose
+  script is not kept, and were not repeated.
 
 Releases 1.0 (commit 78b12a0), 1.1 (commit 129d5ee), 1.2 (commit a0e9bde), 1.3 (commit
 d99dfe8) and 1.4 (commit 5d61047) are recorded in Releases as well.
