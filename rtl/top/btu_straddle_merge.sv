@@ -14,8 +14,10 @@ module btu_straddle_merge #(
 );
 
   // The stage takes an entry only while its register is empty, so every
-  // ready comes from registers and no ready path runs along the spine. This
-  // halves the rate of the chain, which stays well above the re-test's rate.
+  // ready comes from registers and no ready path runs along the spine. The
+  // chain then passes one entry every two cycles within a node, and one node
+  // every three cycles for single-child nodes sent back to back by one tile,
+  // both well above the re-test's rate.
   logic grant;
   logic locked;
   logic load;
