@@ -161,13 +161,17 @@ spread is least, over the top's registers and the span of every tile's registers
 those two arcs on each edge. The tile's own tree spans 42 ps on the rising edge and 60 ps
 on the falling one, and the top's registers are clocked about 20 ps sooner on the
 falling edge, so a target from the rising edge alone left the falling spread 39 ps above
-the rising one (Top back end 13). An early pin gets a smaller leaf buffer and a late one a
-larger, one step a round, until it lies within 6 ps of the target or crosses it. A late
-pin whose leaf is already the largest gets the buffer above it sized up, where that buffer
-feeds tile leaves alone. A pin whose leaf is already the largest, or the smallest for an
-early pin, otherwise moves to the ungated tree net within 60 um whose arrival brings it
-nearest the target, other than its own nets and those of other tile pins; an early pin
-with no such net gets a ``BUFx2`` of its own ahead of it.
+the rising one (Top back end 13). Each pin more than 6 ps off the target tries every
+leaf size, from ``BUFx2`` to ``BUFx12f``, on its present net and on each tree net within
+100 um of its leaf that drives clock buffers alone, and keeps the one that leaves the
+largest distance of any tile from the target least, then the sum of the distances, since
+a leaf also loads its neighbours' branch. The trials are timed on estimated wires for the
+nets that they change. A leaf at the end of a long wire comes later with a larger size,
+and three tiles hung 130 um from their branch buffer stayed 17 ps late on every size
+(Top back end 15). A late pin with no better choice gets the buffer above it sized up, where
+that buffer feeds tile leaves alone, and an early pin with none gets a ``BUFx2`` of its
+own ahead of its leaf. Up to six rounds are taken, and the stage reports each tile's
+distance from the target again on the routed wires.
 
 Finish
 ------

@@ -158,3 +158,4 @@ top,top_backend_14-pass2-new-target,100b11e-dirty,eco,26.5,0,20.4,,,
 top,top_backend_14-pass2-kept-target,100b11e-dirty,eco,26.3,0,20.4,,,
 top,power_02-first,90bdccd,eco,32.0,0,18.0,,0,129661
 top,power_02,051b6f0,eco,34.3,0,8.9,,0,129389
+top,top_backend_15,c99dfe3,eco,37.4,0,14.0,,0,
