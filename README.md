@@ -80,6 +80,13 @@ those figures are estimates. Figures of the layout tool's own reports are in
 `runs/runs.csv`, with a record of each run that decided something under `runs/`, where
 Sign-off excerpts holds lines of the sign-off reports.
 
+Scripts of runs that the flow did not take stay under `runs/`, outside the build and CI,
+and apply with `git apply` at these commits: `tile_resolution_01/attempt_*.patch`,
+`tile_backend_10/margins.patch` and `top_backend_11/run_f.patch` at 2b69b8d,
+`tile_resolution_02/entrycode.patch` at 1baebea, `top_backend_12/gate_sizing.patch` at
+6cb6835, `power_02/eco_step_back.patch` at 051b6f0 and `top_backend_15/probe.patch` at
+93f8d29. `tile_resolution_03/` runs on the present tree (its record gives the commands).
+
 ## Release 1.5
 
 Release 1.5 is commit 051b6f0, built from a clean checkout with `make signoff THREADS=7
