@@ -146,11 +146,12 @@ ci:
 SIGNOFF_ARGS ?=
 CHECK_THREADS ?= 3
 SIGNOFF_CHECKS ?= check-reset check-reset-gates check-scan-tile check-scan-top check-slvt \
-  check-floorplan check-tile-resolution check-result-ceiling check-virus-ratio check-virus-sram check-flat-timing
+  check-floorplan check-tile-resolution check-result-ceiling check-virus-ratio check-virus-sram check-virus-channels \
+  check-flat-timing
 RELEASE := build/release
 SIGNOFF_STEPS := 1a:build-tile 2a:signoff-tile-run 2b:build-top 3a:signoff-top-run 3b:handoff \
-  3b:check-virus-ratio 3b:check-virus-sram 3c:check-flat-timing \
-  $(foreach check,$(filter-out check-virus-ratio check-virus-sram check-flat-timing,$(SIGNOFF_CHECKS)),3c:$(check)) \
+  3b:check-virus-ratio 3b:check-virus-sram 3b:check-virus-channels 3c:check-flat-timing \
+  $(foreach check,$(filter-out check-virus-ratio check-virus-sram check-virus-channels check-flat-timing,$(SIGNOFF_CHECKS)),3c:$(check)) \
   4a:check-ir-sum
 .PHONY: signoff signoff-tile signoff-top signoff-tile-run signoff-top-run build-tile build-top
 build-tile: finish-tile views-tile signoff/btu_tile.power.toml check-cells

@@ -12,7 +12,8 @@ POWER_CANDIDATES := $(shell python3 tests/cases/virus_candidates.py --list)
 GCLK_PERIOD_NS := 0.9434
 TILE_INSTANCES := u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_tile_4 u_tile_5 u_tile_6 u_tile_7
 
-.PHONY: virus-vectors virus-activity check-virus-ratio check-virus-sram check-ir-sum check-flat-timing ir-pictures
+.PHONY: virus-vectors virus-activity check-virus-ratio check-virus-sram check-virus-channels check-ir-sum \
+  check-flat-timing ir-pictures
 
 # routed netlists for simulation, without the filler and tap cells that the top places
 # over its whole outline
@@ -96,6 +97,13 @@ check-virus-sram: $(POWER)/ratio/virus.sim.log scripts/sram_access.py
 	python3 scripts/sram_access.py $(POWER)/ratio/virus.vcd $(VIRUS_WINDOW) --netlist $(POWER_TOP_NETLIST) \
 	  --macro fakeram7_64x256 --scope btu_tb/dut --clock gclk | tee $(POWER)/sram_access.log
 	grep -q '^sram_access: PASS' $(POWER)/sram_access.log
+
+# node acceptance over the virus's window: a node on every channel at every rising edge of gclk
+check-virus-channels: $(POWER)/ratio/virus.sim.log scripts/channel_accept.py
+	test -n "$(VIRUS_WINDOW)"
+	python3 scripts/channel_accept.py $(POWER)/ratio/virus.vcd $(VIRUS_WINDOW) --scope btu_tb/dut --clock gclk \
+	  --channels 4 --valid 'node{}_valid' --ready 'node{}_ready' | tee $(POWER)/channel_accept.log
+	grep -q '^channel_accept: PASS' $(POWER)/channel_accept.log
 
 # the virus's activity over its window for each level: the top with its tiles, and each
 # tile instance on its own
