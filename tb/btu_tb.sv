@@ -667,6 +667,7 @@ module btu_tb;
   int ray_stream_left = 0;
   int ray_stream_mode = 0;
   int ray_stream_slot = 0;
+  logic [15:0] ray_stream_slots = 16'hFFFF;
 
   // traversal of each slot's ray: node width exponent and position along the path, from
   // 10 (position 0) to 1,000 (position 1) node widths on a log scale
@@ -788,21 +789,39 @@ module btu_tb;
       fail($sformatf("fewer than two rounds of 16 ray vectors in %s", path));
   endtask
 
-  // the share of cycles with a ray load offered, from the header of the chosen node vectors
-  function automatic int vector_ray_percent(input string path);
+  // plusargs of the chosen node vectors, from their header line "// plusargs ..."
+  function automatic string vector_plusargs(input string path);
     int file;
-    int value;
     string line;
+    string prefix;
+    prefix = "// plusargs ";
     file = $fopen(path, "r");
     if (file == 0)
-      return -1;
+      return "";
     while ($fgets(line, file) != 0)
-      if ($sscanf(line, "// plusargs +ray_percent=%d", value) == 1) begin
+      if (line.len() > prefix.len() && line.substr(0, prefix.len() - 1) == prefix) begin
         $fclose(file);
-        return value;
+        return line.substr(prefix.len(), line.len() - 1);
       end
     $fclose(file);
-    return -1;
+    return "";
+  endfunction
+
+  // the text of +name= in a plusargs line, up to the next blank, or "" when it is absent
+  function automatic string plusarg_text(input string plusargs, input string name);
+    string key;
+    key = {"+", name, "="};
+    for (int i = 0; i + key.len() <= plusargs.len(); i++)
+      if (plusargs.substr(i, i + key.len() - 1) == key) begin
+        int last;
+        last = i + key.len();
+        while (last < plusargs.len() && plusargs.getc(last) != " " && plusargs.getc(last) != "\n")
+          last++;
+        if (last == i + key.len())
+          return "";
+        return plusargs.substr(i + key.len(), last - 1);
+      end
+    return "";
   endfunction
 
   // the window of the chosen node vectors, from their header, so that power is taken over it
@@ -886,6 +905,9 @@ module btu_tb;
     ray_item_t item;
     item.is_config = 1'b0;
     item.trigger = 0;
+    // the stream steps by five slots and passes over those outside ray_stream_slots
+    for (int step = 0; step < 16 && !ray_stream_slots[ray_stream_slot]; step++)
+      ray_stream_slot = (ray_stream_slot + 5) & 15;
     item.ray_id = 4'(ray_stream_slot);
     ray_stream_slot = (ray_stream_slot + 5) & 15;
     if (ray_stream_mode == 2) begin
@@ -1366,8 +1388,9 @@ module btu_tb;
              configs_accepted);
   endtask
 
-  // the rate of the ray channel can be set from the command line
+  // the rate of the ray channel and the virus's loaded slots can be set from the command line
   int ray_percent_override = -1;
+  int ray_slots_override = -1;
 
   function automatic int pick(input int default_value, input int override_value);
     return override_value >= 0 ? override_value : default_value;
@@ -1455,7 +1478,7 @@ module btu_tb;
 
   task automatic report_window(input longint start_cycle, input longint start_accepted [4],
                                input longint start_stalls);
-    $display("window of %0d cycles: nodes accepted per cycle %0.2f %0.2f %0.2f %0.2f, ray channel stalled %0d cycles",
+    $display("window of %0d cycles: nodes accepted per cycle %0.3f %0.3f %0.3f %0.3f, ray channel stalled %0d cycles",
              cycle - start_cycle,
              real'(channel_accepted[0] - start_accepted[0]) / real'(cycle - start_cycle),
              real'(channel_accepted[1] - start_accepted[1]) / real'(cycle - start_cycle),
@@ -2231,11 +2254,15 @@ module btu_tb;
     longint start_stalls;
     longint start_straddled;
     string path;
+    string header;
     int header_percent;
+    logic [15:0] header_slots;
     if (!$value$plusargs("node_vectors=%s", path))
       path = "tests/cases/virus_nodes.hex";
     read_node_vectors(path);
-    header_percent = vector_ray_percent(path);
+    header = vector_plusargs(path);
+    header_percent = plusarg_text(header, "ray_percent") == "" ? -1 : plusarg_text(header, "ray_percent").atoi();
+    header_slots = plusarg_text(header, "ray_slots") == "" ? 16'hFFFF : 16'(plusarg_text(header, "ray_slots").atohex());
     report_vector_window(path);
     if (!$value$plusargs("ray_vectors=%s", path))
       path = "tests/cases/virus_rays.hex";
@@ -2246,6 +2273,10 @@ module btu_tb;
     fill_toggle = 1'b1;
     set_streams(2, 100000);
     ray_percent = pick(header_percent >= 0 ? header_percent : 6, ray_percent_override);
+    ray_stream_slots = ray_slots_override >= 0 ? 16'(ray_slots_override) : header_slots;
+    if (ray_stream_slots == 0)
+      fail("the ray stream has no slot to load");
+    $display("ray stream: loads offered in %0d%% of cycles onto slots %h", ray_percent, ray_stream_slots);
     ray_stream_mode = 2;
     ray_stream_left = 100000;
     wait_cycles(300);
@@ -2479,6 +2510,8 @@ module btu_tb;
       seed = 1;
     if (!$value$plusargs("ray_percent=%d", ray_percent_override))
       ray_percent_override = -1;
+    if (!$value$plusargs("ray_slots=%h", ray_slots_override))
+      ray_slots_override = -1;
     random_seed(seed ^ test_name.len() * 7919);
     if (test_name == "mbist")
       watchdog_cycles = 200000;

@@ -7,23 +7,27 @@ import sys
 
 import numpy as np
 
-VECTORS = 4096
 CHANNELS = 4
 SLOTS = 16
-RAY_ROUNDS = 8
+RAY_ROUNDS = 9
+CHANNEL_NODES = 1008
 
-# Replay is filled by escape nodes, one straddling child in about 24 nodes at four nodes
-# a cycle. Odd periods spread them over all eight tiles. Every candidate offers a ray load
-# in every cycle, so the ray mirror is written in every cycle in which the re-test does
-# not read it, and each slot is reloaded about once in 16 cycles.
+# Every candidate offers a ray load in every cycle, onto slot {k, 1, 1} of each column k
+# in turn. No node uses those slots, because a load that waits for the ray write register
+# holds the nodes of its own slot. Row 1 nodes stay on {k, 1, 0}, and row 0 nodes take
+# {k, 0, 1} or alternate between both row 0 slots. One node in 24 of each channel is a
+# row 0 escape node on {k, 0, 0}, so four channels bring replay one straddling child every
+# six cycles, its ceiling. The channel's node count is a multiple of 48, so the pattern
+# holds across the wrap of the file.
 RAY_PERCENT = 100
+RAY_SLOTS = 0x8888
+ESCAPE_PERIOD = 24
 CANDIDATES = {
-    "random": {"rays": "random", "nodes": "random", "escape_period": 23, "seed": 21},
-    "complement": {"rays": "complement", "nodes": "complement", "escape_period": 23, "seed": 23},
-    "complement_dense": {"rays": "complement", "nodes": "complement", "escape_period": 19, "seed": 24},
-    "aimed": {"rays": "complement", "nodes": "aimed", "escape_period": 23, "seed": 26},
-    "paired": {"rays": "complement", "nodes": "paired", "escape_period": 23, "seed": 28},
-    "paired_dense": {"rays": "complement", "nodes": "paired", "escape_period": 19, "seed": 29},
+    "random": {"rays": "random", "nodes": "random", "row0": "alternating", "seed": 21},
+    "complement": {"rays": "complement", "nodes": "complement", "row0": "fixed", "seed": 23},
+    "complement_alternating": {"rays": "complement", "nodes": "complement", "row0": "alternating", "seed": 24},
+    "paired": {"rays": "complement", "nodes": "paired", "row0": "fixed", "seed": 28},
+    "paired_alternating": {"rays": "complement", "nodes": "paired", "row0": "alternating", "seed": 29},
 }
 
 # operand patterns of the two phases: mantissas 1.0101... and 1.1010..., biased exponents
@@ -58,9 +62,11 @@ def set_child(node, child, axis, low, high):
 
 
 # rays
-# Slots 2t and 2t+1 of tile t take the two phases, so the tile's operands change in every
-# bit class from one node to the next. A reload flips the low twelve bits of every origin
-# and inverse direction in alternate rounds, so the ray registers and the mirror toggle.
+# Slots 2t and 2t+1 of tile t take the two phases, so a tile whose nodes alternate between
+# its slots sees its operands change in every bit class from one node to the next. The
+# loaded slots alternate phases by column instead, so consecutive loads are complements.
+# A reload flips the low twelve bits of every origin and inverse direction in alternate
+# rounds, so the ray registers and the mirror toggle.
 def complement_ray(random, phase, round_index):
     ray = 0
     flip = 0xFFF if round_index % 2 else 0
@@ -84,6 +90,12 @@ def random_ray(random):
     return ray
 
 
+def ray_phase(slot):
+    if RAY_SLOTS >> slot & 1:
+        return slot >> 2 & 1
+    return slot & 1
+
+
 def build_rays(parameters, random):
     rays = []
     for round_index in range(RAY_ROUNDS):
@@ -91,7 +103,7 @@ def build_rays(parameters, random):
             if parameters["rays"] == "random":
                 rays.append(random_ray(random))
             else:
-                rays.append(complement_ray(random, slot & 1, round_index))
+                rays.append(complement_ray(random, ray_phase(slot), round_index))
     return rays
 
 
@@ -121,8 +133,8 @@ def complement_node(random, phase):
     return node
 
 
-# aimed: a BVH node on the ray's path, so children hit and the distance stage works,
-# with the phase's scale exponent on every axis
+# a BVH node on the ray's path, so children hit and the distance stage works, with the
+# phase's scale exponent on every axis
 def aimed_node(random, phase, ray):
     node = 0
     exponent = SCALE_EXPONENT[phase]
@@ -185,30 +197,39 @@ def escape_node(node):
     return node
 
 
+def node_slot(parameters, row, phase, escape):
+    if escape:
+        return 0
+    if row == 1:
+        return 0
+    if parameters["row0"] == "alternating":
+        return phase
+    return 1
+
+
 def build(parameters):
     random = np.random.default_rng(parameters["seed"])
     rays = build_rays(parameters, random)
     nodes = []
-    for index in range(VECTORS):
-        channel = index % CHANNELS
-        turn = index // CHANNELS
-        row = turn & 1
-        slot = (turn >> 1) & 1
-        ray_id = (channel << 2) | (row << 1) | slot
-        escape = index % parameters["escape_period"] == parameters["escape_period"] - 1
-        if parameters["nodes"] == "random":
-            node = random_node(random)
-        elif parameters["nodes"] == "aimed":
-            node = aimed_node(random, slot, rays[ray_id])
-        elif parameters["nodes"] == "paired":
-            # an escape node needs child 0 to be non-empty
-            layout = 0 if escape else row ^ ((turn >> 4) & 1)
-            node = paired_node(random, slot, rays[ray_id], layout)
-        else:
-            node = complement_node(random, slot)
-        if escape:
-            node = escape_node(node)
-        nodes.append(set_field(node, 312, 4, ray_id))
+    for turn in range(CHANNEL_NODES):
+        for channel in range(CHANNELS):
+            row = turn & 1
+            phase = (turn >> 1) & 1
+            escape = turn % ESCAPE_PERIOD == ESCAPE_PERIOD - 2
+            ray_id = (channel << 2) | (row << 1) | node_slot(parameters, row, phase, escape)
+            if RAY_SLOTS >> ray_id & 1:
+                raise SystemExit(f"virus_candidates: a node of ray id {ray_id} would wait for its loads")
+            if parameters["nodes"] == "random":
+                node = random_node(random)
+            elif parameters["nodes"] == "paired":
+                # an escape node needs child 0 to be non-empty
+                layout = 0 if escape else row ^ ((turn >> 4) & 1)
+                node = paired_node(random, phase, rays[ray_id], layout)
+            else:
+                node = complement_node(random, phase)
+            if escape:
+                node = escape_node(node)
+            nodes.append(set_field(node, 312, 4, ray_id))
     return nodes, rays
 
 
@@ -226,7 +247,7 @@ def ray_path(node_path):
 
 
 def plusargs(name):
-    return f"+ray_percent={RAY_PERCENT}"
+    return f"+ray_percent={RAY_PERCENT} +ray_slots={RAY_SLOTS:04x}"
 
 
 # the candidate whose worst window of weighted switching is highest
@@ -276,10 +297,11 @@ def main():
     if args.candidate not in CANDIDATES or not args.out:
         parser.error(f"give one of {', '.join(CANDIDATES)} and --out, or --pick and --out")
     nodes, rays = build(CANDIDATES[args.candidate])
-    header = [f"generated by tests/cases/virus_candidates.py {args.candidate}, do not edit"]
+    header = [f"generated by tests/cases/virus_candidates.py {args.candidate}, do not edit",
+              f"plusargs {plusargs(args.candidate)}"]
     write(args.out, nodes, 80, header)
     write(ray_path(args.out), rays, 64, header)
-    print(f"{VECTORS} nodes and {len(rays)} rays of candidate {args.candidate} written to {args.out} "
+    print(f"{len(nodes)} nodes and {len(rays)} rays of candidate {args.candidate} written to {args.out} "
           f"and {ray_path(args.out)}")
     return 0
 
