@@ -1,18 +1,19 @@
 Power checks
 ============
 
-Denbigh-BTU is signed off under a power virus, the testbench run ``+test=virus``. It keeps
-every tile at or near full rate, holds replay at its ceiling of one re-test every six
-cycles, toggles all 288 bits of the fill bus in every ``fill_clk`` cycle and offers a ray
-load in every cycle, so the ray mirror is written or read at every edge. Its
-nodes are read from ``tests/cases/virus_nodes.hex`` (``+node_vectors=``) and its rays from
+Denbigh-BTU is signed off under a power virus, the testbench run ``+test=virus``. Every
+node channel accepts a node in every cycle, so every tile takes a node every second cycle.
+Replay runs at its ceiling of one re-test every six cycles, all 288 bits of the fill bus
+toggle in every ``fill_clk`` cycle, and a ray load is offered in every cycle, so the ray
+mirror is written or read at every edge. Its nodes are read from
+``tests/cases/virus_nodes.hex`` (``+node_vectors=``) and its rays from
 ``tests/cases/virus_rays.hex`` (``+ray_vectors=``). Project scripts judge what sign-off
 does not: the vectors' weighted switching, the virus's power against the sustained
-workload's, the SRAM accesses, the drop of each tile instance summed over both levels, and
-timing of both levels as one design. Both sign-off runs take their power over the virus's
-chosen window, which the testbench prints from the header of the node file
-(``FIGURE virus_window_from_ns`` and ``virus_window_to_ns``) and which ``power.from_ns``
-and ``power.to_ns`` of each level's sign-off configuration name.
+workload's, the SRAM accesses, the node channels' acceptance, the drop of each tile
+instance summed over both levels, and timing of both levels as one design. Both sign-off
+runs take their power over the virus's chosen window, which the testbench prints from the
+header of the node file (``FIGURE virus_window_from_ns`` and ``virus_window_to_ns``) and
+which ``power.from_ns`` and ``power.to_ns`` of each level's sign-off configuration name.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,11 @@ and ``power.to_ns`` of each level's sign-off configuration name.
    * - ``check-virus-sram``
      - ``scripts/sram_access.py``
      - both SRAMs are enabled at every rising edge of ``gclk`` in the virus's window, read
-       from the enables' nets in the virus's dump (fails, see section Virus vectors)
+       from the enables' nets in the virus's dump (fails, see section Power ratio)
+   * - ``check-virus-channels``
+     - ``scripts/channel_accept.py``
+     - ``nodeK_valid`` and ``nodeK_ready`` of every node channel are both high before
+       every rising edge of ``gclk`` in the virus's window, read from the virus's dump
    * - ``virus-activity``
      - ``scripts/virus_activity.py``
      - writes the virus's activity over its window for the top and for each tile instance
@@ -53,23 +58,48 @@ cells.
 Virus vectors
 -------------
 
-The node file holds 4,096 nodes, one 320-bit node a line, in the order in which the bench
-takes them: channel 0 to 3 in turn, the row bit alternating so that the two tiles of a
-column alternate, and the slot bit alternating every second node of a tile. Each tile
-therefore tests the rays of its two slots in turn. Tags are given by the bench. The ray
-file holds eight rounds of 16 rays, slot 0 to 15. The first round is loaded at the start,
-and the reloads of a slot take that slot's rays from rounds 2 to 8 in turn. The header of the chosen node file names the candidate, its worst window and its
-plusargs (``+ray_percent=``, the share of cycles in which the ray channel offers a load).
+The virus first loads all sixteen slots. From then on, in every cycle:
 
-All three axes take products in every node. The two slots of a tile hold rays of opposite
-phases, whose operands differ in every bit class:
+* each node channel offers a node, and the row bit of consecutive nodes alternates, so
+  tile k and tile k+4 each take a node every second cycle;
+* the ray channel offers a load of slot 3, 7, 11 or 15 in turn (ray id ``{k, 1, 1}``),
+  which no node uses;
+* every result channel is ready.
+
+A load that waits holds only the nodes of its own slot (Top-level control, section
+Ordering), and no node is of a loaded slot, so no load ever holds a node. The ray write
+register is free again after every edge but the one in six at which the re-test reads the
+mirror, so loads are accepted in five cycles of six, and the mirror is written in those
+cycles and read in the sixth. One node in 24 of each channel is an escape node, which
+sends one child to replay, so the four channels bring one straddling child every six
+cycles, the re-test's ceiling. The loads that wait stall only the ray channel.
+
+Ray ids are ``{k, row, slot}`` for column k. The nodes of row 1 are all of slot
+``{k, 1, 0}``, because the tile's other slot is the loaded one. The nodes of row 0 take
+``{k, 0, 1}``, or alternate between ``{k, 0, 0}`` and ``{k, 0, 1}`` in the
+``_alternating`` candidates, and the escape nodes are of ``{k, 0, 0}``.
+
+The node file holds 4,032 nodes, one 320-bit node a line, in the order in which the bench
+takes them: channel 0 to 3 in turn, 1,008 nodes to each channel. The escape pattern and the
+other patterns of a channel repeat every 48 nodes, so they carry on across the file's wrap.
+Tags are given by the bench. The ray file holds nine rounds of 16 rays, slot 0 to 15. The
+first round is loaded at the start, and the reloads of a slot take that slot's rays from
+rounds 2 to 9 in turn. The header of the chosen node file names the candidate, its worst
+window and its plusargs: ``+ray_percent=``, the share of cycles in which the ray channel
+offers a load, and ``+ray_slots=``, the slots that the ray stream loads as a hexadecimal
+mask (``8888``). The bench reads both from the header when no plusarg gives them, so
+sign-off's run without plusargs takes them too.
+
+All three axes take products in every node. Every ray is of one of two phases, whose
+operands differ in every bit class. A slot that nodes use holds rays of the phase of its
+slot bit, and the node fields take the two phases on a tile's nodes in turn:
 
 .. list-table:: Operands of the two phases
    :header-rows: 1
 
    * - Field
-     - Phase 0 (even slot)
-     - Phase 1 (odd slot)
+     - Phase 0
+     - Phase 1
    * - inverse direction
      - ``1.0101... * 2^-2``, signs + - + on x, y, z
      - ``1.1010... * 2^3``, signs - + - on x, y, z
@@ -88,16 +118,19 @@ phases, whose operands differ in every bit class:
 
 The plane of offset ``q`` multiplies ``|B|``, which carries the mantissa of the inverse
 direction, by ``q'`` (``q`` or its complement, Tile, section Setup). With the offsets above,
-``q'`` is ``0xFF`` on every plane of every child, and ``|B|`` changes from ``1.0101...`` to
-``1.1010...`` from one node of a tile to the next, so every partial product of the twelve
-plane products flips its bits at every node, while the product ``A = d * r`` sees new signs,
-exponents and mantissas on all three axes. Reloads flip the low twelve mantissa bits of
-every origin and inverse direction in alternate rounds, so the ray registers and the ray
-mirror are written with changed data. ``aimed`` nodes keep the phases' rays and scale
-exponents, but place the parent on the ray's path and split it into children as a BVH
-builder would, so their parent origins and offsets follow that geometry.
+``q'`` is ``0xFF`` on every plane of every child, and where a tile's nodes alternate
+between its two slots, ``|B|`` changes from ``1.0101...`` to ``1.1010...`` from one node of
+the tile to the next, so every partial product of the twelve plane products flips its bits
+at every node, while the product ``A = d * r`` sees new signs, exponents and mantissas on
+all three axes. A tile of row 1 tests every node against the ray of ``{k, 1, 0}``, so only
+the node's own fields change there. The loaded slots take their phase from the column
+(phase 0 for columns 0 and 2), so consecutive loads are complements, and reloads flip the
+low twelve mantissa bits of every origin and inverse direction in alternate rounds. The
+ray write register and the ray mirror are therefore written with changed data at every
+load.
 
-``paired`` nodes keep the parents of ``aimed`` nodes, but one child pair spans the whole
+``paired`` nodes take the phase's scale exponent and place the parent on the ray's path,
+20 to 200 widths away, as a BVH builder would, but one child pair spans the whole
 node on every axis (offsets ``0x00`` and ``0xFF``) and hits, while the other pair takes the
 bit complements (``0xFF`` and ``0x00``) and is empty. The plane stage reads one pair a
 cycle, so every offset bit at the plane products flips in every cycle. Children 0 and 1
@@ -109,42 +142,39 @@ children 0 and 1, because the escape needs a non-empty child 0.
 
 Replay is filled by escape nodes. A y scale exponent field of 244 (``e(s)`` of 117) makes the
 tile give up on every non-empty child (Tile, section Escape), and the other three children
-are emptied, so each escape node sends exactly one child to the binary32 re-test. At four
-nodes a cycle, one escape node in 23 (or 19) gives about 0.17 straddles a cycle, at or
-above the ceiling of 1/6, so the queue stays filled.
+are emptied, so each escape node sends exactly one child to the binary32 re-test. At one
+node a cycle on each of four channels, one escape node in 24 gives one straddling child
+every six cycles, exactly the ceiling. A higher rate would fill the straddle queue and stop
+the tiles, and a lower one would leave the re-test idle.
 
-.. list-table:: Candidates, each offering a ray load in every cycle
+.. list-table:: Candidates, each offering a ray load in every cycle and one escape node in 24
    :header-rows: 1
 
    * - Candidate
      - Rays
      - Regular nodes
-     - Escape nodes
+     - Row 0 slots
    * - ``random``
      - random directions and origins
      - every field drawn at random
-     - one in 23
+     - alternating
    * - ``complement``
      - two phases
      - complement offsets
-     - one in 23
-   * - ``complement_dense``
+     - ``{k, 0, 1}``
+   * - ``complement_alternating``
      - two phases
      - complement offsets
-     - one in 19
-   * - ``aimed``
-     - two phases
-     - a node of the phase's scale on the ray's path, 20 to 200 widths away, so
-       children hit and the distance stage works
-     - one in 23
+     - alternating
    * - ``paired``
      - two phases
-     - an ``aimed`` parent, one child pair that hits and one that holds its complement
-     - one in 23
-   * - ``paired_dense``
+     - a parent on the ray's path, one child pair that hits and one that holds its
+       complement
+     - ``{k, 0, 1}``
+   * - ``paired_alternating``
      - two phases
      - as ``paired``
-     - one in 19
+     - alternating
 
 Each candidate runs the virus on the routed netlists of top and tile, with the PDK's cell
 models and no delays, and the bench module ``tests/cases/virus_dump.sv`` dumps every net of
@@ -156,77 +186,69 @@ that enters one). A cycle runs from one rising edge of ``gclk`` to the next, and
 counts cycles the same way. The candidate with the highest worst 200-cycle window is kept,
 and its window is named in the file's header.
 
-.. list-table:: Weighted switching, routed netlists of commit 83dac05, ``make virus-vectors``
+.. list-table:: Weighted switching, ``make virus-vectors`` on the routed netlists of Release 1.5
    :header-rows: 1
 
    * - Candidate
      - Mean per cycle
      - Worst 200-cycle window, per cycle
      - Window (bench cycles)
-     - Nodes accepted per cycle and channel
-     - Ray loads
      - Children hit
    * - ``random``
-     - 300,982
-     - 334,500
-     - 125 to 324
-     - 0.93 to 0.95
-     - 1,152
-     - 116
+     - 300,201
+     - 318,030
+     - 718 to 917
+     - 90
    * - ``complement``
-     - 314,940
-     - 343,330
-     - 142 to 341
-     - 0.94 to 0.98
-     - 1,200
+     - 289,583
+     - 305,239
+     - 1257 to 1456
      - 0
-   * - ``complement_dense``
-     - 264,178
-     - 326,555
-     - 56 to 255
-     - 0.78 to 0.84
-     - 801
+   * - ``complement_alternating``
+     - 304,357
+     - 320,687
+     - 1198 to 1397
      - 0
-   * - ``aimed``
-     - 276,367
-     - 341,694
-     - 45 to 244
-     - 0.79 to 0.83
-     - 809
-     - 12,525
    * - ``paired``
-     - 384,898
-     - 419,714
-     - 148 to 347
-     - 0.94 to 0.98
-     - 1,200
-     - 11,382
-   * - ``paired_dense``
-     - 322,421
-     - 398,993
-     - 56 to 255
-     - 0.78 to 0.84
-     - 801
-     - 9,737
+     - 349,567
+     - 368,825
+     - 1282 to 1481
+     - 11,752
+   * - ``paired_alternating``
+     - 365,217
+     - 385,557
+     - 1076 to 1275
+     - 11,752
 
-Every run ended with ``BENCH PASS`` and replay at 0.167 a cycle, its ceiling, over the
-bench's window of 1,200 cycles (cycles 300 to 1500), in which the acceptance above is
-measured. ``paired`` was kept. Its window runs from 139.240 to 328.040 ns (cycles 148 to
-347) and lies 5.2% above that of ``paired_dense`` and 22% above the other patterns. A ray
-load waits for the nodes of its slot that are still in flight and holds the slot's next
-nodes meanwhile (Top-level control, section Ordering), so with a load offered in every
-cycle the channels accept 0.94 to 0.98 nodes a cycle with escape nodes one in 23, and
-0.78 to 0.84 with one in 19, where the same nodes with loads in a quarter of the cycles
-were accepted at 1.00. The virus therefore trades about 4% of the tiles' node rate for a
-ray mirror access at every edge. The vectors were chosen on the layout of commit 83dac05,
-whose setup repair had rebuilt the reset bypass; those of Release 1.5 keep it, and the
-candidates were not run again on them.
+Every run ended with ``BENCH PASS``. Over the bench's window of 1,200 cycles (cycles 300
+to 1500) every candidate accepted 1.000 nodes a cycle on every channel, replay ran at
+0.167 a cycle, its ceiling, and the ray channel stalled in 200 cycles, those of the
+re-test's mirror reads. Each run took 1,273 loads. ``paired_alternating`` was kept. Its
+window runs from 1015.272 to 1204.072 ns (cycles 1076 to 1275) and lies 4.5% above that of
+``paired`` and 20% above the other patterns, because the row 0 tiles switch rays between
+nodes. In a first run of ``make virus-vectors`` on the same netlists, a candidate with the
+parents of ``paired`` nodes split into children as a BVH builder would (``aimed``)
+straddled some of its own children besides the escape nodes, so replay ran over its
+ceiling and its channels accepted 0.951 to 0.976 nodes a cycle. It was dropped, and the
+others gave the figures above again. Candidates with one escape node in 19 are not run,
+because that rate lies above the ceiling.
 
-The ``paired`` candidates are the third attempt at the virus, after rays flat in y and the
-six candidates above. They follow from the power run of Release 1.0 on the ``aimed_reload``
-vectors, which drew 219.35 mW, 1.232 times the sustained power. Each cell's power from that
-run was summed by block, with every combinational cell counted in the block of the register
-that it feeds, found by a search backward from the register inputs through the routed
+The vectors chosen before on the layout of commit 83dac05 (``paired``, with loads over all
+sixteen slots) had a worst window of 419,714 a cycle there, and 417,936 (cycles 148 to
+347) when run as a candidate on the routed netlists of Release 1.5. Their loads waited for
+the in-flight nodes of their slots and held the slots' next nodes, so over the bench's
+window the channels accepted 0.94 to 0.98 nodes a cycle. On the routed netlists of Release
+1.5, the script of ``check-virus-channels`` passes on their own window (139.240 to
+328.040 ns), which lies before the first such wait, and the target fails over 1000.000 to
+1188.680 ns of the same vectors' run (``VIRUS_WINDOW`` set to it), where the channels
+accepted 0.970, 0.935, 0.985 and 0.905 nodes a cycle. The present vectors keep the row 1
+tiles on one ray, which costs their ray operands' switching.
+
+The ``paired`` candidates are the third attempt at the virus, after rays flat in y and a
+first set of candidates with random, complement and aimed nodes. They follow from the
+power run of Release 1.0 on the ``aimed_reload`` vectors, which drew 219.35 mW, 1.232
+times the sustained power. Each cell's power from that run was summed by block, with every
+combinational cell counted in the block of the register that it feeds, found by a search backward from the register inputs through the routed
 netlists, and the clock network apart. With the SRAMs at their Liberty power, the blocks
 sum to the timer's totals. This sum by block was a one-off reading of Release 1.0's
 per-cell power reports; its script is not part of the repository, so no make target
@@ -417,6 +439,13 @@ traversal traffic (15.2 against 9.8 mW a tile). The top's combinational power ri
 (37.8 against 17.1 mW) with replay at its ceiling, the fill bus, a ray load at every edge,
 the SRAM traffic and the node channels.
 
+The tables above come from the vectors of Release 1.5. On the present vectors, ``make
+check-virus-ratio`` on the routed netlists of Release 1.5 gave 245.4 mW in the window
+(1015.272 to 1204.072 ns), 1.404 times the sustained power (174.8 mW) and 1.376 times the
+stress power (178.3 mW), and the check passes. The top's own cells drew 60.50 mW, each
+tile instance of row 0 24.14 to 24.31 mW and each of row 1 22.01 to 22.06 mW. The tiles of
+row 1 test every node against one ray and draw about 2.1 mW less (run record Power 03).
+
 On the netlists of Release 1.0, the change from ``aimed_reload`` to ``paired_reload`` added
 34.1 mW, summed by block as in section Virus vectors. The plane stage took 16.8 mW of it (38.1 to 54.9 mW over the eight
 tiles, 1.42 times the sustained workload), the store's node entries 7.9 mW (8.3 to
@@ -431,9 +460,20 @@ in which a ray write is offered and no re-test reads, so with a load offered in 
 it is accessed at every edge. ``make check-virus-sram`` (``scripts/sram_access.py``) reads
 the nets on each SRAM's ``ce_in`` and ``we_in`` pins from the top's netlist, and samples
 them in the virus's dump just before each rising edge of ``gclk`` in the window. Over the
-window of Release 1.5 (200 rising edges) the mirror was enabled at 200 (167 writes, 33
-reads) and the queue at 68 (35 pushes, 33 pops, 34.0%). The check fails on the queue, and
-the miss stands in ``signoff/pending``.
+window of the present vectors (200 rising edges), on the routed netlists of Release 1.5,
+the mirror was enabled at 200 (167 writes, 33 reads) and the queue at 67 (34 pushes, 33
+pops, 33.5%). The check fails on the queue, and the miss stands in ``signoff/pending``.
+
+``make check-virus-channels`` (``scripts/channel_accept.py``) samples ``node0_valid`` to
+``node3_valid`` and ``node0_ready`` to ``node3_ready`` in the same dump just before each
+rising edge of ``gclk`` in the window, counts the edges at which each channel transfers a
+node, and fails unless every channel does so at every edge. It also fails on a port that
+is missing, wider than one bit or unknown at an edge, on a line that it cannot read, and
+on a dump that ends before the window. On the present vectors every channel transferred a
+node at all 200 edges, on the routed netlists of Release 1.5. Hand-edited copies of a dump
+failed as they must: with ``node2_ready`` low for one picosecond before one edge
+(``channel 2 accepts no node at 1 edges``), unknown there, renamed, cut short, or with a
+line of text among the value changes.
 
 ``make virus-activity`` cuts the virus's dump to its window once more and writes one file
 for the top with its tiles (``build/power/activity/btu_top.vcd``) and one for each tile

@@ -59,7 +59,7 @@ SIGNOFF PASS, 28 checks passed; `btu_top` SIGNOFF PASS, 30 checks passed.
 | IR drop, top's share | 1.8% at virus power | 1.76% (11.1 mV, VDD at `u_tile_3`; VSS 1.75% at `u_tile_0`) with 260.5 mW over the virus's window | sign-off `btu_top` | met |
 | IR drop, tile's share | 0.6% at virus power | 0.51% (3.21 mV, at the port buffers by the pin edge) with 24.25 mW over the virus's window | sign-off `btu_tile` | met |
 | virus power | at least 1.3 x sustained | 1.482 (259.0 against 174.8 mW at SS, routed netlists with parasitics and clock trees; stress 178.3 mW) | `make check-virus-ratio` | met |
-| virus activity | every tile busy, replay at its ceiling, fill bus toggling, both SRAMs accessed every cycle | replay at 0.167 a cycle, fill bus toggling; a ray load offered every cycle holds 0.94 to 0.98 nodes a cycle on each channel; ray mirror accessed at 200 of 200 edges of the window, straddle queue at 68 (34.0%) | `make check-virus-sram`, bench `+test=virus` | open (queue) |
+| virus activity | every tile busy, replay at its ceiling, fill bus toggling, both SRAMs accessed every cycle | every node channel transfers a node at 200 of 200 edges of the window, with a ray load offered every cycle; replay at 0.167 a cycle, fill bus toggling; ray mirror accessed at 200 of 200 edges, straddle queue at 67 (33.5%) | `make check-virus-channels` and `check-virus-sram` on the routed netlists of Release 1.5 with the vectors of b573a19, bench `+test=virus` | open (queue) |
 | slew, top | at most 0.32 ns | worst 0.247 ns at SS on every pin, every mode and corner; the north input nets are driven from a buffer below each pin | sign-off `btu_top` | met |
 | cells, tile | 27,000 estimated | 51,215 after synthesis | synthesis | over the estimate |
 | cells, top | 18,000 estimated | 35,748 after synthesis | synthesis | over the estimate |
@@ -141,9 +141,10 @@ Open, in `signoff/pending` with its figure and cause:
   had rebuilt, read 87.2 ps (run record Power 02).
 - Virus SRAM accesses (`virus_sram_access`): the specification has the virus access both
   SRAMs in every cycle. The ray mirror is enabled at all 200 rising edges of `gclk` in the
-  virus's window, but the straddle queue only at 68 (35 pushes, 33 pops, 34.0%), because
+  virus's window, but the straddle queue only at 67 (34 pushes, 33 pops, 33.5%), because
   it is pushed once for each straddling child and popped once for each re-test, and
-  replay's ceiling of one re-test every six cycles bounds both (`make check-virus-sram`).
+  replay's ceiling of one re-test every six cycles bounds both (`make check-virus-sram` on
+  the routed netlists of Release 1.5 with the vectors of b573a19).
 
 Weaknesses, listed and not closed:
 
@@ -153,11 +154,12 @@ Weaknesses, listed and not closed:
 - The drops have little margin at the window's power: the top's share 1.76% against
   1.8%, the tile's 0.51% against 0.6%, and the worst instance sum 2.85% against 3%.
   With a ray load in every cycle the tile's worst point is its port buffers by the pin edge.
-- The virus's worst window lies early in the run (cycles 148 to 347), while the nodes of
-  the first loads are still in flight, and a ray load in every cycle holds the nodes of its
-  slot, so the channels accept 0.94 to 0.98 nodes a cycle rather than every cycle. The
-  specification's "every tile busy" and "both SRAMs every cycle" cannot both be held; the
-  window is chosen by weighted switching, as specified.
+- The virus loads only slots that no node uses, so the tiles of row 1 test every node
+  against one ray and their ray operands do not change between nodes. On the routed
+  netlists of Release 1.5 its worst window of weighted switching is 385,557 toggles a
+  cycle (`make virus-vectors`), against 417,936 for the vectors of Release 1.5, whose
+  loads held nodes, run the same way, and each tile instance of row 1 draws 22.0 mW in the window against
+  24.1 to 24.3 mW for row 0 (`make check-virus-ratio`, run record Power 03).
 - Two attempts of Top back end 14 to balance the tiles again after the ECO's first repair
   round made the flat spread worse (96.3 ps, and a 393 ps slew).
 - The ECO's repair rounds end on a count, not on a proof of convergence: in two attempts
