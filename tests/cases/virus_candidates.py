@@ -13,21 +13,30 @@ RAY_ROUNDS = 9
 CHANNEL_NODES = 1008
 
 # Every candidate offers a ray load in every cycle, onto slot {k, 1, 1} of each column k
-# in turn. No node uses those slots, because a load that waits for the ray write register
-# holds the nodes of its own slot. Row 1 nodes stay on {k, 1, 0}, and row 0 nodes take
-# {k, 0, 1} or alternate between both row 0 slots. One node in 24 of each channel is a
-# row 0 escape node on {k, 0, 0}, so four channels bring replay one straddling child every
-# six cycles, its ceiling. The channel's node count is a multiple of 48, so the pattern
-# holds across the wrap of the file.
+# in turn, or onto {0, 1, 1} alone in the one_slot candidates. No node uses a loaded slot,
+# because a load that waits for the ray write register holds the nodes of its own slot.
+# Row 0 nodes take {k, 0, 1} or alternate between both row 0 slots, and row 1 nodes take
+# {k, 1, 0} or, where {k, 1, 1} is not loaded, alternate too. One node in 24 of each
+# channel is a row 0 escape node on {k, 0, 0}, so four channels bring replay one
+# straddling child every six cycles, its ceiling. The channel's node count is a multiple
+# of 48, so the pattern holds across the wrap of the file.
 RAY_PERCENT = 100
-RAY_SLOTS = 0x8888
 ESCAPE_PERIOD = 24
+COLUMN_SLOTS = 0x8888
+ONE_SLOT = 0x0008
 CANDIDATES = {
-    "random": {"rays": "random", "nodes": "random", "row0": "alternating", "seed": 21},
-    "complement": {"rays": "complement", "nodes": "complement", "row0": "fixed", "seed": 23},
-    "complement_alternating": {"rays": "complement", "nodes": "complement", "row0": "alternating", "seed": 24},
-    "paired": {"rays": "complement", "nodes": "paired", "row0": "fixed", "seed": 28},
-    "paired_alternating": {"rays": "complement", "nodes": "paired", "row0": "alternating", "seed": 29},
+    "random": {"rays": "random", "nodes": "random", "alternating": True, "loads": COLUMN_SLOTS, "seed": 21},
+    "complement": {"rays": "complement", "nodes": "complement", "alternating": False, "loads": COLUMN_SLOTS,
+                   "seed": 23},
+    "complement_alternating": {"rays": "complement", "nodes": "complement", "alternating": True,
+                               "loads": COLUMN_SLOTS, "seed": 24},
+    "complement_one_slot": {"rays": "complement", "nodes": "complement", "alternating": True, "loads": ONE_SLOT,
+                            "seed": 25},
+    "paired": {"rays": "complement", "nodes": "paired", "alternating": False, "loads": COLUMN_SLOTS, "seed": 28},
+    "paired_alternating": {"rays": "complement", "nodes": "paired", "alternating": True, "loads": COLUMN_SLOTS,
+                           "seed": 29},
+    "paired_one_slot": {"rays": "complement", "nodes": "paired", "alternating": True, "loads": ONE_SLOT,
+                        "seed": 30},
 }
 
 # operand patterns of the two phases: mantissas 1.0101... and 1.1010..., biased exponents
@@ -90,8 +99,8 @@ def random_ray(random):
     return ray
 
 
-def ray_phase(slot):
-    if RAY_SLOTS >> slot & 1:
+def ray_phase(slot, loads):
+    if loads >> slot & 1:
         return slot >> 2 & 1
     return slot & 1
 
@@ -102,8 +111,11 @@ def build_rays(parameters, random):
         for slot in range(SLOTS):
             if parameters["rays"] == "random":
                 rays.append(random_ray(random))
+            elif parameters["loads"] == ONE_SLOT and parameters["loads"] >> slot & 1:
+                # one slot reloaded every cycle: each round the complement of the last
+                rays.append(complement_ray(random, round_index & 1, 0))
             else:
-                rays.append(complement_ray(random, ray_phase(slot), round_index))
+                rays.append(complement_ray(random, ray_phase(slot, parameters["loads"]), round_index))
     return rays
 
 
@@ -197,14 +209,14 @@ def escape_node(node):
     return node
 
 
-def node_slot(parameters, row, phase, escape):
+def node_slot(parameters, channel, row, phase, escape):
     if escape:
         return 0
-    if row == 1:
+    if not parameters["alternating"]:
+        return 1 - row
+    if parameters["loads"] >> (channel << 2 | row << 1 | 1) & 1:
         return 0
-    if parameters["row0"] == "alternating":
-        return phase
-    return 1
+    return phase
 
 
 def build(parameters):
@@ -216,8 +228,8 @@ def build(parameters):
             row = turn & 1
             phase = (turn >> 1) & 1
             escape = turn % ESCAPE_PERIOD == ESCAPE_PERIOD - 2
-            ray_id = (channel << 2) | (row << 1) | node_slot(parameters, row, phase, escape)
-            if RAY_SLOTS >> ray_id & 1:
+            ray_id = (channel << 2) | (row << 1) | node_slot(parameters, channel, row, phase, escape)
+            if parameters["loads"] >> ray_id & 1:
                 raise SystemExit(f"virus_candidates: a node of ray id {ray_id} would wait for its loads")
             if parameters["nodes"] == "random":
                 node = random_node(random)
@@ -247,7 +259,7 @@ def ray_path(node_path):
 
 
 def plusargs(name):
-    return f"+ray_percent={RAY_PERCENT} +ray_slots={RAY_SLOTS:04x}"
+    return f"+ray_percent={RAY_PERCENT} +ray_slots={CANDIDATES[name]['loads']:04x}"
 
 
 # the candidate whose worst window of weighted switching is highest
