@@ -62,8 +62,7 @@ The virus first loads all sixteen slots. From then on, in every cycle:
 
 * each node channel offers a node, and the row bit of consecutive nodes alternates, so
   tile k and tile k+4 each take a node every second cycle;
-* the ray channel offers a load of slot 3, 7, 11 or 15 in turn (ray id ``{k, 1, 1}``),
-  which no node uses;
+* the ray channel offers a load of slot 3 (ray id ``{0, 1, 1}``), which no node uses;
 * every result channel is ready.
 
 A load that waits holds only the nodes of its own slot (Top-level control, section
@@ -74,10 +73,12 @@ cycles and read in the sixth. One node in 24 of each channel is an escape node, 
 sends one child to replay, so the four channels bring one straddling child every six
 cycles, the re-test's ceiling. The loads that wait stall only the ray channel.
 
-Ray ids are ``{k, row, slot}`` for column k. The nodes of row 1 are all of slot
-``{k, 1, 0}``, because the tile's other slot is the loaded one. The nodes of row 0 take
-``{k, 0, 1}``, or alternate between ``{k, 0, 0}`` and ``{k, 0, 1}`` in the
-``_alternating`` candidates, and the escape nodes are of ``{k, 0, 0}``.
+Ray ids are ``{k, row, slot}`` for column k. In the chosen vectors the nodes of every tile
+alternate between its two slots, except those of ``u_tile_4`` (column 0, row 1), which are
+all of ``{0, 1, 0}`` because its other slot is the loaded one. The escape nodes are of
+``{k, 0, 0}``. The other candidates load slots 3, 7, 11 and 15 in turn (``{k, 1, 1}``), so
+their row 1 nodes are all of ``{k, 1, 0}``, and their row 0 nodes take ``{k, 0, 1}`` or, in
+the ``_alternating`` candidates, both row 0 slots in turn.
 
 The node file holds 4,032 nodes, one 320-bit node a line, in the order in which the bench
 takes them: channel 0 to 3 in turn, 1,008 nodes to each channel. The escape pattern and the
@@ -87,7 +88,7 @@ first round is loaded at the start, and the reloads of a slot take that slot's r
 rounds 2 to 9 in turn. The header of the chosen node file names the candidate, its worst
 window and its plusargs: ``+ray_percent=``, the share of cycles in which the ray channel
 offers a load, and ``+ray_slots=``, the slots that the ray stream loads as a hexadecimal
-mask (``8888``). The bench reads both from the header when no plusarg gives them, so
+mask (``0008``). The bench reads both from the header when no plusarg gives them, so
 sign-off's run without plusargs takes them too.
 
 All three axes take products in every node. Every ray is of one of two phases, whose
@@ -122,12 +123,12 @@ direction, by ``q'`` (``q`` or its complement, Tile, section Setup). With the of
 between its two slots, ``|B|`` changes from ``1.0101...`` to ``1.1010...`` from one node of
 the tile to the next, so every partial product of the twelve plane products flips its bits
 at every node, while the product ``A = d * r`` sees new signs, exponents and mantissas on
-all three axes. A tile of row 1 tests every node against the ray of ``{k, 1, 0}``, so only
-the node's own fields change there. The loaded slots take their phase from the column
-(phase 0 for columns 0 and 2), so consecutive loads are complements, and reloads flip the
-low twelve mantissa bits of every origin and inverse direction in alternate rounds. The
-ray write register and the ray mirror are therefore written with changed data at every
-load.
+all three axes. A tile that tests every node against one ray sees only the node's own
+fields change. In the chosen vectors each round of the loaded slot is the complement of the
+last, so consecutive loads are complements. Where four slots are loaded, they take their
+phase from the column (phase 0 for columns 0 and 2) and reloads flip the low twelve
+mantissa bits of every origin and inverse direction in alternate rounds. The ray write
+register and the ray mirror are therefore written with changed data at every load.
 
 ``paired`` nodes take the phase's scale exponent and place the parent on the ray's path,
 20 to 200 widths away, as a BVH builder would, but one child pair spans the whole
@@ -153,28 +154,44 @@ the tiles, and a lower one would leave the re-test idle.
    * - Candidate
      - Rays
      - Regular nodes
-     - Row 0 slots
+     - Loaded slots
+     - Slots of the nodes
    * - ``random``
      - random directions and origins
      - every field drawn at random
-     - alternating
+     - ``{k, 1, 1}``
+     - row 0 alternating, row 1 ``{k, 1, 0}``
    * - ``complement``
      - two phases
      - complement offsets
-     - ``{k, 0, 1}``
+     - ``{k, 1, 1}``
+     - ``{k, 0, 1}`` and ``{k, 1, 0}``
    * - ``complement_alternating``
      - two phases
      - complement offsets
-     - alternating
+     - ``{k, 1, 1}``
+     - row 0 alternating, row 1 ``{k, 1, 0}``
+   * - ``complement_one_slot``
+     - two phases
+     - complement offsets
+     - ``{0, 1, 1}``
+     - alternating, ``{0, 1, 0}`` in ``u_tile_4``
    * - ``paired``
      - two phases
      - a parent on the ray's path, one child pair that hits and one that holds its
        complement
-     - ``{k, 0, 1}``
+     - ``{k, 1, 1}``
+     - ``{k, 0, 1}`` and ``{k, 1, 0}``
    * - ``paired_alternating``
      - two phases
      - as ``paired``
-     - alternating
+     - ``{k, 1, 1}``
+     - row 0 alternating, row 1 ``{k, 1, 0}``
+   * - ``paired_one_slot``
+     - two phases
+     - as ``paired``
+     - ``{0, 1, 1}``
+     - alternating, ``{0, 1, 0}`` in ``u_tile_4``
 
 Each candidate runs the virus on the routed netlists of top and tile, with the PDK's cell
 models and no delays, and the bench module ``tests/cases/virus_dump.sv`` dumps every net of
@@ -219,14 +236,26 @@ and its window is named in the file's header.
      - 385,557
      - 1076 to 1275
      - 11,752
+   * - ``complement_one_slot``
+     - 318,215
+     - 335,352
+     - 1246 to 1445
+     - 0
+   * - ``paired_one_slot``
+     - 386,775
+     - 408,628
+     - 932 to 1131
+     - 11,752
 
 Every run ended with ``BENCH PASS``. Over the bench's window of 1,200 cycles (cycles 300
 to 1500) every candidate accepted 1.000 nodes a cycle on every channel, replay ran at
 0.167 a cycle, its ceiling, and the ray channel stalled in 200 cycles, those of the
-re-test's mirror reads. Each run took 1,273 loads. ``paired_alternating`` was kept. Its
-window runs from 1015.272 to 1204.072 ns (cycles 1076 to 1275) and lies 4.5% above that of
-``paired`` and 20% above the other patterns, because the row 0 tiles switch rays between
-nodes. In a first run of ``make virus-vectors`` on the same netlists, a candidate with the
+re-test's mirror reads. Each run took 1,273 loads. ``paired_one_slot`` was kept. Its
+window runs from 879.336 to 1068.136 ns (cycles 932 to 1131) and lies 6.0% above that of
+``paired_alternating`` and 11% above that of ``paired``, because seven of the eight tiles
+switch rays between nodes. The two ``_one_slot`` candidates were added after a first pick
+of ``paired_alternating``; the other five generate the same files as in that run, whose
+logs served the second pick. In a first run of ``make virus-vectors`` on the same netlists, a candidate with the
 parents of ``paired`` nodes split into children as a BVH builder would (``aimed``)
 straddled some of its own children besides the escape nodes, so replay ran over its
 ceiling and its channels accepted 0.951 to 0.976 nodes a cycle. It was dropped, and the
@@ -241,8 +270,8 @@ window the channels accepted 0.94 to 0.98 nodes a cycle. On the routed netlists 
 1.5, the script of ``check-virus-channels`` passes on their own window (139.240 to
 328.040 ns), which lies before the first such wait, and the target fails over 1000.000 to
 1188.680 ns of the same vectors' run (``VIRUS_WINDOW`` set to it), where the channels
-accepted 0.970, 0.935, 0.985 and 0.905 nodes a cycle. The present vectors keep the row 1
-tiles on one ray, which costs their ray operands' switching.
+accepted 0.970, 0.935, 0.985 and 0.905 nodes a cycle. The present vectors keep
+``u_tile_4`` on one ray, which costs its ray operands' switching.
 
 The ``paired`` candidates are the third attempt at the virus, after rays flat in y and a
 first set of candidates with random, complement and aimed nodes. They follow from the
