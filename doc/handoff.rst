@@ -69,7 +69,7 @@ Files
 The table is written from the release run's package by ``make handoff-table``
 (``scripts/handoff_table.py``), which fails if a listed file is missing or empty or if the
 package holds a file that is not listed. Sizes and checksums below come from the release
-run of Release 1.1, which the Releases document records.
+run of Release 1.6, which the Releases document records.
 A target of a level builds the levels below it first.
 
 .. include:: handoff_table.rst

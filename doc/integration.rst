@@ -8,7 +8,7 @@ included. The LEF and Liberty views give its pins, obstructions and timing arcs.
 document gives what integration needs beyond them. The files of the package are listed in
 the Hand-off package document.
 
-Figures come from the release run of Release 1.5 (commit 051b6f0), which the Releases
+Figures come from the release run of Release 1.6 (commit 56f8dc5), which the Releases
 document records: both levels built from a clean checkout, signed off and packaged.
 
 Traffic
@@ -152,7 +152,7 @@ Clocks
 inside the block, from its pin to every register, tile registers included. The insertion
 delay below is the mean clock arrival at the block's registers, measured from the pin.
 
-.. list-table:: Insertion delay and port register spread, Release 1.5
+.. list-table:: Insertion delay and port register spread, Release 1.6
    :header-rows: 1
 
    * - Clock
@@ -163,22 +163,22 @@ delay below is the mean clock arrival at the block's registers, measured from th
      - Port registers from their mean, SS / TT / FF (ps)
    * - ``gclk``
      - 943.4 ps (10 ns in scan shift)
-     - 452.7
-     - 325.0
-     - 255.4
-     - 32.4 / 31.7 / 30.0
+     - 455.7
+     - 327.1
+     - 257.0
+     - 26.8 / 27.4 / 26.3
    * - ``fill_clk``
      - 1.0 ns (10 ns in scan shift)
-     - 222.0
-     - 172.8
-     - 145.2
-     - 3.5 / 2.7 / 2.4
+     - 221.0
+     - 172.0
+     - 144.5
+     - 3.4 / 2.6 / 2.5
    * - ``tck``
      - 20 ns
      - 200.4
      - 142.9
      - 111.9
-     - 5.2 / 11.8 / 13.7
+     - 5.2 / 11.9 / 13.7
 
 Every port budget below counts from this mean arrival, not from the pin. The chip's tree
 must therefore deliver the clock to the block's pin earlier, by the block's insertion
@@ -187,11 +187,11 @@ the chip's register clock and the block's mean arrival comes out of the chip's s
 the port budget, because the block's budgets hold no allowance for it. Inside the block
 the specification bounds the ``gclk`` skew over the registers of both levels to 100 ps,
 and sign-off holds the port registers of every clock within 5% of the period of their mean
-(47.2 ps for ``gclk``). The release run meets the second with 32.4 ps at SS, but not the
-first: the spread over both levels is 103.7 ps at SS on the falling edge (``make
-check-flat-timing``), which stays open in the README.
+(47.2 ps for ``gclk``). The release run meets both: the spread over both levels is 93.4 ps
+at SS on the falling edge (``make check-flat-timing``), and the port registers lie within
+27.4 ps of their mean.
 
-The clock slew at the block's registers is 25.9 ps at TT in the release run, within the 60 ps that
+The clock slew at the block's registers is 26.1 ps at TT in the release run, within the 60 ps that
 sign-off allows. The clock pins are timed with a ``BUFx2_ASAP7_75t_R`` driver like every
 other input.
 
@@ -319,27 +319,27 @@ further straps beside the regular ones, so that each net lands within 2.4 um of 
 tile's pin edge and twice within 0.81 um of every tile's centre row. The nominal supply is
 0.63 V at SS.
 
-.. list-table:: Power and drop under the virus at SS, Release 1.5
+.. list-table:: Power and drop under the virus at SS, Release 1.6
    :header-rows: 1
 
    * - Figure
      - Value
    * - block power in the top's sign-off run over the virus's window (each tile at the
-       24.25 mW of its own run and the SRAMs at the power of their views, an estimate)
-     - 260.5 mW
+       24.03 mW of its own run and the SRAMs at the power of their views, an estimate)
+     - 258.2 mW
    * - block power in the project's power check over the same window, both levels'
        routed netlists with their parasitics (Power checks, section Power ratio)
-     - 259.0 mW
+     - 255.5 mW
    * - current of each rail, the larger power over 0.63 V
-     - 414 mA
+     - 410 mA
    * - mean current of one bump, rail current over 30 bumps
-     - 13.8 mA
+     - 13.7 mA
    * - worst static drop of the top, VDD, in its sign-off run
-     - 11.08 mV (1.76%) at ``u_tile_3``
+     - 10.99 mV (1.74%) at ``u_tile_3``
    * - worst static drop of the top, VSS, in its sign-off run
-     - 11.02 mV (1.75%) at ``u_tile_0``
+     - 10.92 mV (1.73%) at ``u_tile_0``
    * - worst drop of a tile instance, both levels, at 1.25 times the virus's power
-     - 2.85% of 0.63 V (``u_tile_3``, VDD), against 3%
+     - 2.83% of 0.63 V (``u_tile_3``, VDD), against 3%
 
 The rail currents follow from the total power, since every supply current of the block
 enters through the bumps.

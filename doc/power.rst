@@ -396,7 +396,7 @@ Each SRAM counts as the specification's 3 mW in every workload, in place of the 
 its Liberty view gives (about 6 mW for both, nearly all internal power, which depends little
 on the workload). The Liberty figure is printed beside it.
 
-.. list-table:: Power at SS, routed netlists of the release run of Release 1.5 (commit 051b6f0) with parasitics and clock trees, ``make check-virus-ratio`` (mW)
+.. list-table:: Power at SS, routed netlists of the release run of Release 1.6 (commit 56f8dc5) with parasitics and clock trees, ``make check-virus-ratio`` (mW)
    :header-rows: 1
 
    * - Workload
@@ -407,24 +407,24 @@ on the workload). The Liberty figure is printed beside it.
      - SRAMs
      - Total
    * - virus
-     - 139.240 to 328.040 ns
-     - 23.68
-     - 68.65
-     - 160.67
+     - 879.336 to 1068.136 ns
+     - 23.66
+     - 67.63
+     - 158.21
      - 6.00
-     - 259.00
+     - 255.50
    * - sustained
      - 377.36 to 1698.12 ns
-     - 22.71
+     - 22.68
      - 50.67
-     - 95.38
+     - 95.43
      - 6.00
-     - 174.77
+     - 174.79
    * - stress
      - 377.36 to 1698.12 ns
-     - 22.82
+     - 22.79
      - 51.87
-     - 97.65
+     - 97.68
      - 6.00
      - 178.34
 
@@ -436,44 +436,43 @@ on the workload). The Liberty figure is printed beside it.
      - Sustained
      - Stress
    * - top's own cells, SRAMs included
-     - 61.90
-     - 36.10
+     - 61.34
+     - 36.12
      - 36.39
    * - each tile instance, lowest to highest
-     - 24.50 (``u_tile_0``) to 24.73 (``u_tile_2``)
+     - 22.61 (``u_tile_4``), then 24.23 (``u_tile_2``) to 24.84 (``u_tile_5``)
      - 17.15 (``u_tile_6``) to 17.51 (``u_tile_3``)
      - 17.67 (``u_tile_6``) to 17.83 (``u_tile_1``)
    * - one tile, clock / sequential / combinational
-     - 2.36 / 6.90 / 15.24 (``u_tile_0``)
+     - 2.34 / 6.79 / 15.14 (``u_tile_0``)
      - 2.35 / 5.20 / 9.83 (``u_tile_0``)
      - 2.35 / 5.33 / 10.03 (``u_tile_0``)
    * - top, clock / sequential / combinational
-     - 4.78 / 13.31 / 37.81
-     - 3.96 / 9.00 / 17.15
-     - 4.06 / 9.30 / 17.03
+     - 4.75 / 13.12 / 37.48
+     - 3.93 / 9.00 / 17.19
+     - 4.03 / 9.30 / 17.06
 
 Every cell output took its activity from the dump in all three runs (577,236 of 577,236),
-and the cells summed to the timer's total. The SRAMs' Liberty power was 6.10 mW in the
+and the cells summed to the timer's total. The SRAMs' Liberty power was 6.01 mW in the
 virus, 5.98 mW in the sustained workload and 5.99 mW in the stress run. The check also
 writes each level's total of each workload to ``build/power/ratio/NAME_levels.csv``, from
 which the drop sum takes the virus's window power. ``runs/power_01.rst`` holds lines of
 the reports of the first run of the check, on the netlists that the flow of commit ffd0ca2
 built, which gave 1.207.
 
-The virus draws 1.482 times the sustained power and 1.452 times the stress power, and the
+The virus draws 1.462 times the sustained power and 1.433 times the stress power, and the
 check passes. The clock group (22.7 to 23.7 mW), the SRAMs (6.0 mW) and the leakage of the
 other cells do not follow the data and make up about 38 mW of the sustained 174.8 mW. In
 the tiles, where most of the power lies, the virus adds 55% to the combinational power of
-traversal traffic (15.2 against 9.8 mW a tile). The top's combinational power rises 120%
-(37.8 against 17.1 mW) with replay at its ceiling, the fill bus, a ray load at every edge,
+traversal traffic (15.1 against 9.8 mW a tile). The top's combinational power rises 118%
+(37.5 against 17.2 mW) with replay at its ceiling, the fill bus, a ray load at every edge,
 the SRAM traffic and the node channels.
 
-The tables above come from the vectors of Release 1.5. On the present vectors, ``make
-check-virus-ratio`` on the routed netlists of Release 1.5 gave 245.4 mW in the window
-(1015.272 to 1204.072 ns), 1.404 times the sustained power (174.8 mW) and 1.376 times the
-stress power (178.3 mW), and the check passes. The top's own cells drew 60.50 mW, each
-tile instance of row 0 24.14 to 24.31 mW and each of row 1 22.01 to 22.06 mW. The tiles of
-row 1 test every node against one ray and draw about 2.1 mW less (run record Power 03).
+``u_tile_4``, whose nodes all take one ray because its other slot is the loaded one, draws
+1.6 to 2.2 mW less than the other instances. The vectors of Release 1.5, whose loads held
+nodes, drew 259.0 mW in their window, 1.482 times the sustained power, and
+``paired_alternating``, which left every tile of row 1 on one ray, 245.4 mW (run record
+Power 03).
 
 On the netlists of Release 1.0, the change from ``aimed_reload`` to ``paired_reload`` added
 34.1 mW, summed by block as in section Virus vectors. The plane stage took 16.8 mW of it (38.1 to 54.9 mW over the eight
@@ -489,9 +488,9 @@ in which a ray write is offered and no re-test reads, so with a load offered in 
 it is accessed at every edge. ``make check-virus-sram`` (``scripts/sram_access.py``) reads
 the nets on each SRAM's ``ce_in`` and ``we_in`` pins from the top's netlist, and samples
 them in the virus's dump just before each rising edge of ``gclk`` in the window. Over the
-window of the present vectors (200 rising edges), on the routed netlists of Release 1.5,
-the mirror was enabled at 200 (167 writes, 33 reads) and the queue at 67 (34 pushes, 33
-pops, 33.5%). The check fails on the queue, and the miss stands in ``signoff/pending``.
+window of the present vectors (200 rising edges), in the release run of Release 1.6, the
+mirror was enabled at 200 (167 writes, 33 reads) and the queue at 67 (34 pushes, 33 pops,
+33.5%). The check fails on the queue, and the miss stands in ``signoff/pending``.
 
 ``make check-virus-channels`` (``scripts/channel_accept.py``) samples ``node0_valid`` to
 ``node3_valid`` and ``node0_ready`` to ``node3_ready`` in the same dump just before each
@@ -499,7 +498,7 @@ rising edge of ``gclk`` in the window, counts the edges at which each channel tr
 node, and fails unless every channel does so at every edge. It also fails on a port that
 is missing, wider than one bit or unknown at an edge, on a line that it cannot read, and
 on a dump that ends before the window. On the present vectors every channel transferred a
-node at all 200 edges, on the routed netlists of Release 1.5. Hand-edited copies of a dump
+node at all 200 edges in the release run of Release 1.6. Hand-edited copies of a dump
 failed as they must: with ``node2_ready`` low for one picosecond before one edge
 (``channel 2 accepts no node at 1 edges``), unknown there, renamed, cut short, or with a
 line of text among the value changes.
@@ -513,8 +512,8 @@ timer on the tile alone with the tile's parasitics and constraints
 instance in the run of both levels. Both figures are from the layouts of 7d18ef6 and the
 ``aimed_reload`` vectors, and were not taken again on either release (``u_tile_0`` drew
 24.35 mW on the ``paired_reload`` vectors in the run of both levels of Release 1.1). In
-Release 1.5 the tile's own sign-off run, whose bench places the tile's netlist at
-``u_tile_0`` and takes the same window, drew 24.25 mW, against 24.50 mW for that instance
+Release 1.6 the tile's own sign-off run, whose bench places the tile's netlist at
+``u_tile_0`` and takes the same window, drew 24.03 mW, against 24.28 mW for that instance
 in ``check-virus-ratio``.
 
 On the synthesized netlists without parasitics or clock tree, and with every gated clock
@@ -563,40 +562,40 @@ further M6 straps over the tiles. Each net lands twice within 0.81 um of every t
 row, and within 2.4 um of every tile's pin edge, and the tile's own run is fed at that
 pin-edge row too (``signoff/btu_tile.power.toml``).
 
-.. list-table:: Drop at SS over the virus's window, release run of Release 1.5 (commit 051b6f0), tile sign-off run 24.25 mW, top run 260.5 mW
+.. list-table:: Drop at SS over the virus's window, release run of Release 1.6 (commit 56f8dc5), tile sign-off run 24.03 mW, top run 258.2 mW
    :header-rows: 1
 
    * - Figure
      - Value
      - Limit
    * - top, VDD (worst point)
-     - 11.08 mV, 1.76% (``u_tile_3``)
+     - 10.99 mV, 1.74% (``u_tile_3``)
      - 1.8%
    * - top, VSS (worst point)
-     - 11.02 mV, 1.75% (``u_tile_0``)
+     - 10.92 mV, 1.73% (``u_tile_0``)
      - 1.8%
    * - tile, own run, VDD (worst point)
-     - 3.21 mV, 0.51% (``port_buffer_102``, by the pin edge)
+     - 3.22 mV, 0.51% (``port_buffer_102``, by the pin edge)
      - 0.6%
    * - tile, own run, VSS (worst point)
-     - 3.21 mV, 0.51% (``port_buffer_536``, by the pin edge)
+     - 3.19 mV, 0.51% (``port_buffer_536``, by the pin edge)
      - 0.6%
    * - sum, worst instance at 1.25 times its window power
-     - 17.94 mV, 2.85% (``u_tile_3``, VDD)
+     - 17.83 mV, 2.83% (``u_tile_3``, VDD)
      - 3%
    * - sum, worst instance on VSS at 1.25 times its window power
-     - 17.83 mV, 2.83% (``u_tile_0``)
+     - 17.68 mV, 2.81% (``u_tile_0``)
      - 3%
 
-Every instance passes. The top's run (260.5 mW) drew more than the block's window power in
-``check-virus-ratio`` (259.0 mW), so its drops are scaled by 1.25, and the tile's by 1.264
-(``u_tile_0``) to 1.275 (``u_tile_2``), the instances drawing 24.50 to 24.73 mW against
-the tile run's 24.25 mW. On VDD the sums lie between 2.72% (``u_tile_6``) and 2.85%, the
-north tiles (``u_tile_0`` to ``u_tile_3``) being the higher, and on VSS between 2.31%
-(``u_tile_6``) and 2.83%. Release 1.4, on the earlier virus averaged over its whole run
-(231.5 mW in the top's run, 21.8 mW in the tile's) and a flat factor of 1.25, gave 2.43% at
-most. The margins are small at every level: 0.04 point at the top, 0.09 in the tile and
-0.15 in the sum. A ray load in every cycle raised the tile's own drop at its port buffers
+Every instance passes. The top's run (258.2 mW) drew more than the block's window power in
+``check-virus-ratio`` (255.5 mW), so its drops are scaled by 1.25, and the tile's by 1.25
+(``u_tile_4``, 22.61 mW) to 1.292 (``u_tile_5``, 24.84 mW) against the tile run's
+24.03 mW. On VDD the sums lie between 2.70% (``u_tile_4``) and 2.83%, the north tiles
+(``u_tile_0`` to ``u_tile_3``) being the higher, and on VSS between 2.30% (``u_tile_6``)
+and 2.81%. Release 1.5, on the vectors whose loads held nodes, gave 2.85% at most, and
+Release 1.4, on the earlier virus averaged over its whole run and a flat factor of 1.25,
+2.43%. The margins are small at every level: 0.06 point at the top, 0.09 in the tile and
+0.17 in the sum. A ray load in every cycle raised the tile's own drop at its port buffers
 from 0.36% to 0.51%.
 
 Drop maps
@@ -628,11 +627,11 @@ that ``check-ir-sum`` judges.
 .. image:: images/ir_tile_VSS.png
 
 The pictures in ``doc/images`` come from the sign-off runs of the release run of Release
-1.5 (commit 051b6f0; 260.5 mW in the top's run, 24.25 mW in the tile's, both over the
+1.6 (commit 56f8dc5; 258.2 mW in the top's run, 24.03 mW in the tile's, both over the
 virus's window), drawn by ``make ir-pictures`` in that run's build. Scaled, the top's worst
-points are 13.85 mV on VDD at ``u_tile_3`` and 13.78 mV on VSS at ``u_tile_0``, and the
-worst tile instance drawn, ``u_tile_3``, sums to 17.94 mV on VDD at the port buffers by
-its pin edge (2.85% of 0.63 V). The figures in the rest of this section come from the runs
+points are 13.73 mV on VDD at ``u_tile_3`` and 13.65 mV on VSS at ``u_tile_0``, and the
+worst tile instance drawn, ``u_tile_3``, sums to 17.83 mV on VDD at the port buffers by
+its pin edge (2.83% of 0.63 V). The figures in the rest of this section come from the runs
 on the previous virus and the grid before the pin-edge and second centre-row straps.
 
 The top's worst points are the tiles' supply nodes. Sign-off's analysis draws each tile's

@@ -4,6 +4,129 @@ Releases
 Each release is built from a clean checkout of its commit and recorded here: the commit,
 the runs, the verdicts and the checksums of the hand-off package.
 
+Release 1.6
+-----------
+
+Commit
+    56f8dc5 (Release 1.5 with the top's ECO balancing each tile clock pin by trial over
+    leaf sizes and nearby tree nets, the top's committed Liberty views copied from a build
+    of that flow, a virus that loads one slot that no node uses in every cycle so that every
+    node channel transfers a node at every edge, and the check of that rate; the tile's RTL,
+    flow and views as in Release 1.5).
+
+Runs
+    In a fresh clone of that commit, with no build products and a ``build/`` folder of its
+    own::
+
+        make signoff THREADS=7 SIGNOFF_ARGS=--record
+        make handoff-table picture ir-pictures virus-activity pin-map THREADS=7
+
+    ``make signoff`` rebuilt both levels from their RTL to GDS (ECO stages included), ran
+    the sign-off command on both levels with ``--record``, built the hand-off package
+    and ran the project's checks; the second line wrote the package table, the layout
+    pictures, the drop maps, the virus's activity and the pin map from the same build. The
+    closing line of ``make signoff`` was ``16 passed, 2 failed``, the failed steps being the
+    tile resolution check and the virus's SRAM accesses, which stay open. A first release
+    run of commit 371a896 stopped when the disk filled during the top's sign-off and was
+    discarded. Logs of each step were under ``build/release/`` of that clone and are not
+    committed; the recorded figures are in ``runs/signoff.csv`` and excerpts of both runs in
+    ``runs/signoff_excerpts.rst``. The tile's DEF and views came out equal to those of
+    Release 1.5, and the top's equal to those of the build from which the committed top
+    views were copied.
+
+Verdicts
+    .. list-table::
+       :header-rows: 1
+
+       * - Run
+         - Verdict
+         - Figures
+       * - sign-off ``btu_tile``
+         - SIGNOFF PASS, 28 checks passed
+         - setup +31.8 ps at SS, hold +6.7 ps at FF, port skew 19.1 ps, 24.03 mW over the
+           virus's window, drop 0.51%, coverage 100% / 99.6%, mutants 26 of 30, DRC 0,
+           LVS passed
+       * - sign-off ``btu_top``
+         - SIGNOFF PASS, 30 checks passed
+         - setup +38.9 ps at SS, hold +13.3 ps at FF, port skew 27.4 ps at TT, clock slew
+           26.1 ps at TT, worst slew 0.248 ns at SS (at most 0.32), 258.2 mW over the virus's
+           window, drop 1.74%, coverage 99.7% / 99.5%, mutants 29 of 30, DRC 0, LVS passed,
+           crossings passed, goals passed (16 box tests a cycle, latency 17, die area)
+       * - ``check-flat-timing``
+         - PASS
+         - ``gclk`` spread 93.4 ps at SS (falling edge; rising 81.5 ps) and 70.3 ps at FF;
+           setup +24.7 ps and hold +31.0 ps at SS, hold +7.0 ps at FF; SRAM paths at least
+           +55.9 ps setup at SS and +26.4 ps hold at FF
+       * - ``check-ir-sum``
+         - PASS
+         - worst 2.83% (``u_tile_3``, VDD) against 3%, each level at 1.25 times its window power
+       * - ``check-virus-ratio``
+         - PASS
+         - 1.462 (255.5 against 174.8 mW; stress 178.3 mW) against 1.3
+       * - ``check-virus-sram``
+         - FAIL
+         - ray mirror enabled at 200 of 200 edges of the window, straddle queue at 67
+           (33.5%)
+       * - ``check-virus-channels``
+         - PASS
+         - every node channel transfers a node at 200 of 200 edges of the window
+       * - ``check-tile-resolution``
+         - FAIL
+         - nodes with a wide spread of axis steps straddle (ten straddles of plane-rounding
+           nodes); no entry code differs from the model's
+       * - ``check-result-ceiling``
+         - PASS
+         - no node slot lost at the re-test ceiling
+       * - ``check-scan-tile``, ``check-scan-top``
+         - PASS
+         - 6 chains; 48 chains and the fill chain
+       * - ``check-reset``, ``check-reset-gates``
+         - PASS
+         - 390 checks each
+       * - ``check-slvt``
+         - PASS
+         - 24.15% of the tile's cells, 11.66% of the whole block's
+       * - ``check-floorplan``
+         - PASS
+         - tile 58.6% placed in its frozen outline; top channels, keep-outs, north band,
+           pins, scan
+       * - ``make handoff``
+         - built
+         - 23 files, below
+
+    ``signoff run --release`` was not run, so the release bars were not checked. The tile
+    resolution check and the virus's SRAM accesses are open, and the README lists them.
+
+Package
+    SHA-256, size in bytes and path under ``build/handoff/`` of each file of the package, as
+    ``make handoff-table`` wrote them into the Hand-off package document from this run.
+    Each GDS records the time it was streamed, so a rebuild gives other checksums for the
+    two GDS files while the layout stays the same::
+
+        3289e65a1f93ad2150753ab3fb10dbd27fbbb19d0141a3b711996c10e65bf00a     73,617,008  btu_tile/btu_tile.def
+        2869f130423d7be1f7a962853f7d4c1dd17d345e53795a1d4e7196bb2e37c47a     81,000,484  btu_tile/btu_tile.gds
+        4b73906a5e5f63efc6cb9f087350f7e85e1fc6a651797a06a17eb12415f0213b        147,226  btu_tile/btu_tile.lef
+        d12690738604149cc0cf05ce4e45d90ccdd0df20a164415ae7ab1f04dec10c66    147,923,550  btu_tile/btu_tile.odb
+        f5694ebc6066aff97555e049fa3c1208d97cee4a95a44da33c79dd946a0ac8b5      7,555,579  btu_tile/btu_tile.v
+        9d9cb0da365a5df66d165a92935cec2e66b4fef51fb6b73320ac965d2b9781c4      2,409,735  btu_tile/btu_tile_FF.lib
+        fcddd6bd7e79a4393e9de27b53a0758f5e0c872e71e148718ec7ba568da5e07c     57,282,140  btu_tile/btu_tile_FF.spef
+        00d22351b5239f4cbb1274efa884b9c82b5a75a3ecb48a3b8d31c36119ed5d9c      2,381,642  btu_tile/btu_tile_SS.lib
+        fcddd6bd7e79a4393e9de27b53a0758f5e0c872e71e148718ec7ba568da5e07c     57,282,140  btu_tile/btu_tile_SS.spef
+        db2a97f71772cf597fc8bdb307133c8879b3a8741b9c81c090feb9df6534f942      2,393,942  btu_tile/btu_tile_TT.lib
+        fcddd6bd7e79a4393e9de27b53a0758f5e0c872e71e148718ec7ba568da5e07c     57,282,140  btu_tile/btu_tile_TT.spef
+        7caa4ee3d8e977088a94fdf5e9d9ffcf3e179a24d7463e7d0434080df7db7651     21,691,988  btu_tile/btu_tile_pg.v
+        0b09e06b9b164d97f638b3fa683e7e20aee58c8b7a91707f2c6aa2e34dc9f941    147,499,747  btu_top/btu_top.def
+        b3aa1d1d0177b1b5a2192e1df5d7eea3935ab540f30cc64b5c266fa970b2e4bf    230,447,040  btu_top/btu_top.gds
+        edc012346f1d74d06828bf69e4fa410bf71c0cea2afe83bc1e3581f6dbf09f91     10,962,443  btu_top/btu_top.lef
+        92fbb0721dc5f12d3ed170395adf29cb0fd99608d09112ad3f5d2bf702bf037d    310,859,754  btu_top/btu_top.odb
+        e48b788bece142edeef66405fdfc3ff8e1519dd7f066690e0cfa5069a6975d66     32,547,317  btu_top/btu_top.v
+        3ca7c69350d0201b99c0dfe5ec0e48e14641883d659edb16f5d35b7082fdabbb      6,335,785  btu_top/btu_top_FF.lib
+        cc494f728184df3bc35e5fcd8108c439ae400639e8b0dbd82dbd096ca9100c31    155,050,466  btu_top/btu_top_FF.spef
+        3fb95f458bba2fee08a25ed1a5027874d12560cc29046dafce59b8b48c539885      6,448,543  btu_top/btu_top_SS.lib
+        cc494f728184df3bc35e5fcd8108c439ae400639e8b0dbd82dbd096ca9100c31    155,050,466  btu_top/btu_top_SS.spef
+        c829f2ba4594ea491f303f3c95a481781ffc594bef7dd3b267533da4cc51969c      6,420,184  btu_top/btu_top_TT.lib
+        cc494f728184df3bc35e5fcd8108c439ae400639e8b0dbd82dbd096ca9100c31    155,050,466  btu_top/btu_top_TT.spef
+
 Release 1.5
 -----------
 

@@ -294,7 +294,7 @@ directed rays whose origins lie inside the node, past its frame's origin on ever
 that the far child's entry bound is positive above a negative ``t0``; each goes into both
 case files in every child position. On the RTL, ``+test=precision`` passes with them, and
 with the mutant applied to a scratch copy it fails at the first of them (``child 1
-hit/420 model hit/3ee``). In the release runs of Releases 1.4 and 1.5, with these cases, sign-off
+hit/420 model hit/3ee``). In the release runs of Releases 1.4, 1.5 and 1.6, with these cases, sign-off
 caught that mutant, and two survivors remain (29 of 30, and 19 of 20 control mutants). The
 first holds bit 4 of one operand of an extent sum's comparison at 1 (``u_tile_4``,
 ``u_extent_sum.b[4]``), a term of an axis's error bound of the same kind as the tile's

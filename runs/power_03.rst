@@ -39,47 +39,64 @@ virus-vectors`` on the routed netlists of Release 1.5 ran five candidates, every
 section Virus vectors). A sixth candidate, whose own children straddled, held 0.951 to
 0.976 and was dropped.
 
+With four loaded slots the tiles of row 1 test every node against one ray. Two more
+candidates load slot 3 (``{0, 1, 1}``) alone, in every cycle, so that every tile but
+``u_tile_4`` alternates its nodes between both of its slots, and each round of slot 3 is
+the complement of the last (``+ray_slots=0008``). Both held 1.000 nodes a cycle on every
+channel, and ``paired_one_slot`` reached 408,628 a cycle in its worst window, 6.0% above
+``paired_alternating``, so the pick of all seven kept it. The five earlier candidates
+generate the same files as before, so their runs served that pick.
+
 Figures
 -------
 
-.. list-table:: Routed netlists of Release 1.5
+.. list-table:: Routed netlists of Release 1.5, and of Release 1.6 for the last column
    :header-rows: 1
 
    * - Figure
      - vectors of Release 1.5 (``paired``)
-     - present vectors (``paired_alternating``)
+     - ``paired_alternating``
+     - present vectors (``paired_one_slot``)
    * - worst 200-cycle window of weighted switching, per cycle
      - 417,936 (cycles 148 to 347)
      - 385,557 (cycles 1076 to 1275)
+     - 408,628 (cycles 932 to 1131)
    * - nodes accepted per cycle, channels 0 to 3, bench's 1,200 cycles
      - 0.963, 0.967, 0.978, 0.943
      - 1.000 on every channel
+     - 1.000 on every channel
    * - ``check-virus-channels`` over the chosen window
+     - 200 of 200 edges on every channel
      - 200 of 200 edges on every channel
      - 200 of 200 edges on every channel
    * - ray channel stalled, bench's 1,200 cycles
      - 271 cycles
      - 200 cycles
+     - 200 cycles
    * - replay, bench's 1,200 cycles
+     - 0.167 a cycle
      - 0.167 a cycle
      - 0.167 a cycle
    * - mirror, queue enabled in the window (``check-virus-sram``)
      - 200, 68 of 200 edges
      - 200, 67 of 200 edges
+     - 200, 67 of 200 edges
    * - virus in its window, over sustained (``check-virus-ratio``)
      - 259.0 mW, 1.482
      - 245.4 mW, 1.404
-   * - each tile instance in the window, row 0 and row 1
+     - 255.5 mW, 1.462
+   * - each tile instance in the window
      - 24.50 to 24.73 mW
-     - 24.14 to 24.31 mW and 22.01 to 22.06 mW
+     - row 0 24.14 to 24.31 mW, row 1 22.01 to 22.06 mW
+     - ``u_tile_4`` 22.61 mW, the others 24.23 to 24.84 mW
 
 The figures of the vectors of Release 1.5 for the queue, the ratio and the tile instances
-come from the release run, and the others from runs of those vectors on the same netlists.
-The virus now draws 13.6 mW less in its window. Each tile of row 1 tests every node against
-one ray and draws about 2.1 mW less than a tile of row 0, whose nodes alternate between its
-two slots. The ratio still
-passes, with the sustained power unchanged (174.8 mW).
-
-The sign-off runs of both levels, the drop sum and the drop maps were not run again on the
-present vectors, so the drops stand as measured on the vectors of Release 1.5. With less
-power in the window they are expected to fall.
+come from the release run of Release 1.5, those of ``paired_alternating`` from runs on the
+routed netlists of Release 1.5, and those of the present vectors, but for the weighted
+switching, from the release run of Release 1.6, whose top differs from that of Release 1.5
+by its ECO stage (Top back end 15). With ``paired_alternating`` each tile of row 1
+tested every node against one ray and drew about 2.1 mW less than a tile of row 0. The
+present vectors leave only ``u_tile_4`` so, and the virus draws 3.5 mW less than the
+vectors of Release 1.5 in its window, with the sustained power unchanged (174.8 mW). The
+drops of both levels, the drop sum and the drop maps of Release 1.6 are taken on the
+present vectors.

@@ -94,6 +94,10 @@ ps at FF, and the ECO ended at +37.4 ps setup at SS and +14.0 ps hold at FF, aga
 and +8.9 ps before. The leaves of ``u_tile_0`` and ``u_tile_4`` found no better branch
 within 100 um, and they remain the latest tiles, about 10 ps after the target.
 
+The release run of Release 1.6 (56f8dc5) rebuilt the top with this flow from synthesis and
+its ECO ended with the same figures; ``make check-flat-timing`` read 93.4 ps at SS (81.5 ps
+on the rising edge) and 70.3 ps at FF there.
+
 Not checked: the trials time a changed net on estimated wires, which put the leaf of
 ``u_tile_6`` 5 ps later than the routed result, and no layout other than that of 051b6f0
-was tried before the release run.
+and its rebuild was tried.

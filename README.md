@@ -13,17 +13,17 @@ block is built in ASAP7 for 1.06 GHz at SS, 0.63 V, 100 C.
 ## Status
 
 Both levels pass their sign-off: the tile `btu_tile` and the top `btu_top` each reach SIGNOFF
-PASS in a whole sign-off run of Release 1.5 below, in every mode (`func` and `shift` at
+PASS in a whole sign-off run of Release 1.6 below, in every mode (`func` and `shift` at
 the tile, `func`, `shift` and `mbist` at the top) and corner (SS, TT, FF). Both levels are
 taken to GDS by `make`, each with a scripted ECO stage on its routed database. Of the
-project's own checks, three fail and stay open in `signoff/pending` with their figures and
+project's own checks, two fail and stay open in `signoff/pending` with their figures and
 causes: the tile resolution check, on its plane-rounding nodes, after three measured
-attempts; the virus's SRAM accesses, since the straddle queue cannot be accessed in every
-cycle at replay's ceiling; and the flat `gclk` spread over both levels, 103.7 ps at SS
-against the specification's 100 ps, on the top rebuilt in this release. The block is
-therefore not signed off as a whole, though each level's sign-off passes. The top's port
-registers lie within 42 ps of their mean (32.4 ps), and the tile's setup of +24.7 ps
-held before the RTL change 30539f9 is kept (+31.8 ps); the 90 ps spread aimed at is missed.
+attempts; and the virus's SRAM accesses, since the straddle queue cannot be accessed in
+every cycle at replay's ceiling. The block is therefore not signed off as a whole, though
+each level's sign-off passes. The flat `gclk` spread over both levels is 93.4 ps at SS
+against the specification's 100 ps. The top's port registers lie within 42 ps of their
+mean (27.4 ps), and the tile's setup of +24.7 ps held before the RTL change 30539f9 is
+kept (+31.8 ps); the 90 ps spread aimed at is missed.
 
 The RTL was frozen at commit 0027e76. Five changes followed, each for a failing check or
 goal: dc3d467 (ray loads applied at dispatch and the column's tiles served in turn after a
@@ -38,29 +38,29 @@ for the tile resolution check; the top is unchanged). The function checks and th
 equivalence proofs ran again after them in the sign-off runs, and the replay protocol
 models after the first and the fourth.
 
-All figures below come from the release run of commit 051b6f0 (Release 1.5). `btu_tile`
+All figures below come from the release run of commit 56f8dc5 (Release 1.6). `btu_tile`
 SIGNOFF PASS, 28 checks passed; `btu_top` SIGNOFF PASS, 30 checks passed.
 
 | Target | Specification | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | clock `gclk` at SS, tile | 943.4 ps, setup and hold met | setup +31.8 ps at SS, hold +6.7 ps at FF | sign-off `btu_tile` | met |
-| clock `gclk` at SS, top | 943.4 ps, setup and hold met | setup +38.3 ps at SS, hold +10.2 ps at FF, every mode and corner; paths into and out of the SRAMs, whose view is typical only, are estimates | sign-off `btu_top` | met |
+| clock `gclk` at SS, top | 943.4 ps, setup and hold met | setup +38.9 ps at SS, hold +13.3 ps at FF, every mode and corner; paths into and out of the SRAMs, whose view is typical only, are estimates | sign-off `btu_top` | met |
 | sustained rate | 16 box tests a cycle | 16 on traversal traffic | bench `+test=sustained` in both sign-off runs | met |
 | node latency | at most 17 cycles | 17 | bench `+test=latency` | met |
 | result channel at the re-test ceiling | a re-test result never stops a tile | no node slot lost (bursts of 6 to 200 straddling nodes) | `make check-result-ceiling` | met |
 | tile utilization | 58% | 58.6% placed, 62.3% routed, in the frozen outline | `make check-floorplan`; sign-off `btu_tile` | met at placement (0.6 points over) |
 | outlines | tile at most 14,600 um2, block at most 159,500 um2 | 120.528 x 120.960 um (14,579 um2), 503.712 x 316.440 um (159,395 um2) | sign-off `goals` | met |
 | top channels | at most 10 um | 4.32 um | `make check-floorplan` | met |
-| SLVT share | at most 35% of cells | 24.2% of the tile's cells, 11.7% of the whole block's (21.8% of its logic cells) | `make check-slvt` | met |
-| `gclk` skew, both levels | within 100 ps | 103.7 ps at SS (falling edge; rising 76.0 ps), 76.6 ps at FF, nominal insertion delays; setup +24.7 ps, hold +31.0 ps at SS and +7.0 ps at FF between registers | `make check-flat-timing` | not met |
-| port skew, top | at most 47.2 ps | 32.4 ps at SS, 31.7 ps at TT, 30.0 ps at FF, of 3,441 port registers | sign-off `btu_top` | met (also the 42 ps aimed at) |
-| clock slew, top | at most 60 ps at TT | 25.9 ps | sign-off `btu_top` | met |
-| static IR drop, each tile instance | at most 3% at 1.25 x virus power | worst 2.85% (`u_tile_3`, VDD, 17.94 mV) at 1.25 times each level's window power | `make check-ir-sum` on both sign-off runs | met |
-| IR drop, top's share | 1.8% at virus power | 1.76% (11.1 mV, VDD at `u_tile_3`; VSS 1.75% at `u_tile_0`) with 260.5 mW over the virus's window | sign-off `btu_top` | met |
-| IR drop, tile's share | 0.6% at virus power | 0.51% (3.21 mV, at the port buffers by the pin edge) with 24.25 mW over the virus's window | sign-off `btu_tile` | met |
-| virus power | at least 1.3 x sustained | 1.482 (259.0 against 174.8 mW at SS, routed netlists with parasitics and clock trees; stress 178.3 mW) | `make check-virus-ratio` | met |
-| virus activity | every tile busy, replay at its ceiling, fill bus toggling, both SRAMs accessed every cycle | every node channel transfers a node at 200 of 200 edges of the window, with a ray load offered every cycle; replay at 0.167 a cycle, fill bus toggling; ray mirror accessed at 200 of 200 edges, straddle queue at 67 (33.5%) | `make check-virus-channels` and `check-virus-sram` on the routed netlists of Release 1.5 with the vectors of b573a19, bench `+test=virus` | open (queue) |
-| slew, top | at most 0.32 ns | worst 0.247 ns at SS on every pin, every mode and corner; the north input nets are driven from a buffer below each pin | sign-off `btu_top` | met |
+| SLVT share | at most 35% of cells | 24.2% of the tile's cells, 11.7% of the whole block's (21.9% of its logic cells) | `make check-slvt` | met |
+| `gclk` skew, both levels | within 100 ps | 93.4 ps at SS (falling edge; rising 81.5 ps), 70.3 ps at FF, nominal insertion delays; setup +24.7 ps, hold +31.0 ps at SS and +7.0 ps at FF between registers | `make check-flat-timing` | met |
+| port skew, top | at most 47.2 ps | 26.8 ps at SS, 27.4 ps at TT, 26.3 ps at FF, of 3,445 port registers | sign-off `btu_top` | met (also the 42 ps aimed at) |
+| clock slew, top | at most 60 ps at TT | 26.1 ps | sign-off `btu_top` | met |
+| static IR drop, each tile instance | at most 3% at 1.25 x virus power | worst 2.83% (`u_tile_3`, VDD, 17.83 mV) at 1.25 times each level's window power | `make check-ir-sum` on both sign-off runs | met |
+| IR drop, top's share | 1.8% at virus power | 1.74% (11.0 mV, VDD at `u_tile_3`; VSS 1.73% at `u_tile_0`) with 258.2 mW over the virus's window | sign-off `btu_top` | met |
+| IR drop, tile's share | 0.6% at virus power | 0.51% (3.22 mV, at the port buffers by the pin edge) with 24.03 mW over the virus's window | sign-off `btu_tile` | met |
+| virus power | at least 1.3 x sustained | 1.462 (255.5 against 174.8 mW at SS, routed netlists with parasitics and clock trees; stress 178.3 mW) | `make check-virus-ratio` | met |
+| virus activity | every tile busy, replay at its ceiling, fill bus toggling, both SRAMs accessed every cycle | every node channel transfers a node at 200 of 200 edges of the window, with a ray load offered every cycle; replay at 0.167 a cycle, fill bus toggling; ray mirror accessed at 200 of 200 edges, straddle queue at 67 (33.5%) | `make check-virus-channels` and `check-virus-sram`, bench `+test=virus` | open (queue) |
+| slew, top | at most 0.32 ns | worst 0.248 ns at SS on every pin, every mode and corner; the north input nets are driven from a buffer below each pin | sign-off `btu_top` | met |
 | cells, tile | 27,000 estimated | 51,215 after synthesis | synthesis | over the estimate |
 | cells, top | 18,000 estimated | 35,748 after synthesis | synthesis | over the estimate |
 | coverage | 90% of lines and branches | tile 100% / 99.6%, top 99.7% / 99.5% | sign-off coverage, and CI | met |
@@ -87,39 +87,36 @@ and apply with `git apply` at these commits: `tile_resolution_01/attempt_*.patch
 6cb6835, `power_02/eco_step_back.patch` at 051b6f0 and `top_backend_15/probe.patch` at
 93f8d29. `tile_resolution_03/` runs on the present tree (its record gives the commands).
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 is commit 051b6f0, built from a clean checkout with `make signoff THREADS=7
+Release 1.6 is commit 56f8dc5, built from a clean checkout with `make signoff THREADS=7
 SIGNOFF_ARGS=--record` (both levels to GDS, both sign-off runs, the hand-off package and the
 project's checks) and recorded in Releases with the package's checksums; the package's
 files are listed in Hand-off package, and Chip integration notes holds what chip
 integration needs beyond it (all three under `doc/`). `signoff run --release` was not run,
-so the release bars were not checked. The tile is that of Release 1.4, rebuilt bit for
+so the release bars were not checked. The tile is that of Release 1.5, rebuilt bit for
 bit.
 
-Since Release 1.4 (commit 5d61047), three sign-off figures are taken at their specified
-targets (run record Power 02):
+Since Release 1.5 (commit 051b6f0):
 
-- Drop is judged at the virus's power in its chosen window. Both sign-off runs take their
-  power over that window, which the testbench prints from the vectors' header, and the drop
-  sum scales the top's drop by 1.25 times the block's window power over the top run's and
-  each instance's tile drop by 1.25 times its own window power over the tile run's.
-- The SRAM's clock-to-output arcs carry the 5% OCV on top of the corner ratios (late 1.575,
-  early 0.684), and its setup and hold times are derated too (1.575). The top was rebuilt
-  from synthesis on these constraints and met them without further repair; the SRAM paths'
-  worst slacks are +61.3 ps setup at SS and +28.2 ps hold at FF (flat timing). On that
-  rebuild the setup repair had remade the reset bypass so that `rst_n` reached the port
-  registers beside its synchronizer, which sign-off's crossings check failed in a first
-  release run; the floorplan stage now keeps the bypass cells as instantiated.
-- The virus offers a ray load in every cycle, so the ray mirror is accessed at every edge.
-  The straddle queue, pushed for each straddling child and popped for each re-test, is
-  accessed at 34% of edges at replay's ceiling, which stays open.
+- The top's ECO balances each tile clock pin by trial: of every leaf buffer size on its
+  present net and on each tree net within 100 um that drives clock buffers alone, it keeps
+  the choice that leaves the tiles closest to the target (run record Top back end 15). The
+  leaf of `u_tile_6` moved to a branch 63 um away, and the flat spread fell from 103.7 to
+  93.4 ps at SS.
+- The virus loads one ray slot, `{0, 1, 1}`, in every cycle, which no node uses, so no
+  waiting load holds a node and every node channel transfers a node at every edge of the
+  window (`make check-virus-channels`, new). Every tile but `u_tile_4` alternates its nodes
+  between its two slots (run record Power 03). The window is 879.336 to 1068.136 ns.
+- The straddle queue, pushed for each straddling child and popped for each re-test, is
+  accessed at 33.5% of edges at replay's ceiling, which stays open.
 
 Closed in this release: both levels' timing in every mode and corner, slew, capacitance
 and fanout, the sustained rate, the result channel at the re-test ceiling, port skew and
-its 42 ps aim, clock slew, the tile's setup aim, drop at both levels and summed per
-instance at the window's power, the virus power ratio, the top's crossings, DRC, LVS,
-coverage, mutants, scan, reset, SLVT share and floorplan.
+its 42 ps aim, clock slew, the tile's setup aim, the flat `gclk` spread, drop at both
+levels and summed per instance at the window's power, the virus power ratio and its node
+rate, the top's crossings, DRC, LVS, coverage, mutants, scan, reset, SLVT share and
+floorplan.
 
 Open, in `signoff/pending` with its figure and cause:
 
@@ -130,36 +127,31 @@ Open, in `signoff/pending` with its figure and cause:
   place the tile at 61.5 to 62.8% of its frozen outline against the specification's 58%
   (run record Tile resolution 01). The straddles cost 0 to 0.37% of children on camera-ray
   workloads. The 16 nodes on which the entry code was one step low now match the model.
-- Flat `gclk` spread (`flat_gclk_spread`): 103.7 ps at SS on the falling edge over the
-  registers of both levels, against the specification's 100 ps (rising 76.0 ps, 76.6 ps at
-  FF). The top was rebuilt from synthesis for the SRAM derates. The ECO balances each tile
-  clock pin in leaf buffer size steps of about 17 ps, and ended with `u_tile_0`, `u_tile_4`
-  and `u_tile_6` 17 to 18 ps after its target, where its own model gave 64.6 ps had every
-  tile met it. On the ECO stage alone, both a larger and a smaller leaf made those tiles
-  later, so the branch above them is late and their pins need an earlier tree net, which
-  is not tried yet. The first build of these constraints, whose reset bypass the repairs
-  had rebuilt, read 87.2 ps (run record Power 02).
 - Virus SRAM accesses (`virus_sram_access`): the specification has the virus access both
   SRAMs in every cycle. The ray mirror is enabled at all 200 rising edges of `gclk` in the
   virus's window, but the straddle queue only at 67 (34 pushes, 33 pops, 33.5%), because
   it is pushed once for each straddling child and popped once for each re-test, and
-  replay's ceiling of one re-test every six cycles bounds both (`make check-virus-sram` on
-  the routed netlists of Release 1.5 with the vectors of b573a19).
+  replay's ceiling of one re-test every six cycles bounds both (`make check-virus-sram`).
 
 Weaknesses, listed and not closed:
 
 - Nothing analyses crosstalk. The top's repairs no longer cure nets over the tiles against
   switching neighbours, and neither the specification's limits nor sign-off time a net
   with its neighbours switching (design review T7).
-- The drops have little margin at the window's power: the top's share 1.76% against
-  1.8%, the tile's 0.51% against 0.6%, and the worst instance sum 2.85% against 3%.
+- The drops have little margin at the window's power: the top's share 1.74% against
+  1.8%, the tile's 0.51% against 0.6%, and the worst instance sum 2.83% against 3%.
   With a ray load in every cycle the tile's worst point is its port buffers by the pin edge.
-- The virus loads only slots that no node uses, so the tiles of row 1 test every node
-  against one ray and their ray operands do not change between nodes. On the routed
-  netlists of Release 1.5 its worst window of weighted switching is 385,557 toggles a
-  cycle (`make virus-vectors`), against 417,936 for the vectors of Release 1.5, whose
-  loads held nodes, run the same way, and each tile instance of row 1 draws 22.0 mW in the window against
-  24.1 to 24.3 mW for row 0 (`make check-virus-ratio`, run record Power 03).
+- The virus loads a slot of `u_tile_4` that no node uses, so that tile tests every node
+  against its other slot's ray and draws 22.61 mW in the window against 24.23 to
+  24.84 mW for the other instances. On the routed netlists of Release 1.5 its worst window
+  of weighted switching was 408,628 toggles a cycle (`make virus-vectors`), against
+  417,936 for the vectors of Release 1.5, whose loads held nodes, and its power in the
+  window is 255.5 against 259.0 mW (run record Power 03). The vectors were chosen on the
+  netlists of Release 1.5, not on those of Release 1.6.
+- The ECO's tile balancing leaves `u_tile_0` and `u_tile_4` about 10 ps after its
+  target: their leaves sit 133 um from their branch buffer, with no earlier tree net within
+  100 um. Its trials time a moved leaf on estimated wires. The flat spread has 6.6 ps of
+  margin at SS.
 - Two attempts of Top back end 14 to balance the tiles again after the ECO's first repair
   round made the flat spread worse (96.3 ps, and a 393 ps slew).
 - The ECO's repair rounds end on a count, not on a proof of convergence: in two attempts
@@ -178,7 +170,7 @@ Weaknesses, listed and not closed:
   script is not kept, and were not repeated.
 
 Releases 1.0 (commit 78b12a0), 1.1 (commit 129d5ee), 1.2 (commit a0e9bde), 1.3 (commit
-d99dfe8) and 1.4 (commit 5d61047) are recorded in Releases as well.
+d99dfe8), 1.4 (commit 5d61047) and 1.5 (commit 051b6f0) are recorded in Releases as well.
 
 ## Layout of the repository
 
