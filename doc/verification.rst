@@ -166,13 +166,12 @@ sustained run used before traversal traffic was defined, and it is kept as a str
 for power.
 
 The virus (``virus``) reads its nodes and rays from ``tests/cases/virus_nodes.hex`` and
-``tests/cases/virus_rays.hex`` (Power checks, section Virus vectors), or from the files
-that ``+node_vectors=`` and ``+ray_vectors=`` name. It offers a ray load in the share of
-cycles that the node file's ``plusargs`` line gives (every cycle), onto the slots of the
-mask in that line (``8888``, slots 3, 7, 11 and 15 in turn), unless ``+ray_percent=`` or
-``+ray_slots=`` is set. It prints the window named in the node file's header as ``FIGURE
-virus_window_from_ns`` and ``FIGURE virus_window_to_ns``, over which both sign-off runs take
-their power.
+``tests/cases/virus_rays.hex``, or from the files that ``+node_vectors=`` and
+``+ray_vectors=`` name. It offers ray loads in the share of cycles and onto the slots that
+the node file's ``plusargs`` line gives, unless ``+ray_percent=`` or ``+ray_slots=`` is
+set; Power checks, section Virus vectors, gives the delivered vectors and that line. It
+prints the window named in the node file's header as ``FIGURE virus_window_from_ns`` and
+``FIGURE virus_window_to_ns``, over which both sign-off runs take their power.
 
 Precision cases
 ---------------
